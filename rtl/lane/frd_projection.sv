@@ -1,0 +1,168 @@
+// ============================================================================
+// frd_projection.sv : harmonic projection sums and coefficient update
+// ============================================================================
+
+module frd_projection #(
+    parameter  int SHARE = 8,
+    localparam int DIGIT = (SHARE >= 6) ? 8 : 16,
+    localparam int STEPS = (DIGIT == 8) ? 7 : 5
+) (
+    input  logic               clk,
+    input  logic               coef_valid,
+    input  logic [47:0]        coef_word,
+    input  logic               sums_valid,
+    input  logic [47:0]        sums_word,
+    input  logic               ramp,
+    input  logic [STEPS-1:0]   step,
+    input  logic signed [15:0] error,
+    input  logic signed [15:0] ramp_cos,
+    input  logic signed [15:0] ramp_sin,
+    input  logic [7:0]         kh,
+    output logic [47:0]        sums_new,
+    output logic [47:0]        coef_new
+);
+
+    // Result steps. The product is registered, so each result is taken one
+    // step after its last multiplier pass. With an 8-bit digit each ramp
+    // product takes two passes, low byte first.
+    localparam int PC_STEP = (DIGIT == 8) ? 2 : 1;
+    localparam int PS_STEP = (DIGIT == 8) ? 4 : 2;
+    localparam int A1_STEP = (DIGIT == 8) ? 5 : 3;
+    localparam int B1_STEP = (DIGIT == 8) ? 6 : 4;
+
+    logic [47:0]              coef_hold;
+    logic signed [23:0]       sum_c;
+    logic signed [23:0]       sum_s;
+    logic                     restart;
+    logic signed [15:0]       multiplicand;
+    logic signed [DIGIT:0]    multiplier;
+    logic signed [DIGIT+16:0] product;
+    logic signed [31:0]       ramp_product;
+    logic signed [15:0]       projected;
+    logic signed [15:0]       pc;
+    logic signed [15:0]       ps;
+    logic signed [24:0]       sum_next;
+    logic signed [23:0]       sum_sat;
+    logic signed [15:0]       update;
+    logic signed [15:0]       coef_old;
+    logic signed [16:0]       coef_next;
+    logic signed [15:0]       coef_sat;
+
+    // Words of this visit
+    always_ff @(posedge clk) begin
+        if (coef_valid) begin
+            coef_hold <= coef_word;
+        end
+        if (sums_valid) begin
+            sum_c   <= sums_word[47:24];
+            sum_s   <= sums_word[23:0];
+            restart <= ramp;
+        end
+    end
+
+    // Operand select and ramp product
+    if (DIGIT == 8) begin : g_byte
+        logic signed [DIGIT+16:0] low;
+
+        always_comb begin
+            multiplicand = error;
+            multiplier   = {1'b0, kh};
+            if (step[0]) begin
+                multiplier = {1'b0, ramp_cos[7:0]};
+            end
+            if (step[1]) begin
+                multiplier = {ramp_cos[15], ramp_cos[15:8]};
+            end
+            if (step[2]) begin
+                multiplier = {1'b0, ramp_sin[7:0]};
+            end
+            if (step[3]) begin
+                multiplier = {ramp_sin[15], ramp_sin[15:8]};
+            end
+            if (step[4]) begin
+                multiplicand = pc;
+            end
+            if (step[5]) begin
+                multiplicand = ps;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (step[1] || step[3]) begin
+                low <= product;
+            end
+        end
+
+        assign ramp_product = 32'(low) + (32'(product) <<< 8);
+    end else begin : g_word
+        always_comb begin
+            multiplicand = error;
+            multiplier   = {1'b0, 8'd0, kh};
+            if (step[0]) begin
+                multiplier = {ramp_cos[15], ramp_cos};
+            end
+            if (step[1]) begin
+                multiplier = {ramp_sin[15], ramp_sin};
+            end
+            if (step[2]) begin
+                multiplicand = pc;
+            end
+            if (step[3]) begin
+                multiplicand = ps;
+            end
+        end
+
+        assign ramp_product = 32'(product);
+    end
+
+    // Shared multiplier
+    always_ff @(posedge clk) begin
+        product <= multiplicand * multiplier;
+    end
+
+    // Projection sums
+    assign projected = ramp_product[30:15];
+    assign sum_next  = restart ? 25'(projected) : (step[PC_STEP] ? 25'(sum_c) : 25'(sum_s)) + 25'(projected);
+
+    always_comb begin
+        if (sum_next[24] != sum_next[23]) begin
+            sum_sat = sum_next[24] ? 24'sh800000 : 24'sh7fffff;
+        end else begin
+            sum_sat = sum_next[23:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (step[PC_STEP]) begin
+            pc              <= projected;
+            sums_new[47:24] <= sum_sat;
+        end
+        if (step[PS_STEP]) begin
+            ps             <= projected;
+            sums_new[23:0] <= sum_sat;
+        end
+    end
+
+    // Coefficient update
+    assign update    = product[23:8];
+    assign coef_old  = step[A1_STEP] ? coef_hold[31:16] : coef_hold[15:0];
+    assign coef_next = 17'(coef_old) + 17'(update);
+
+    always_comb begin
+        if (coef_next[16] != coef_next[15]) begin
+            coef_sat = coef_next[16] ? 16'sh8000 : 16'sh7fff;
+        end else begin
+            coef_sat = coef_next[15:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (step[A1_STEP]) begin
+            coef_new[47:16] <= {coef_hold[47:32], coef_sat};
+        end
+        if (step[B1_STEP]) begin
+            coef_new[15:0] <= coef_sat;
+        end
+    end
+
+endmodule

@@ -1,0 +1,90 @@
+// ============================================================================
+// frd_track_filter.sv : frequency offset and next tone phase
+// ============================================================================
+
+module frd_track_filter (
+    input  logic               clk,
+    input  logic               word_valid,
+    input  logic               result_load,
+    input  logic [31:0]        theta,
+    input  logic [31:0]        df,
+    input  logic signed [15:0] a1,
+    input  logic signed [15:0] b1,
+    input  logic signed [15:0] ramp_cos,
+    input  logic signed [15:0] ramp_sin,
+    input  logic [31:0]        f0,
+    input  logic signed [15:0] error,
+    input  logic [7:0]         kf,
+    output logic [31:0]        theta_new,
+    output logic [31:0]        df_new
+);
+
+    logic signed [8:0]  cos_byte_low;
+    logic signed [8:0]  cos_byte_high;
+    logic signed [8:0]  sin_byte_low;
+    logic signed [8:0]  sin_byte_high;
+    logic signed [24:0] cos_low;
+    logic signed [24:0] cos_high;
+    logic signed [24:0] sin_low;
+    logic signed [24:0] sin_high;
+    logic signed [32:0] harmonic_sum;
+    logic signed [16:0] harmonic;
+    logic [31:0]        phase_sum;
+    logic [31:0]        phase_wait;
+    logic [31:0]        phase_base;
+    logic [31:0]        df_hold;
+    logic signed [24:0] product;
+    logic signed [23:0] correction;
+    logic signed [8:0]  gain;
+
+    // Harmonic partial products, split by byte of the ramp value so that
+    // no cycle holds a whole 16x16 product
+    assign cos_byte_low  = {1'b0, ramp_cos[7:0]};
+    assign cos_byte_high = {ramp_cos[15], ramp_cos[15:8]};
+    assign sin_byte_low  = {1'b0, ramp_sin[7:0]};
+    assign sin_byte_high = {ramp_sin[15], ramp_sin[15:8]};
+
+    always_ff @(posedge clk) begin
+        cos_low  <= a1 * cos_byte_low;
+        cos_high <= a1 * cos_byte_high;
+        sin_low  <= b1 * sin_byte_low;
+        sin_high <= b1 * sin_byte_high;
+    end
+
+    // Harmonic prediction
+    assign harmonic_sum = 33'(cos_low) + 33'(sin_low) + ((33'(cos_high) + 33'(sin_high)) <<< 8);
+
+    always_ff @(posedge clk) begin
+        harmonic <= harmonic_sum[31:15];
+    end
+
+    // Phase sum of the words just captured, kept for the base frequency
+    always_ff @(posedge clk) begin
+        phase_sum  <= theta + df;
+        phase_wait <= phase_sum;
+    end
+
+    always_ff @(posedge clk) begin
+        if (word_valid) begin
+            df_hold <= df;
+        end
+    end
+
+    // Base frequency, harmonic and error correction
+    assign gain    = {1'b0, kf};
+    assign product = error * gain;
+
+    always_ff @(posedge clk) begin
+        phase_base <= phase_wait + f0 + {{5{harmonic[16]}}, harmonic, 10'd0};
+        correction <= product[23:0];
+    end
+
+    // New offset and phase
+    always_ff @(posedge clk) begin
+        if (result_load) begin
+            theta_new <= phase_base + {{8{correction[23]}}, correction};
+            df_new    <= df_hold + {{8{correction[23]}}, correction};
+        end
+    end
+
+endmodule
