@@ -1,0 +1,185 @@
+// ============================================================================
+// frd_dealer.sv : deals samples from the RX FIFO to the lanes
+// ============================================================================
+
+module frd_dealer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        slot,
+    input  logic        flush,
+    input  logic        hold,
+    input  logic        overflow,
+    input  logic [53:0] rd_data,
+    input  logic        rd_visible,
+    input  logic        rd_aged_2,
+    input  logic        rd_aged_4,
+    output logic        rd_pop,
+    output logic [3:0]  smp_valid,
+    output logic [6:0]  smp_chan,
+    output logic [23:0] smp_data,
+    output logic        smp_ramp,
+    output logic        smp_first,
+    output logic        ramp_start,
+    output logic        marker,
+    output logic        idle
+);
+
+    localparam logic [1:0] KIND_EMPTY  = 2'b00;
+    localparam logic [1:0] KIND_JOINED = 2'b11;
+
+    localparam logic [8:0] LAST_CHANNEL = 9'd511;
+
+    logic        running_q;
+    logic [8:0]  channel_q;
+    logic        half_q;
+    logic        chain_q;
+    logic [1:0]  rest_q;
+    logic        frame_ramp_q;
+    logic [3:0]  valid_q;
+    logic        ramp_start_q;
+    logic        marker_q;
+
+    logic        half_select;
+    logic [26:0] current;
+    logic [1:0]  kind;
+    logic        ramp;
+    logic        is_start;
+    logic        last_half;
+    logic        start_ready;
+    logic        deal;
+    logic        drop;
+    logic        abandon;
+    logic        take;
+    logic [8:0]  channel;
+    logic        first;
+    logic        bus_clk;
+
+    // Head transfer
+    // An entry whose first half is empty holds a frame that starts on its
+    // second half.
+    assign half_select = half_q | (rd_data[26:25] == KIND_EMPTY);
+    assign current     = half_select ? rd_data[53:27] : rd_data[26:0];
+    assign kind        = current[26:25];
+    assign ramp        = current[24];
+    assign is_start    = kind[1];
+    assign last_half   = half_select | (rd_data[53:52] == KIND_EMPTY);
+
+    // Frame start
+    // A frame that follows the last one without a gap carries on at once.
+    // Otherwise its first entry must have been visible for two cycles, or
+    // for four if channel 0 is the entry's second half. That covers one
+    // cycle of synchronizer wander and the late last entry of a marker
+    // frame, whose write waits for rx_clk edges at the slower new rate.
+    assign start_ready = (chain_q & (kind == KIND_JOINED)) | (half_select ? rd_aged_4 : rd_aged_2);
+
+    // Slot decision
+    always_comb begin
+        deal    = 1'b0;
+        drop    = 1'b0;
+        abandon = 1'b0;
+        if (slot && !flush && rd_visible) begin
+            if (running_q) begin
+                abandon = is_start;
+                deal    = ~is_start;
+            end else if (rest_q == 2'd0) begin
+                drop = ~is_start;
+                deal = is_start & ~hold & start_ready;
+            end
+        end
+    end
+
+    assign take    = deal | drop;
+    assign rd_pop  = take & last_half;
+    assign channel = running_q ? channel_q : 9'd0;
+    assign first   = (channel == 9'd0);
+
+    // Frame state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running_q    <= 1'b0;
+            channel_q    <= '0;
+            half_q       <= 1'b0;
+            chain_q      <= 1'b0;
+            rest_q       <= '0;
+            frame_ramp_q <= 1'b0;
+        end else if (flush) begin
+            running_q    <= 1'b0;
+            channel_q    <= '0;
+            half_q       <= 1'b0;
+            chain_q      <= 1'b0;
+            rest_q       <= 2'd2;
+        end else if (slot) begin
+            if (take) begin
+                half_q <= ~last_half;
+            end
+            if (deal) begin
+                running_q <= (channel != LAST_CHANNEL);
+                channel_q <= channel + 9'd1;
+                chain_q   <= (channel == LAST_CHANNEL);
+            end else begin
+                chain_q   <= 1'b0;
+            end
+            if (deal && first) begin
+                frame_ramp_q <= ramp;
+            end
+            // After an abandoned frame the lanes get two idle slots, so that
+            // no lane sees two samples closer than 8 cycles.
+            if (abandon) begin
+                running_q <= 1'b0;
+                rest_q    <= 2'd2;
+            end else if (!running_q && rest_q != 2'd0) begin
+                rest_q    <= rest_q - 2'd1;
+            end
+        end
+    end
+
+    // Lane strobes and events
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_q      <= '0;
+            ramp_start_q <= 1'b0;
+            marker_q     <= 1'b0;
+        end else begin
+            valid_q      <= deal ? (4'b0001 << channel[1:0]) : 4'b0000;
+            ramp_start_q <= deal & first & ramp;
+            marker_q     <= deal & (channel == LAST_CHANNEL) & ramp;
+        end
+    end
+
+    // Sample bus, shared by the four lanes
+    frd_clkgate u_gate_bus (
+        .clk         (clk),
+        .enable      (deal),
+        .test_enable (test_mode),
+        .gclk        (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            smp_chan  <= '0;
+            smp_data  <= '0;
+            smp_ramp  <= 1'b0;
+            smp_first <= 1'b0;
+        end else begin
+            smp_chan  <= channel[8:2];
+            smp_data  <= current[23:0];
+            smp_ramp  <= first ? ramp : frame_ramp_q;
+            smp_first <= first;
+        end
+    end
+
+    assign smp_valid  = valid_q;
+    assign ramp_start = ramp_start_q;
+    assign marker     = marker_q;
+    assign idle       = ~running_q;
+
+    // Frame continuity
+    always_ff @(posedge clk) begin
+        if (slot && running_q && !flush && !overflow) begin
+            assert (rd_visible && !is_start)
+                else $error("frd_dealer: hole in frame at channel %0d", channel_q);
+        end
+    end
+
+endmodule
