@@ -25,3 +25,52 @@ sdc  = ["sdc/frd_lane_func_b.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["sdc/frd_lane_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# The spine takes 60% of the period on each path through a lane pin and the
+# lane keeps 40%. Host inputs drive SRAM controls through decode, hold delay
+# cells and the macro's setup time, so they are split evenly.
+
+[[timing.port]]
+name      = ["smp_*", "flux_req", "flux_chan*", "rst_n", "scan_in*"]
+input_pct = [0, 60]
+against   = "mean"
+
+[[timing.port]]
+name      = ["host_req", "host_we", "host_sel*", "host_addr*", "host_wdata*"]
+input_pct = [0, 50]
+against   = "mean"
+
+[[timing.port]]
+name       = ["tone_*", "flux_valid", "flux_data*", "host_ack", "host_rdata*", "scan_out*"]
+output_pct = [0, 60]
+against    = "mean"
+
+# A spine repeater drives every input, and each output sees a repeater's
+# input and about 200 um of spine wire
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 50
+
+# ---------------------------------------------------------------------------
+# Asynchronous inputs
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "set by the tester between test steps and held by case analysis in every mode"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces the flip-flops with scan flip-flops and stitches the four chains between scan_in and scan_out, which the RTL ties low"

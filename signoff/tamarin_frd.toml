@@ -32,3 +32,132 @@ sdc  = ["sdc/tamarin_frd_func_b.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["sdc/tamarin_frd_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Pad views at each corner
+# ---------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ---------------------------------------------------------------------------
+# Output pads
+# ---------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_io.u_pad_tx_*/pad", "u_io.u_pad_spi_miso/pad"]
+reason = "the board loads every output pad with 10 pF, above the 30 mA pad's Liberty limit of 2.63 pF at slow but inside its delay tables (2 to 30 pF)"
+
+# ---------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ---------------------------------------------------------------------------
+
+# RX FIFO, rx_clk to core and back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.wr_gray_q*", "u_rx_fifo.wr_bin_q[4]"]
+reason = "Gray write pointer of the RX FIFO, with one bit changing per write. Its top bit equals the binary pointer's, which synthesis keeps in its place."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.rd_gray_q*", "u_rx_fifo.rd_bin_q[4]"]
+reason = "Gray read pointer of the RX FIFO, with one bit changing per read. Its top bit equals the binary pointer's, which synthesis keeps in its place."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.rd_live_q*"]
+reason = "read side out of reset, a level that holds the writer until both halves run"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.g_entry*word_q*"]
+reason = "FIFO entries, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_cap.busy_q*", "u_rx_cap.in_frame*", "u_rx_cap.overflow_q*"]
+reason = "RX status levels for the plan control and STATUS, each bit used alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_plan.open_q*"]
+reason = "RX open level from the core, taken by the writer only at a frame start"
+
+# SPI, spi_sck to core and back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spi.wr_toggle_q*", "u_spi.rd_toggle_q*"]
+reason = "SPI write and read requests, one toggle per transaction"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spi.addr_q*", "u_spi.wdata_q*"]
+reason = "SPI address and write data, held from before the request toggles until the next transaction"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spi.ack_toggle_q*"]
+reason = "read acknowledge toggle from the core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spi.rdata_q*"]
+reason = "read data, held in the core and loaded on SCK only after the acknowledge"
+
+# Clock mux enables
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clkmux.u_sync_a.q*", "u_clkmux.u_sync_b.q*"]
+gated_by = ["u_plan.active_q*"]
+reason   = "each side's enable into the other side's request. A side asks for its clock only once the other enable has fallen, and the plan select moves only while both enables are steady, so one input of a request changes at a time."
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_plan.active_q*"]
+gated_by = ["u_clkmux.u_sync_a.q*", "u_clkmux.u_sync_b.q*"]
+reason   = "plan select into the other side's request, which the enables gate as above"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_spi.*"]
+modes  = ["func_a", "func_b"]
+reason = "the SPI bit logic and command registers take the pad reset directly, because SCK runs only inside a transaction and could not release a synchronizer. The host starts no transaction until the reset has ended."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_regs.rx_hold_q*"]
+modes  = ["func_a", "func_b"]
+reason = "pad reset and the RX reset bit, asserted asynchronously and released through each domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode hands every reset pin to the pad, which the tester holds inactive while shifting"
+
+# Test inputs
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "set by the tester between test steps and held by case analysis in every mode"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["rx_data*"]
+stage  = "layout"
+reason = "the flow replaces the flip-flops with scan flip-flops and stitches the top's chains from rx_data[19:16] to the TX pads"

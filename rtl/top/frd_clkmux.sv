@@ -63,6 +63,14 @@ module frd_clkmux (
         .gclk        (gated_b)
     );
 
+    // Shift-mode case analysis on the OR rests on this
+    always_ff @(posedge clk_a) begin
+        if (test_mode) begin
+            assert (!gated_b)
+                else $error("frd_clkmux: clk_b gate open in test mode");
+        end
+    end
+
     frd_clk_or2 u_or (
         .clk0    (gated_a),
         .clk1    (gated_b),

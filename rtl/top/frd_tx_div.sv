@@ -34,4 +34,21 @@ module frd_tx_div (
     // The cycle that ends on a launch edge
     assign slot = ~launch_q;
 
+    // Edge relation behind the tx_clk constraints
+    // The generated clocks assume txclk_q changes only on core edges where
+    // launch_q falls.
+    logic launch_prev;
+    logic txclk_prev;
+    logic running;
+
+    always_ff @(posedge clk) begin
+        launch_prev <= launch_q;
+        txclk_prev  <= txclk_q;
+        running     <= rst_n;
+        if (running && rst_n && txclk_q != txclk_prev) begin
+            assert (launch_prev && !launch_q)
+                else $error("frd_tx_div: tx_clk moved off a falling launch edge");
+        end
+    end
+
 endmodule

@@ -1,0 +1,95 @@
+# ============================================================================
+# frd_lane_func_a.sdc : lane constraints, plan A functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+set period 7.142
+
+create_clock -name clk -period $period [get_ports clk]
+
+set_clock_uncertainty -setup 0.20 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift off, scan flops take their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# Clock gates follow their functional enables
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Spine drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# A spine repeater's input and about 200 um of wire
+set_load 0.05 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Each path through a lane pin is split between the spine and the lane,
+# counted from the mean clock arrival at the lane registers. The spine takes
+# 60% and the lane keeps 40%. Host inputs are split evenly, because they
+# reach the SRAM controls through decode, hold delay cells and the macro's
+# 1.15 ns setup time. Minimum delays are zero, and the top times hold across
+# the boundary through the lane's views.
+source /opt/signoff/sdc.tcl
+
+set outside [at_mean_arrival clk]
+set spine   [expr {0.6 * $period}]
+set half    [expr {0.5 * $period}]
+
+# Sample in
+set sample_in [get_ports {smp_valid smp_chan[*] smp_data[*] smp_ramp}]
+set_input_delay {*}$outside -max $spine $sample_in
+set_input_delay {*}$outside -min 0.0    $sample_in
+
+# Tone out
+set tone_out [get_ports {tone_valid tone_data[*]}]
+set_output_delay {*}$outside -max $spine $tone_out
+set_output_delay {*}$outside -min 0.0    $tone_out
+
+# Flux word read
+set flux_in  [get_ports {flux_req flux_chan[*]}]
+set flux_out [get_ports {flux_valid flux_data[*]}]
+set_input_delay  {*}$outside -max $spine $flux_in
+set_input_delay  {*}$outside -min 0.0    $flux_in
+set_output_delay {*}$outside -max $spine $flux_out
+set_output_delay {*}$outside -min 0.0    $flux_out
+
+# Host access
+set host_in  [get_ports {host_req host_we host_sel[*] host_addr[*] host_wdata[*]}]
+set host_out [get_ports {host_ack host_rdata[*]}]
+set_input_delay  {*}$outside -max $half  $host_in
+set_input_delay  {*}$outside -min 0.0    $host_in
+set_output_delay {*}$outside -max $spine $host_out
+set_output_delay {*}$outside -min 0.0    $host_out
+
+# Reset, released by the top's synchronizer
+set_input_delay {*}$outside -max $spine [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0    [get_ports rst_n]
+
+# Scan chains
+set_input_delay  {*}$outside -max $spine [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0    [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $spine [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0    [get_ports {scan_out[*]}]

@@ -1,0 +1,141 @@
+# ============================================================================
+# tamarin_frd_func_b.sdc : chip constraints, plan B functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Core clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_a -period 7.142 [get_ports clk_a]
+create_clock -name clk_b -period 8.928 [get_ports clk_b]
+
+# Plan B holds the OR input from the A gate at 0, so only clk_b reaches the
+# core. Both gate enables stay free to keep their enable-to-gate checks.
+set_case_analysis 0 [get_pins u_clkmux.u_or.u_cell/A]
+
+# ----------------------------------------------------------------------------
+# TX clocks
+# ----------------------------------------------------------------------------
+
+# launch_q rises on every second core edge and clocks the TX output
+# registers. The clock is created after the test mux that passes it on.
+create_generated_clock -name tx_clk_launch \
+    -source [get_pins u_tx_div.launch_q*/CLK] -master_clock clk_b \
+    -edges {1 3 5} [get_pins u_test_clocks.u_mux_txl.u_cell/X]
+
+# txclk_q toggles one core cycle after each launch edge, which puts every
+# tx_clk edge in the middle of its data window. The edge list gives the
+# timer that phase, which a plain division by four would not.
+create_generated_clock -name tx_clk \
+    -source [get_pins u_tx_div.txclk_q*/CLK] -master_clock clk_b \
+    -edges {3 7 11} [get_ports tx_clk]
+
+# ----------------------------------------------------------------------------
+# RX and SPI clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name rx_clk  -period 35.712 [get_ports rx_clk]
+create_clock -name spi_sck -period 100.0  [get_ports spi_sck]
+
+# ----------------------------------------------------------------------------
+# Uncertainty and variation
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift off, scan flops take their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# Test clock muxes and reset bypasses on their functional inputs
+set_case_analysis 0 [get_ports test_mode]
+
+# The lanes read scan_in only while scan_en is 1, which their views cannot
+# show. Holding these pins keeps the RX pins that share them out of the
+# lanes in this mode.
+set_case_analysis 0 [get_pins u_lane*/scan_in*]
+
+# ----------------------------------------------------------------------------
+# Board drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# RX interface
+# ----------------------------------------------------------------------------
+
+set rx_inputs [get_ports {rx_data[*] rx_frame rx_ramp}]
+
+set_input_delay -clock rx_clk -max 12.856                        $rx_inputs
+set_input_delay -clock rx_clk -min  5.0                          $rx_inputs
+set_input_delay -clock rx_clk -max 12.856 -clock_fall -add_delay $rx_inputs
+set_input_delay -clock rx_clk -min  5.0   -clock_fall -add_delay $rx_inputs
+
+# ----------------------------------------------------------------------------
+# TX interface
+# ----------------------------------------------------------------------------
+
+set tx_outputs [get_ports {tx_tone[*] tx_frame tx_flux[*]}]
+
+set_output_delay -clock tx_clk -max  4.0                        $tx_outputs
+set_output_delay -clock tx_clk -min -4.0                        $tx_outputs
+set_output_delay -clock tx_clk -max  4.0 -clock_fall -add_delay $tx_outputs
+set_output_delay -clock tx_clk -min -4.0 -clock_fall -add_delay $tx_outputs
+
+# ----------------------------------------------------------------------------
+# SPI interface
+# ----------------------------------------------------------------------------
+
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+
+set_input_delay -clock spi_sck -max 40.0 -clock_fall $spi_inputs
+set_input_delay -clock spi_sck -min  0.0 -clock_fall $spi_inputs
+
+# MISO leaves on the falling edge and is sampled on the next rising edge
+set_output_delay -clock spi_sck -max 10.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+
+# Every crossing is bounded by one plan A core period with the clock
+# latencies left out, and has no hold check.
+set crossing_bound 7.142
+
+# RX FIFO pointers, entries and status levels
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_b]
+set_false_path -hold                                -from [get_clocks rx_clk] -to [get_clocks clk_b]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks rx_clk]
+set_false_path -hold                                -from [get_clocks clk_b] -to [get_clocks rx_clk]
+
+# SPI request and acknowledge toggles and their held words
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_b]
+set_false_path -hold                                -from [get_clocks spi_sck] -to [get_clocks clk_b]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks spi_sck]
+set_false_path -hold                                -from [get_clocks clk_b] -to [get_clocks spi_sck]
+
+# Clock mux enables, each into the other side's synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_false_path -hold                                -from [get_clocks clk_b] -to [get_clocks clk_a]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
+set_false_path -hold                                -from [get_clocks clk_a] -to [get_clocks clk_b]
+
+# Pad reset, asserted asynchronously
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold                                -from [get_ports rst_n]
