@@ -48,13 +48,22 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +plan=a +seed=2",
+      "+test=gaps +plan=b +seed=3",
+      "+test=ramps",
+      "+test=plan_switch +seed=5",
+      "+test=reset_chip",
+      "+test=reset_parts",
+      "+test=host_race"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/frd_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "frd_lane"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/tamarin_frd/config.mk", "sdc": ["sdc/tamarin_frd_func_a.sdc"]},
+  "flow": {"config": "flow/tamarin_frd/config.mk", "sdc": ["sdc/tamarin_frd_flow.sdc"]},
   "goal": {"figure": "bench_throughput_msps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -59,7 +59,14 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +plan=a +seed=2",
+      "+test=gaps +plan=b +seed=3",
+      "+test=ramps",
+      "+test=plan_switch +seed=5",
+      "+test=reset_chip",
+      "+test=reset_parts",
+      "+test=host_race"
     ]
   },
   "spec": "doc/specification.rst",
@@ -72,7 +79,7 @@
   "flow": {
     "config": "flow/frd_lane/config.mk",
     "sdc": [
-      "sdc/frd_lane_func_a.sdc"
+      "sdc/frd_lane_flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,1170 @@
+// ============================================================================
+// tamarin_frd_tb.sv : chip testbench at the pads, checked against the model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tamarin_frd_tb;
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    localparam int    CHANNELS    = 512;
+    localparam int    CHECKED     = 16;
+    localparam int    MAX_FRAMES  = 640;
+    localparam int    MAX_WINDOWS = 64;
+    localparam real   LATENCY_MAX = 36.0;
+    localparam real   SCK_HALF    = 50.0;
+    localparam real   MOSI_DELAY  = 20.0;
+    localparam real   MISO_VALID  = 40.0;
+    localparam real   TX_WINDOW   = 4.0;
+
+    // Range of i*i + q*q of the rotate CORDIC over every angle
+    localparam int    AMPLITUDE_MIN = 3993301;
+    localparam int    AMPLITUDE_MAX = 4004354;
+
+    localparam int    REQUIRED  = 0;
+    localparam int    OPTIONAL  = 1;
+    localparam int    FORBIDDEN = 2;
+
+    localparam logic [6:0] REG_ID         = 7'h00;
+    localparam logic [6:0] REG_CTRL       = 7'h01;
+    localparam logic [6:0] REG_STATUS     = 7'h02;
+    localparam logic [6:0] REG_HOST_ADDR  = 7'h03;
+    localparam logic [6:0] REG_WDATA0     = 7'h04;
+    localparam logic [6:0] REG_HOST_CMD   = 7'h07;
+    localparam logic [6:0] REG_RDATA0     = 7'h08;
+    localparam logic [6:0] REG_FLUX_COUNT = 7'h0B;
+
+    localparam logic [15:0] CTRL_PLAN        = 16'h0001;
+    localparam logic [15:0] CTRL_ARM         = 16'h0002;
+    localparam logic [15:0] CTRL_RX_ENABLE   = 16'h0004;
+    localparam logic [15:0] CTRL_RX_RESET    = 16'h0008;
+    localparam logic [15:0] CTRL_CORE_RESET  = 16'h0010;
+    localparam logic [15:0] CTRL_FLUX_ENABLE = 16'h0020;
+
+    // ------------------------------------------------------------------------
+    // Pads
+    // ------------------------------------------------------------------------
+
+    logic        clk_a = 1'b0;
+    logic        clk_b = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        test_mode = 1'b0;
+    logic        scan_en = 1'b0;
+    logic        rx_clk = 1'b0;
+    logic [23:0] rx_data = '0;
+    logic        rx_frame = 1'b0;
+    logic        rx_ramp = 1'b0;
+    logic        spi_sck = 1'b0;
+    logic        spi_cs_n = 1'b0;
+    logic        spi_mosi = 1'b0;
+    wire         spi_miso;
+    wire         tx_clk;
+    wire  [23:0] tx_tone;
+    wire         tx_frame;
+    wire  [1:0]  tx_flux;
+
+    tamarin_frd dut (
+        .clk_a     (clk_a),
+        .clk_b     (clk_b),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .rx_clk    (rx_clk),
+        .rx_data   (rx_data),
+        .rx_frame  (rx_frame),
+        .rx_ramp   (rx_ramp),
+        .tx_clk    (tx_clk),
+        .tx_tone   (tx_tone),
+        .tx_frame  (tx_frame),
+        .tx_flux   (tx_flux),
+        .spi_sck   (spi_sck),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
+        .spi_miso  (spi_miso)
+    );
+
+    // ------------------------------------------------------------------------
+    // Run options and case files
+    // ------------------------------------------------------------------------
+
+    string test = "workload";
+    string plan_name = "a";
+    string case_name;
+    int    seed = 1;
+    real   period_a = 7.142;
+    real   period_b = 8.928;
+    int    errors = 0;
+
+    logic [23:0] samples_mem [0:8*CHANNELS-1];
+    logic [59:0] init_mem    [0:1023];
+    logic [19:0] frames_mem  [0:1023];
+    logic [23:0] tones_mem   [0:8191];
+    logic [31:0] flux_mem    [0:1023];
+    logic [63:0] race_mem    [0:127];
+
+    int init_count;
+    int frame_count;
+    int tone_frames;
+    int record_count;
+
+    function automatic real core_period(input int plan);
+        return plan ? period_b : period_a;
+    endfunction
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 25)
+            $display("ERROR %0t ns: %s", $realtime, message);
+        if (errors == 50) begin
+            $display("BENCH FAIL: stopped after %0d errors", errors);
+            $finish;
+        end
+    endtask
+
+    function automatic int checked_index(input int channel);
+        if (channel < 8)
+            return channel;
+        if (channel >= 256 && channel < 260)
+            return channel - 248;
+        if (channel >= 508)
+            return channel - 496;
+        return -1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    bit  seeded = 1'b0;
+    real phase_a;
+    real phase_b;
+    real phase_rx;
+
+    initial begin
+        wait (seeded);
+        #(phase_a);
+        forever #(period_a / 2.0) clk_a = ~clk_a;
+    end
+
+    initial begin
+        wait (seeded);
+        #(phase_b);
+        forever #(period_b / 2.0) clk_b = ~clk_b;
+    end
+
+    // ------------------------------------------------------------------------
+    // RX card
+    // ------------------------------------------------------------------------
+
+    typedef struct packed {
+        logic [23:0] data;
+        logic        frame;
+        logic        ramp;
+        logic        switch_after;
+        logic [9:0]  channel;
+        logic        scheduled;
+    } transfer_t;
+
+    transfer_t rx_queue [$];
+    int        rx_pending = 0;
+
+    int  card_plan = 0;
+    real rx_phase_step = 0.0;
+    int  rx_frames = 0;          // frames sent, all kinds
+    int  rx_case_frames = 0;     // scheduled frames sent
+    int  ramps_sent = 0;
+    int  last_channel = -1;
+    event rx_frame_started;
+
+    real frame_start [0:MAX_FRAMES-1];
+    real frame_end   [0:MAX_FRAMES-1];
+    int  frame_case  [0:MAX_FRAMES-1];
+    int  frame_plan  [0:MAX_FRAMES-1];
+    real capture     [0:MAX_FRAMES-1][0:CHANNELS-1];
+    int  case_frame_global [0:MAX_FRAMES-1];
+
+    real window_start [0:MAX_WINDOWS-1];
+    real window_end   [0:MAX_WINDOWS-1];
+    int  window_kind  [0:MAX_WINDOWS-1];
+    int  windows = 0;
+
+    function automatic int open_window(input int kind, input real start);
+        window_start[windows] = start;
+        window_end[windows] = 1.0e12;
+        window_kind[windows] = kind;
+        windows++;
+        return windows - 1;
+    endfunction
+
+    // Junk between valid windows and in gaps, so a capture on the wrong edge
+    // or a ramp flag taken from a gap shows up.
+    function automatic transfer_t junk_transfer();
+        transfer_t t;
+        t = '0;
+        t.data = 24'($urandom);
+        t.ramp = ($urandom_range(0, 7) == 0);
+        t.channel = 10'h3FF;
+        return t;
+    endfunction
+
+    initial begin : rx_card
+        transfer_t t;
+        real half;
+        real valid;
+        wait (seeded);
+        #(phase_rx);
+        forever begin
+            half  = 2.0 * core_period(card_plan);
+            valid = card_plan ? 5.0 : 4.0;
+            if (rx_pending > 0) begin
+                t = rx_queue.pop_front();
+                rx_pending--;
+            end else begin
+                t = junk_transfer();
+            end
+            if (t.channel == 10'h3FF && rx_phase_step > 0.0) begin
+                #(rx_phase_step);
+                rx_phase_step = 0.0;
+            end
+
+            #(half - 2.0 * valid);
+            rx_data  = t.data;
+            rx_frame = t.frame;
+            rx_ramp  = t.ramp;
+            #(valid);
+            rx_clk = ~rx_clk;
+            if (t.frame && t.channel == 0) begin
+                if (rx_frames >= MAX_FRAMES) begin
+                    fail("frame table full");
+                    $finish;
+                end
+                frame_start[rx_frames] = $realtime;
+                frame_end[rx_frames]   = 1.0e12;
+                frame_case[rx_frames]  = t.scheduled ? rx_case_frames : -1;
+                frame_plan[rx_frames]  = card_plan;
+                if (t.scheduled) begin
+                    case_frame_global[rx_case_frames] = rx_frames;
+                    rx_case_frames++;
+                end
+                if (t.ramp && t.scheduled)
+                    ramps_sent++;
+                rx_frames++;
+                -> rx_frame_started;
+            end
+            if (t.channel != 10'h3FF) begin
+                capture[rx_frames - 1][t.channel] = $realtime;
+                last_channel = int'(t.channel);
+                if (t.channel == CHANNELS - 1)
+                    frame_end[rx_frames - 1] = $realtime;
+            end else begin
+                last_channel = -1;
+            end
+            #(valid);
+            rx_data  = 24'($urandom);
+            rx_frame = 1'($urandom_range(0, 1));
+            rx_ramp  = 1'($urandom_range(0, 1));
+            if (t.switch_after) begin
+                card_plan = 1 - card_plan;
+                #($urandom_range(0, 9000) / 1000.0);
+            end
+        end
+    end
+
+    // Wait for the capture edge of one channel of the next frame
+    task automatic wait_channel(input int channel);
+        int frame;
+        frame = rx_frames;
+        wait (rx_frames > frame && last_channel == channel);
+    endtask
+
+    task automatic push_frame(input int index, input int frame_number, input logic scheduled);
+        transfer_t t;
+        logic [19:0] row;
+        int sample_frame;
+        row = frames_mem[1 + index];
+        for (int n = 0; n < int'(row[15:0]); n++) begin
+            rx_queue.push_back(junk_transfer());
+            rx_pending++;
+        end
+        sample_frame = frame_number % 8;
+        for (int k = 0; k < CHANNELS; k++) begin
+            t = '0;
+            t.data = samples_mem[sample_frame * CHANNELS + k];
+            t.frame = (k == 0);
+            t.channel = 10'(k);
+            t.scheduled = scheduled;
+            if (k == 0)
+                t.ramp = row[16];
+            else if (k == CHANNELS - 1)
+                t.ramp = row[17];
+            else
+                t.ramp = ($urandom_range(0, 15) == 0);
+            t.switch_after = (k == CHANNELS - 1) && row[17] && index + 1 < frame_count
+                             && frames_mem[2 + index][18] != row[18];
+            rx_queue.push_back(t);
+            rx_pending++;
+        end
+    endtask
+
+    // Frames with rx_frame while RX is closed, which the chip must drop
+    bit stray_frames = 1'b0;
+
+    initial begin : stray_source
+        forever begin
+            wait (stray_frames);
+            if (rx_pending < CHANNELS)
+                push_frame(0, $urandom_range(0, 7), 1'b0);
+            #(1000.0);
+        end
+    end
+
+    // Scheduled frames, kept ahead of the card so traffic never stalls
+    bit schedule_go = 1'b0;
+    bit schedule_loop = 1'b0;
+    bit schedule_stop = 1'b0;
+    int schedule_pushed = 0;
+
+    initial begin : scheduler
+        wait (schedule_go);
+        forever begin
+            if (schedule_stop || (!schedule_loop && schedule_pushed >= frame_count))
+                break;
+            if (rx_pending < 2 * CHANNELS) begin
+                push_frame(schedule_loop ? 0 : schedule_pushed, schedule_pushed, 1'b1);
+                schedule_pushed++;
+            end else begin
+                #(200.0);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame classes
+    // ------------------------------------------------------------------------
+
+    // A frame hit by a reset may be cut or lost, and one whose flag falls
+    // while RX is closed or in reset must be lost. Tails run 0.4 us past
+    // the last capture to cover the loop latency.
+    function automatic bit in_window(input real when);
+        for (int w = 0; w < windows; w++)
+            if (when >= window_start[w] && when <= window_end[w])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic int frame_class(input int frame);
+        int kind;
+        real first;
+        real last;
+        kind = REQUIRED;
+        first = frame_start[frame];
+        last = frame_end[frame] + 400.0;
+        if (frame_case[frame] < 0)
+            return FORBIDDEN;
+        for (int w = 0; w < windows; w++) begin
+            if (window_kind[w] == FORBIDDEN && first >= window_start[w] && first <= window_end[w])
+                return FORBIDDEN;
+            if (first <= window_end[w] && last >= window_start[w])
+                kind = OPTIONAL;
+        end
+        return kind;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // TX monitor
+    // ------------------------------------------------------------------------
+
+    real last_tx_change = 0.0;
+    real last_tx_edge = 0.0;
+    real tx_interval = 0.0;
+    real worst_latency = 0.0;
+    real first_tone_time = 0.0;
+    real last_tone_time = 0.0;
+    int  tones_seen = 0;
+    int  tones_compared = 0;
+
+    int  tx_in_frame = 0;
+    int  tx_slot = 0;
+    int  tx_rx_frame = -1;
+    int  last_matched = -1;
+    bit  frame_done [0:MAX_FRAMES-1];
+    bit  frame_seen [0:MAX_FRAMES-1];
+
+    bit [1:0] flux_queue [$];
+    int       flux_pending = 0;
+
+    // Tone of the raced channel while a host write is in flight
+    int          race_channel = -1;
+    int          race_frame = -1;
+    logic [23:0] race_old;
+    logic [23:0] race_new;
+    int          race_early = 0;
+    int          race_late = 0;
+    int          skip_channel = -1;
+
+    always @(tx_tone or tx_frame or tx_flux) begin
+        if (rst_n && last_tx_edge > 0.0 && $realtime - last_tx_edge < TX_WINDOW && !in_window($realtime))
+            fail($sformatf("TX data changed %.3f ns after a tx_clk edge", $realtime - last_tx_edge));
+        last_tx_change = $realtime;
+    end
+
+    // A reset drops the TX frame in flight; tx_clk may stop meanwhile
+    always @(negedge rst_n)
+        tx_in_frame = 0;
+
+    task automatic tx_start_frame();
+        int frame;
+        frame = -1;
+        for (int g = rx_frames - 1; g >= 0; g--) begin
+            if (frame_start[g] <= $realtime) begin
+                frame = g;
+                break;
+            end
+        end
+        if (frame < 0) begin
+            fail("TX frame with no RX frame before it");
+            tx_in_frame = 0;
+            return;
+        end
+        if (frame_seen[frame]) begin
+            fail($sformatf("TX frame repeats RX frame %0d", frame));
+            tx_in_frame = 0;
+            return;
+        end
+        if (frame_class(frame) == FORBIDDEN)
+            fail($sformatf("RX frame %0d came out although RX was closed or in reset", frame));
+        for (int g = last_matched + 1; g < frame; g++)
+            if (frame_class(g) == REQUIRED)
+                fail($sformatf("RX frame %0d (case frame %0d) never came out", g, frame_case[g]));
+        last_matched = frame;
+        frame_seen[frame] = 1'b1;
+        tx_rx_frame = frame;
+        tx_in_frame = 1;
+        tx_slot = 0;
+    endtask
+
+    task automatic tx_check_tone();
+        int frame;
+        int row;
+        int index;
+        real latency;
+        logic signed [11:0] tone_i;
+        logic signed [11:0] tone_q;
+        int amplitude;
+        logic [23:0] want;
+
+        frame = tx_rx_frame;
+        latency = ($realtime - capture[frame][tx_slot]) / core_period(frame_plan[frame]);
+        if (latency > worst_latency)
+            worst_latency = latency;
+        if (latency > LATENCY_MAX)
+            fail($sformatf("loop latency %.2f cycles for channel %0d of RX frame %0d", latency, tx_slot, frame));
+
+        tone_i = tx_tone[23:12];
+        tone_q = tx_tone[11:0];
+        amplitude = int'(tone_i) * int'(tone_i) + int'(tone_q) * int'(tone_q);
+        index = checked_index(tx_slot);
+        if (frame_case[frame] >= 0 && tx_slot == race_channel) begin
+            if (race_frame >= 0 && frame_case[frame] == race_frame) begin
+                if (tx_tone == race_new)
+                    race_early++;
+                else if (tx_tone == race_old)
+                    race_late++;
+                else
+                    fail($sformatf("raced channel %0d tone %06h, neither %06h nor %06h", tx_slot, tx_tone, race_old, race_new));
+            end else begin
+                want = (race_frame >= 0 && frame_case[frame] > race_frame) ? race_new : race_old;
+                if (tx_tone != want)
+                    fail($sformatf("raced channel %0d tone %06h, expected %06h (case frame %0d)", tx_slot, tx_tone, want, frame_case[frame]));
+            end
+            tones_compared++;
+        end else if (index >= 0 && frame_case[frame] >= 0 && tx_slot != skip_channel) begin
+            row = frame_case[frame] % tone_frames;
+            want = tones_mem[1 + row * CHECKED + index];
+            if (tx_tone !== want)
+                fail($sformatf("channel %0d of case frame %0d: tone %06h, expected %06h", tx_slot, frame_case[frame], tx_tone, want));
+            tones_compared++;
+        end else if (amplitude < AMPLITUDE_MIN || amplitude > AMPLITUDE_MAX) begin
+            fail($sformatf("channel %0d of RX frame %0d: tone %06h is not on the tone circle", tx_slot, frame, tx_tone));
+        end
+
+        if (tones_seen == 0)
+            first_tone_time = $realtime;
+        last_tone_time = $realtime;
+        tones_seen++;
+    endtask
+
+    always @(posedge tx_clk or negedge tx_clk) begin
+        tx_interval = $realtime - last_tx_edge;
+        if (last_tx_edge > 0.0 && rst_n) begin
+            if (tx_interval < 2.0 * period_a - 0.01)
+                fail($sformatf("tx_clk phase of %.3f ns", tx_interval));
+            if (tx_in_frame && tx_slot > 0
+                && (tx_interval > 2.0 * core_period(frame_plan[tx_rx_frame]) * 1.01
+                    || tx_interval < 2.0 * core_period(frame_plan[tx_rx_frame]) * 0.99))
+                fail($sformatf("tx_clk phase of %.3f ns inside a TX frame", tx_interval));
+            if ($realtime - last_tx_change < TX_WINDOW && !in_window($realtime))
+                fail($sformatf("TX data changed %.3f ns before a tx_clk edge", $realtime - last_tx_change));
+        end
+        last_tx_edge = $realtime;
+
+        if (rst_n) begin
+            flux_queue.push_back(tx_flux);
+            flux_pending++;
+
+            if (tx_frame) begin
+                if (tx_in_frame && frame_class(tx_rx_frame) == REQUIRED)
+                    fail($sformatf("TX frame of RX frame %0d cut at slot %0d", tx_rx_frame, tx_slot));
+                tx_start_frame();
+            end else if (tx_in_frame && tx_tone == '0) begin
+                if (frame_class(tx_rx_frame) == REQUIRED)
+                    fail($sformatf("hole in the TX frame of RX frame %0d at slot %0d", tx_rx_frame, tx_slot));
+                tx_in_frame = 0;
+            end
+
+            if (tx_in_frame) begin
+                tx_check_tone();
+                tx_slot++;
+                if (tx_slot == CHANNELS) begin
+                    frame_done[tx_rx_frame] = 1'b1;
+                    tx_in_frame = 0;
+                end
+            end else if (tx_tone != '0) begin
+                fail($sformatf("tx_tone %06h between frames", tx_tone));
+            end
+        end else begin
+            tx_in_frame = 0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Flux record parser
+    // ------------------------------------------------------------------------
+
+    int records_parsed = 0;
+    int flux_words_compared = 0;
+    int records_cut = 0;
+
+    function automatic logic [31:0] expected_header(input int record);
+        return flux_mem[2 + record * (CHECKED + 1)];
+    endfunction
+
+    task automatic flux_take(input int slots, output logic [31:0] value);
+        value = '0;
+        wait (flux_pending >= slots);
+        for (int n = 0; n < slots; n++)
+            value = {value[29:0], flux_queue.pop_front()};
+        flux_pending -= slots;
+    endtask
+
+    // At a word boundary of a record that the model ends early: 0 for a
+    // word, 1 for the next header at once, 2 for idle slots first
+    function automatic int boundary_kind(input logic [31:0] header);
+        logic [31:0] bits;
+        bit zeros;
+        for (int j = 0; j < 12; j++) begin
+            zeros = 1'b1;
+            for (int n = 0; n < j; n++)
+                if (flux_queue[n] != 2'b00)
+                    zeros = 1'b0;
+            if (!zeros)
+                break;
+            bits = '0;
+            for (int n = 0; n < 16; n++)
+                bits = {bits[29:0], flux_queue[j + n]};
+            if (bits == header)
+                return j == 0 ? 1 : 2;
+        end
+        for (int n = 0; n < 12; n++)
+            if (flux_queue[n] != 2'b00)
+                return 0;
+        return 2;
+    endfunction
+
+    initial begin : flux_parser
+        logic [31:0] header;
+        logic [31:0] word;
+        logic [31:0] want;
+        int kind;
+        int index;
+        int words;
+        forever begin
+            wait (flux_pending >= 1);
+            if (flux_queue[0] == 2'b00) begin
+                void'(flux_queue.pop_front());
+                flux_pending--;
+                continue;
+            end
+            forever begin
+                flux_take(16, header);
+                if (records_parsed >= record_count) begin
+                    fail($sformatf("unexpected flux record with header %08h", header));
+                    records_parsed++;
+                    break;
+                end
+                want = expected_header(records_parsed);
+                if (header != want)
+                    fail($sformatf("flux header %08h, expected %08h (record %0d)", header, want, records_parsed));
+                kind = 0;
+                words = 0;
+                for (int k = 0; k < CHANNELS; k++) begin
+                    if (k > 0 && records_parsed + 1 < record_count && expected_header(records_parsed + 1)[0]) begin
+                        wait (flux_pending >= 28);
+                        kind = boundary_kind(expected_header(records_parsed + 1));
+                        if (kind != 0) begin
+                            if (ramps_sent <= records_parsed + 1)
+                                fail($sformatf("flux record %0d ended before the next ramp frame", records_parsed));
+                            break;
+                        end
+                    end
+                    flux_take(12, word);
+                    words++;
+                    index = checked_index(k);
+                    if (index >= 0) begin
+                        want = flux_mem[2 + records_parsed * (CHECKED + 1) + 1 + index];
+                        if (word[23:0] != want[23:0])
+                            fail($sformatf("flux word %0d of record %0d: %06h, expected %06h", k, records_parsed, word[23:0], want[23:0]));
+                        flux_words_compared++;
+                    end
+                end
+                if (words < CHANNELS)
+                    records_cut++;
+                records_parsed++;
+                if (kind != 1)
+                    break;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // SPI host, mode 0
+    // ------------------------------------------------------------------------
+
+    logic [15:0] ctrl = '0;
+    logic [15:0] wdata_shadow [0:2];
+    logic [11:0] addr_shadow;
+    bit          shadow_known [0:3];
+
+    // bits = 32 for a whole transaction; fewer aborts it with spi_cs_n high
+    // after that many rising edges.
+    task automatic spi(input logic read, input logic [6:0] address, input logic [15:0] data,
+                       output logic [15:0] value, input int bits = 32);
+        logic [31:0] word;
+        logic        early;
+        word = {read, address, 8'h00, data};
+        value = '0;
+        spi_cs_n = 1'b0;
+        spi_mosi = word[31];
+        #(SCK_HALF);
+        for (int n = 0; n < bits; n++) begin
+            spi_sck = 1'b1;
+            if (n >= 16)
+                value = {value[14:0], spi_miso};
+            else if (spi_miso !== 1'b0)
+                fail($sformatf("spi_miso high in bit %0d of the command", n));
+            if (n > 0 && spi_miso !== early)
+                fail($sformatf("spi_miso moved within %0.0f ns of the rising edge", SCK_HALF - MISO_VALID));
+            #(SCK_HALF);
+            spi_sck = 1'b0;
+            #(MOSI_DELAY);
+            if (n < 31)
+                spi_mosi = word[30 - n];
+            #(MISO_VALID - MOSI_DELAY);
+            early = spi_miso;
+            #(SCK_HALF - MISO_VALID);
+        end
+        spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+        if (!read && value != 16'h0000)
+            fail($sformatf("spi_miso carried %04h during a write", value));
+        #(2.0 * SCK_HALF);
+        if (spi_miso !== 1'b0)
+            fail("spi_miso high with spi_cs_n high");
+    endtask
+
+    task automatic reg_write(input logic [6:0] address, input logic [15:0] data);
+        logic [15:0] unused;
+        spi(1'b0, address, data, unused);
+        if (address >= REG_WDATA0 && address <= REG_WDATA0 + 2) begin
+            wdata_shadow[address - REG_WDATA0] = data;
+            shadow_known[address - REG_WDATA0] = 1'b1;
+        end
+        if (address == REG_HOST_ADDR) begin
+            addr_shadow = data[11:0];
+            shadow_known[3] = 1'b1;
+        end
+        if (address == REG_CTRL)
+            ctrl = data;
+    endtask
+
+    task automatic reg_read(input logic [6:0] address, output logic [15:0] value);
+        spi(1'b1, address, 16'h0000, value);
+    endtask
+
+    task automatic reg_expect(input logic [6:0] address, input logic [15:0] mask, input logic [15:0] want,
+                              input string what);
+        logic [15:0] value;
+        reg_read(address, value);
+        if ((value & mask) != (want & mask))
+            fail($sformatf("%s: register %02h reads %04h, expected %04h", what, address, value & mask, want & mask));
+    endtask
+
+    // Start a transaction so that its last rising edge falls at a given time
+    task automatic wait_until(input real when);
+        if (when > $realtime)
+            #(when - $realtime);
+    endtask
+
+    function automatic real spi_end(input real start);
+        return start + SCK_HALF + 31.0 * 2.0 * SCK_HALF;
+    endfunction
+
+    task automatic host_setup(input int lane, input int sel, input int address, input logic [47:0] data);
+        logic [11:0] target;
+        target = {2'(lane), 2'(sel), 8'(address)};
+        if (target != addr_shadow || !shadow_known[3])
+            reg_write(REG_HOST_ADDR, {4'h0, target});
+        for (int n = 0; n < 3; n++)
+            if (data[16 * n +: 16] != wdata_shadow[n] || !shadow_known[n])
+                reg_write(REG_WDATA0 + 7'(n), data[16 * n +: 16]);
+    endtask
+
+    task automatic host_write(input int lane, input int sel, input int address, input logic [47:0] data);
+        host_setup(lane, sel, address, data);
+        reg_write(REG_HOST_CMD, 16'h0003);
+    endtask
+
+    task automatic host_read(input int lane, input int sel, input int address, output logic [47:0] data);
+        logic [15:0] part;
+        logic [11:0] target;
+        target = {2'(lane), 2'(sel), 8'(address)};
+        if (target != addr_shadow || !shadow_known[3])
+            reg_write(REG_HOST_ADDR, {4'h0, target});
+        reg_write(REG_HOST_CMD, 16'h0001);
+        data = '0;
+        for (int n = 0; n < (sel == 2 ? 3 : 2); n++) begin
+            reg_read(REG_RDATA0 + 7'(n), part);
+            data[16 * n +: 16] = part;
+        end
+    endtask
+
+    // Only CTRL has a stated reset value, so the host registers are
+    // written before their first use after every rst_n.
+    task automatic spi_reset_shadows();
+        ctrl = '0;
+        addr_shadow = '0;
+        for (int n = 0; n < 4; n++)
+            shadow_known[n] = 1'b0;
+        for (int n = 0; n < 3; n++)
+            wdata_shadow[n] = '0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Common steps
+    // ------------------------------------------------------------------------
+
+    task automatic load_case(input string name);
+        case_name = name;
+        $readmemh("tests/cases/samples.hex", samples_mem);
+        $readmemh({"tests/cases/", name, "_init.hex"}, init_mem);
+        $readmemh({"tests/cases/", name, "_frames.hex"}, frames_mem);
+        $readmemh({"tests/cases/", name, "_tones.hex"}, tones_mem);
+        $readmemh({"tests/cases/", name, "_flux.hex"}, flux_mem);
+        init_count   = int'(init_mem[0]);
+        frame_count  = int'(frames_mem[0]);
+        tone_frames  = int'(tones_mem[0]);
+        record_count = int'(flux_mem[0]);
+    endtask
+
+    // Pins settle from the opposite level, so that every asynchronous reset
+    // (rst_n, and the SPI bit logic's reset while spi_cs_n is high) sees an
+    // edge. A reset held from time zero is never applied in simulation.
+    task automatic chip_reset();
+        #(1.0);
+        spi_cs_n = 1'b1;
+        #(1.0);
+        rst_n = 1'b0;
+        #(200.0 + $urandom_range(0, 10000) / 1000.0);
+        rst_n = 1'b1;
+        spi_reset_shadows();
+    endtask
+
+    task automatic load_state();
+        logic [59:0] entry;
+        for (int n = 1; n <= init_count; n++) begin
+            entry = init_mem[n];
+            host_write(int'(entry[59:58]), int'(entry[57:56]), int'(entry[55:48]), entry[47:0]);
+        end
+    endtask
+
+    // Open RX and start the schedule once no stray frame can be taken
+    task automatic open_rx(input logic [15:0] flags, input int forbid);
+        stray_frames = 1'b0;
+        wait (rx_pending == 0);
+        #(1000.0);
+        reg_write(REG_CTRL, flags | CTRL_RX_ENABLE);
+        window_end[forbid] = $realtime;
+        #(1500.0);
+        schedule_go = 1'b1;
+    endtask
+
+    task automatic startup(input int plan, input logic [15:0] flags);
+        int forbid;
+        forbid = open_window(FORBIDDEN, 0.0);
+        card_plan = plan;
+        stray_frames = 1'b1;
+        chip_reset();
+        #(300.0);
+        reg_expect(REG_ID, 16'hFFFF, 16'h7A3D, "ID after reset");
+        reg_expect(REG_CTRL, 16'h003F, 16'h0000, "CTRL after reset");
+        if (plan) begin
+            reg_write(REG_CTRL, CTRL_PLAN);
+            reg_expect(REG_STATUS, 16'h0003, 16'h0001, "plan B taken while RX is closed");
+        end
+        load_state();
+        check_state();
+        reg_expect(REG_STATUS, 16'h000C, 16'h0000, "STATUS with RX closed");
+        open_rx(flags | (plan ? CTRL_PLAN : 16'h0000), forbid);
+    endtask
+
+    // Read back the last words written, lane registers included
+    task automatic check_state();
+        logic [59:0] entry;
+        logic [47:0] data;
+        logic [47:0] mask;
+        for (int n = init_count - 1; n <= init_count; n++) begin
+            entry = init_mem[n];
+            mask = (entry[57:56] == 2'd2) ? 48'hFFFF_FFFF_FFFF
+                 : (entry[57:56] == 2'd3) ? 48'h0000_0000_FFFF : 48'h0000_FFFF_FFFF;
+            host_read(int'(entry[59:58]), int'(entry[57:56]), int'(entry[55:48]), data);
+            if (data != (entry[47:0] & mask))
+                fail($sformatf("host read of lane %0d sel %0d word %0d: %012h, written %012h",
+                               entry[59:58], entry[57:56], entry[55:48], data, entry[47:0] & mask));
+        end
+    endtask
+
+    task automatic wait_schedule_done();
+        int last;
+        wait (schedule_pushed >= frame_count && rx_pending == 0);
+        last = rx_frames - 1;
+        fork
+            wait (frame_done[last] || (!tx_in_frame && last_matched == last && frame_class(last) != REQUIRED));
+            #(20000.0);
+        join_any
+        disable fork;
+        if (!frame_done[last])
+            fail($sformatf("last RX frame %0d did not come out whole", last));
+        for (int g = last_matched + 1; g <= last; g++)
+            if (frame_class(g) == REQUIRED)
+                fail($sformatf("RX frame %0d never came out", g));
+    endtask
+
+    task automatic wait_flux_done();
+        fork
+            wait (records_parsed >= record_count && flux_pending < 4);
+            #(200000.0);
+        join_any
+        disable fork;
+        if (records_parsed != record_count)
+            fail($sformatf("%0d flux records parsed, %0d expected", records_parsed, record_count));
+        if (record_count > 0)
+            reg_expect(REG_FLUX_COUNT, 16'hFFFF, 16'(flux_mem[1]), "FLUX_COUNT");
+    endtask
+
+    task automatic finish_run();
+        $display("tones seen %0d, compared %0d, flux records %0d (%0d cut), flux words compared %0d",
+                 tones_seen, tones_compared, records_parsed, records_cut, flux_words_compared);
+        $display("worst loop latency %.2f core cycles", worst_latency);
+        if (tones_seen == 0)
+            fail("no tone came out");
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+
+    task automatic run_traffic(input int plan);
+        startup(plan, CTRL_FLUX_ENABLE);
+        wait_schedule_done();
+        wait_flux_done();
+    endtask
+
+    task automatic run_workload();
+        real throughput;
+        fork
+            begin
+                wait (rx_case_frames == 10);
+                reg_expect(REG_STATUS, 16'h000C, 16'h0004, "STATUS.rx_in_frame under sustained traffic");
+            end
+        join_none
+        run_traffic(0);
+        reg_expect(REG_STATUS, 16'h000C, 16'h0000, "STATUS after the traffic");
+        throughput = (tones_seen - 1) / ((last_tone_time - first_tone_time) / 1000.0);
+        $display("FIGURE throughput_msps %.2f", throughput);
+        $display("FIGURE loop_latency_cycles %.2f", worst_latency);
+        $display("FIGURE cycles %0d", int'($realtime / period_a));
+        if (tones_seen != frame_count * CHANNELS)
+            fail($sformatf("%0d tones out for %0d samples in", tones_seen, frame_count * CHANNELS));
+    endtask
+
+    // Gaps move the rx_clk phase by a random part of a core period
+    task automatic run_gaps(input int plan);
+        fork
+            forever begin
+                @(rx_frame_started);
+                rx_phase_step = $urandom_range(1, 999) / 1000.0 * core_period(card_plan);
+            end
+        join_none
+        run_traffic(plan);
+    endtask
+
+    task automatic run_plan_switch();
+        logic [19:0] row;
+        logic [19:0] next;
+        int markers;
+        real arm_end;
+        real last_channel_time;
+        startup(1, CTRL_FLUX_ENABLE);
+        markers = 0;
+        for (int m = 0; m < frame_count; m++) begin
+            row = frames_mem[1 + m];
+            next = (m + 1 < frame_count) ? frames_mem[2 + m] : row;
+            if (!row[17])
+                continue;
+            if (next[18] == row[18]) begin
+                markers++;
+                continue;
+            end
+
+            // arm anywhere from two frames before the marker frame to 1 us
+            // before its last transfer
+            wait (rx_case_frames >= m - 1);
+            last_channel_time = frame_start[case_frame_global[m - 2]]
+                                + (3 * CHANNELS - 1) * 2.0 * core_period(card_plan);
+            arm_end = $realtime + 3200.0
+                      + $urandom_range(0, 1000) / 1000.0 * (last_channel_time - 1100.0 - $realtime - 3400.0);
+            wait_until(arm_end - 3150.0);
+            reg_write(REG_CTRL, CTRL_RX_ENABLE | CTRL_FLUX_ENABLE | CTRL_ARM | (next[18] ? CTRL_PLAN : 16'h0));
+            if ($realtime > last_channel_time - 1000.0)
+                fail("arm write ended too late for the marker");
+            if ($realtime + 3400.0 < last_channel_time)
+                reg_expect(REG_STATUS, 16'h0002, 16'h0002, "STATUS.armed before the marker");
+
+            wait (rx_case_frames >= m + 2);
+            ctrl = CTRL_RX_ENABLE | CTRL_FLUX_ENABLE | (next[18] ? CTRL_PLAN : 16'h0);
+            reg_expect(REG_STATUS, 16'h0003, {14'h0, 1'b0, next[18]}, $sformatf("STATUS after switch at frame %0d", m));
+            reg_expect(REG_CTRL, 16'h003F, ctrl, "CTRL.arm cleared by the switch");
+        end
+        wait_schedule_done();
+        reg_expect(REG_STATUS, 16'hFF01, {8'(markers), 7'h0, frames_mem[frame_count][18]}, "STATUS marker count");
+        wait_flux_done();
+    endtask
+
+    // Resets hit the frame in flight at channel 0, 255 or 511
+    localparam int POSITIONS [3] = '{0, 255, 511};
+
+    task automatic run_reset_chip();
+        logic [15:0] value;
+        int near;
+        int forbid;
+        schedule_loop = 1'b1;
+        startup(0, 16'h0000);
+        #(8000.0);
+        for (int event_number = 0; event_number < 3; event_number++) begin
+            wait_channel(POSITIONS[event_number]);
+            near = open_window(OPTIONAL, $realtime - 600.0);
+            rst_n = 1'b0;
+            forbid = open_window(FORBIDDEN, $realtime + 1.0);
+            window_end[near] = $realtime + 1.0;
+            #(50.0 + $urandom_range(0, 150));
+            rst_n = 1'b1;
+            spi_reset_shadows();
+
+            // first transaction after reset is a write, then its read-back
+            reg_write(REG_WDATA0 + 2, 16'hC35A);
+            reg_expect(REG_WDATA0 + 2, 16'hFFFF, 16'hC35A, "write in the first transaction after rst_n");
+            reg_expect(REG_CTRL, 16'h003F, 16'h0000, "CTRL after rst_n");
+            reg_expect(REG_STATUS, 16'h0003, 16'h0000, "STATUS after rst_n");
+            if (event_number == 0) begin
+                reg_write(7'h0C, 16'hFFFF);
+                reg_write(7'h7F, 16'hFFFF);
+                reg_expect(7'h0C, 16'hFFFF, 16'h0000, "unused address 0C");
+                reg_expect(7'h7F, 16'hFFFF, 16'h0000, "unused address 7F");
+                reg_expect(REG_CTRL, 16'h003F, 16'h0000, "CTRL after writes to unused addresses");
+            end
+            #(4000.0);
+            reg_write(REG_CTRL, CTRL_RX_ENABLE);
+            window_end[forbid] = $realtime;
+            void'(open_window(OPTIONAL, $realtime));
+            window_end[windows - 1] = $realtime + 1500.0;
+            #(3.0 * CHANNELS * 2.0 * period_a);
+        end
+        schedule_stop = 1'b1;
+        wait_schedule_done();
+    endtask
+
+    // Each reset bit set at a channel and cleared so that the clearing
+    // write ends on the flag of a later frame.
+    task automatic pulse_reset(input logic [15:0] bit_mask, input int position);
+        real set_end;
+        real clear_end;
+        int near;
+        int forbid;
+        wait_channel(position);
+        set_end = $realtime + CHANNELS * 2.0 * period_a;
+        clear_end = frame_start[rx_frames - 1] + (position >= 256 ? 3.0 : 2.0) * CHANNELS * 2.0 * period_a;
+        wait_until(set_end - 3150.0);
+        near = open_window(OPTIONAL, set_end - 600.0);
+        reg_write(REG_CTRL, ctrl | bit_mask);
+        forbid = open_window(FORBIDDEN, $realtime + 300.0);
+        window_end[near] = $realtime + 300.0;
+        wait_until(clear_end - 3150.0);
+        reg_write(REG_CTRL, ctrl & ~bit_mask);
+        window_end[forbid] = $realtime;
+        void'(open_window(OPTIONAL, $realtime));
+        window_end[windows - 1] = $realtime + 1500.0;
+        reg_expect(REG_CTRL, 16'h003F, ctrl, "CTRL just after the reset bit cleared");
+        #(2.0 * CHANNELS * 2.0 * period_a);
+    endtask
+
+    task automatic run_reset_parts();
+        logic [15:0] value;
+        schedule_loop = 1'b1;
+        startup(0, 16'h0000);
+        #(8000.0);
+        for (int n = 0; n < 3; n++)
+            pulse_reset(CTRL_RX_RESET, POSITIONS[n]);
+        for (int n = 0; n < 3; n++)
+            pulse_reset(CTRL_CORE_RESET, POSITIONS[n]);
+
+        // an aborted write of both reset bits and RX closed has no effect
+        for (int n = 0; n < 3; n++) begin
+            wait_channel(POSITIONS[n]);
+            spi(1'b0, REG_CTRL, CTRL_RX_RESET | CTRL_CORE_RESET, value, (n == 0) ? 31 : (n == 1) ? 20 : 8);
+            reg_expect(REG_CTRL, 16'h003F, ctrl, "CTRL after an aborted write");
+            #(2.0 * CHANNELS * 2.0 * period_a);
+        end
+        schedule_stop = 1'b1;
+        wait_schedule_done();
+    endtask
+
+    task automatic run_host_race();
+        logic [63:0] entry;
+        logic [47:0] data;
+        logic [15:0] value;
+        int episodes;
+        int words;
+        int lane;
+        int local_channel;
+        int offset;
+        int frame;
+        real visit;
+        $readmemh("tests/cases/host_race.hex", race_mem);
+        episodes = int'(race_mem[0]);
+        words = int'(race_mem[episodes + 2]);
+        schedule_loop = 1'b1;
+        startup(0, 16'h0000);
+
+        // tone phase of channel 257, written at every fourth cycle offset
+        // from 48 before to 96 after its capture
+        race_channel = 257;
+        lane = race_channel % 4;
+        local_channel = race_channel / 4;
+        race_old = race_mem[1][23:0];
+        race_new = race_old;
+        reg_write(REG_HOST_ADDR, {4'h0, 2'(lane), 2'd0, 8'(local_channel)});
+        for (int e = 1; e <= episodes; e++) begin
+            entry = race_mem[1 + e];
+            reg_write(REG_WDATA0 + 1, entry[39:24]);
+            offset = -48 + 4 * (e - 1);
+            frame = rx_case_frames + 1;
+            wait (rx_case_frames > frame - 1);
+            visit = frame_start[rx_frames - 1] + (CHANNELS + race_channel) * 2.0 * period_a;
+            wait_until(visit + offset * period_a - 3150.0);
+            race_old = race_new;
+            race_new = entry[23:0];
+            race_frame = frame;
+            reg_write(REG_HOST_CMD, 16'h0003);
+            if (e % 2)
+                reg_expect(REG_HOST_CMD, 16'h0001, 16'h0000, "HOST_CMD.busy after a write");
+            if (e % 2 == 0) begin
+                visit = visit + CHANNELS * 2.0 * period_a;
+                wait_until(visit + offset * period_a / 2.0 - 3150.0);
+                reg_write(REG_HOST_CMD, 16'h0001);
+                reg_expect(REG_RDATA0 + 1, 16'hFFFF, entry[39:24], "tone phase read across a visit");
+                reg_expect(REG_RDATA0, 16'hFFFF, 16'h0000, "tone phase low half");
+            end
+            wait (rx_case_frames > frame + 1);
+        end
+        $display("raced tone phase: %0d writes taken by the visit, %0d after it", race_early, race_late);
+
+        // lane-rewritten words of channel 258, read back after the next visit
+        skip_channel = 258;
+        lane = skip_channel % 4;
+        for (int n = 0; n < words; n++) begin
+            entry = race_mem[episodes + 3 + n];
+            host_setup(lane, int'(entry[57:56]), int'(entry[55:48]), entry[47:0]);
+            offset = -20 + 12 * (n / 4);
+            frame = rx_case_frames + 1;
+            wait (rx_case_frames > frame - 1);
+            visit = frame_start[rx_frames - 1] + (CHANNELS + skip_channel) * 2.0 * period_a;
+            wait_until(visit + offset * period_a - 3150.0);
+            reg_write(REG_HOST_CMD, 16'h0003);
+            wait (rx_case_frames > frame + 1);
+            host_read(lane, int'(entry[57:56]), int'(entry[55:48]), data);
+            if (data != entry[47:0])
+                fail($sformatf("word %02h of sel %0d lane %0d reads %012h after a write of %012h at offset %0d",
+                               entry[55:48], entry[57:56], lane, data, entry[47:0], offset));
+        end
+        schedule_stop = 1'b1;
+        wait_schedule_done();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------------
+
+    initial begin : main
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("plan=%s", plan_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_a));
+        void'($urandom(seed));
+        phase_a  = $urandom_range(0, 7000) / 1000.0;
+        phase_b  = $urandom_range(0, 8900) / 1000.0;
+        phase_rx = $urandom_range(100, 29000) / 1000.0;
+        seeded = 1'b1;
+        spi_reset_shadows();
+        for (int g = 0; g < MAX_FRAMES; g++) begin
+            frame_done[g] = 1'b0;
+            frame_seen[g] = 1'b0;
+        end
+
+        case (test)
+            "workload":    begin load_case("workload");                run_workload(); end
+            "gaps":        begin load_case({"gaps_", plan_name});      run_gaps(plan_name == "b"); end
+            "ramps":       begin load_case("ramps");                   run_traffic(0); end
+            "plan_switch": begin load_case("plan_switch");             run_plan_switch(); end
+            "reset_chip":  begin load_case("frozen");                  run_reset_chip(); end
+            "reset_parts": begin load_case("frozen");                  run_reset_parts(); end
+            "host_race":   begin load_case("frozen");                  run_host_race(); end
+            default:       fail({"unknown test ", test});
+        endcase
+        finish_run();
+    end
+
+    initial begin : watchdog
+        #(6.0e6);
+        $display("BENCH FAIL: watchdog after 6 ms");
+        $finish;
+    end
+
+endmodule
