@@ -91,7 +91,9 @@ Each lane keeps a 16-bit ramp phase ``rho``, reset to zero. At every
 sample of local channel 0 (the first sample of the lane's frame), before
 that sample is processed, ``rho`` becomes 0 if the frame carries a ramp
 reset, and ``rho + RAMP_STEP`` (mod 2^16) otherwise. All channels of a
-frame use the same ``rho``.
+frame use the same ``rho``. RAMP_STEP is read when the sample of local
+channel 0 reaches the lane, so a write takes effect from the next frame
+that starts after it.
 
 The ramp cosine and sine are read from a 64-step table. With
 ``k = rho[15:10]``, ``q = k[5:4]`` and ``j = k[3:0]``::
@@ -199,18 +201,40 @@ its writes within a later 8-cycle window, so two samples never meet on a
 port. On the two-port macros port A only reads and port B only writes,
 with the bit mask tied to all ones. The host and the flux framer use
 cycles that the data path leaves idle, and a host or framer access never
-targets the word that the other port touches in that cycle.
+targets the word that the other port touches in that cycle. The data path
+reads a channel's words 2 and 4 cycles after its ``smp_valid`` and writes
+them back 9 cycles (tone phase and frequency offset), 11 (projection
+sums), 13 (coefficients) and 15 cycles (flux word, ramp frames only)
+after it. When the host and the flux framer are ready for the track SRAM
+in the same cycle, the framer goes first.
 
 The tone of a sample leaves the lane a fixed number of cycles after the
 sample enters, at most 20 at every value of ``SHARE``. ``SHARE`` (4 to 8,
 default 8) is the number of cycles over which the lane's multipliers and
-CORDIC stages are reused for one sample.
+CORDIC stages are reused for one sample. The lane latency that follows
+from it is listed below.
 
-A host write to a word that the lane itself rewrites (tone phase,
-frequency offset, coefficients, projection sums, flux word) is held while
-that channel is in flight, so it takes effect at the channel's next visit
-and is never overwritten by the write-back of the visit in flight. A host
-read returns the word as last written, by the lane or by the host.
+=========  ==============================  ==========================
+SHARE      CORDIC iterations per cycle     Latency, smp_valid to
+                                           tone_valid
+=========  ==============================  ==========================
+4, 5       3                               12 cycles
+6, 7, 8    2                               14 cycles
+=========  ==============================  ==========================
+
+The arctangent unit has its own clock gate, which is open only for the
+samples of a ramp frame.
+
+Every host access to a channel's words (``host_sel`` 0 to 2), reads and
+base-frequency writes included, waits while that channel is in flight,
+from the cycle of its ``smp_valid`` to its last write 15 cycles later. A
+write therefore takes effect at the channel's next visit and is never
+overwritten by the write-back of the visit in flight, and a read made
+while the channel is in flight returns the word after that visit's
+write-back. A host read returns the word as last written, by the lane or
+by the host. Accesses to the lane registers (``host_sel`` 3) do not wait.
+GAIN and RAMP_STEP take effect at once, so a sample in flight can use the
+old kf with the new kh.
 
 4 Top function
 ==============
@@ -228,6 +252,28 @@ and the next ``rx_frame``. Transfers in a gap are ignored. ``rx_ramp`` with
 (section 4.5); ``rx_ramp`` without ``rx_frame`` on any other transfer has
 no effect.
 
+The RX writer takes exactly 512 transfers from each ``rx_frame`` and
+ignores ``rx_frame`` inside a frame. It writes only frame transfers into
+the 16-entry FIFO, in pairs of a rising-edge transfer and the
+falling-edge transfer after it, and tags each half of an entry as empty,
+data, first channel after a gap, or first channel with no gap before it.
+The writer looks at the RX open state (section 4.5) only when it sees
+``rx_frame``, so a frame that has started is received whole. When the
+FIFO is full the writer drops the rest of the frame, sets the overflow
+bit in STATUS and waits for the next ``rx_frame``.
+
+The dealer carries a frame that follows the last one with no gap straight
+on. Any other frame starts once its first FIFO entry has been visible in
+the core for 2 cycles, or for 4 when channel 0 is the entry's second
+half. The wait covers one cycle of synchronizer wander and the last entry
+of a marker frame, which is written on an rx_clk edge at the new rate. It
+is sized so that a frame that has started finds each later channel in the
+FIFO in time, and an assertion in the dealer checks that no frame has a
+hole. After a FIFO overflow the dealer deals what the FIFO holds of the
+cut frame, abandons it when the next frame's first entry arrives, and
+leaves two idle slots, so that no lane gets two samples less than 8
+cycles apart.
+
 4.2 TX
 ------
 
@@ -238,6 +284,12 @@ frame whatever the phase between rx_clk and the core clock and whatever
 the gap before the frame. Between frames ``tx_frame`` and ``tx_tone`` are
 zero. ``tx_clk`` is the core clock divided by four, with each edge at the
 centre of a TX slot, and the card samples TX on both its edges.
+
+A 16-entry FIFO of first-channel flags, written as samples are dealt and
+read as tones return, pairs each tone with its ``tx_frame`` bit for any
+lane latency. Each tone is offered to the TX output registers for two
+core cycles, so exactly one launch edge takes it whatever the parity of
+the lane latency.
 
 4.3 Flux record
 ---------------
@@ -260,6 +312,16 @@ in the ramp frame. A record is 12,320 bits (12.03 frames). With a ramp
 period of 13 frames or more every record is sent whole. A ramp reset that
 comes sooner ends the record in progress after its current word, and the
 next record's header has the overrun bit set.
+
+A record starts in the first TX slot that begins at least 128 core cycles
+after channel 0 of the ramp frame is dealt to the lanes, which leaves the
+lanes time to write the first flux words. The framer reads each word from
+its lane while the previous one is sent. CTRL.flux_enable is looked at
+only when a record is due, so a record that comes due with it at 0 is
+skipped and clearing it does not stop a record in progress. A ramp reset
+during the header ends the record after the header. The ramp count is
+cleared by ``rst_n`` and CTRL.core_reset and also counts skipped records,
+so the first ramp frame after a reset gives a count of 1.
 
 4.4 SPI registers
 -----------------
@@ -300,11 +362,18 @@ Address  Name          Type  Fields
 Reads of unused addresses return zero and writes to them are ignored.
 After reset CTRL is zero: plan A, RX closed, flux records off.
 
+On a read the register is sampled in the core once the address has been
+received, about three core cycles after the eighth rising edge. A go
+while a host access is busy, or while CTRL.core_reset holds the lanes in
+reset, is ignored. Only the lane field of HOST_ADDR is latched at the go.
+The other fields and the write data are used from the registers until the
+access ends, so they must not be written while busy is 1.
+
 4.5 Plan switch
 ---------------
 
-While ``rx_enable`` is 0 the chip discards every RX transfer, and a
-write of CTRL.plan moves the clock mux at once, without a marker. While
+While RX is closed the writer starts no frame, and a write of CTRL.plan
+moves the clock mux without a marker. While
 ``rx_enable`` is 1 the plan changes only through the marker. The host
 writes CTRL with the new plan and ``arm`` set. The card then sends the
 marker on the last transfer of its last frame in the old plan, changes
@@ -313,6 +382,19 @@ before the next ``rx_frame``. The armed chip deals no sample after that
 frame, waits until the frame's last tone has been launched, switches the
 mux, clears ``arm`` and resumes with the next ``rx_frame``. A marker while
 not armed is counted in STATUS and ignored.
+
+RX opens only when the active plan equals CTRL.plan or a switch is armed,
+and it stays open until ``rx_enable`` is cleared. With RX closed a plan
+write moves the mux once the RX writer has confirmed the close and the
+FIFO, dealer and merge are empty, so one write of plan B with
+``rx_enable`` set switches first and then opens RX. With RX open and no
+switch armed a plan write does not move the mux. An armed marker always
+switches and clears ``arm``, even when the plan is unchanged, and the
+count of ignored markers saturates at 255. The design assumes that rx_clk
+keeps running, at the new rate, straight after a marker. If the card
+stops rx_clk while RX is open, the writer cannot confirm a later close
+and a plan write waits for rx_clk to run again. Setting CTRL.rx_reset in
+the same write releases it.
 
 4.6 Resets
 ----------
@@ -328,6 +410,14 @@ and SRAM contents survive both bits. After any reset the RX writer
 discards transfers up to the next ``rx_frame``, and TX stays silent until
 the first whole frame. No port accepts a transfer while the logic behind
 it is in reset.
+
+CTRL.core_reset also resets the RX path as rx_reset does, whole FIFO
+included. It clears the lanes' ramp phases and lane registers and the
+framer's ramp count, and it abandons a host access in progress. The
+tx_clk divider is reset only by ``rst_n``, so tx_clk keeps running through
+both bits. CTRL, HOST_ADDR, the HOST_WDATA and HOST_RDATA registers,
+FLUX_COUNT, the FIFO overflow bit, the marker count and the active plan
+survive both bits.
 
 5 Lane ports
 ============
@@ -371,3 +461,144 @@ outstanding; ``flux_valid`` follows within 16 cycles. ``host_req`` with
 its address, data and ``host_we`` is held until ``host_ack``, which comes
 within 64 cycles while samples flow at full rate. A host read of a 32-bit
 word returns it in ``host_rdata[31:0]`` with zeros above.
+
+The lane uses ``host_we``, ``host_sel``, ``host_addr`` and ``host_wdata``
+straight from the ports, so they must be stable from the rise of
+``host_req`` through the ``host_ack`` cycle, and in the cycle after
+``host_ack`` ``host_req`` must be low or carry a new request. A write to
+word 128 + c of u_sram_track stores ``host_wdata[23:0]`` with bits 31:24
+zero. Lane register words other than 0 and 1 read as zero and ignore
+writes.
+
+6 Clocks and modes
+==================
+
+The clocks are listed below by their constraint names, which every mode
+file uses.
+
+==============  ==============================  =========  =========  =======
+Clock           Source                          func_a     func_b     shift
+==============  ==============================  =========  =========  =======
+clk_a           pad ``clk_a``                   7.142 ns   7.142 ns   40.0 ns
+clk_b           pad ``clk_b``                   8.928 ns   8.928 ns   none
+rx_clk          pad ``rx_clk``                  28.568 ns  35.712 ns  none
+tx_clk          port ``tx_clk``, core / 4       28.568 ns  35.712 ns  none
+tx_clk_launch   divider register, core / 2      14.284 ns  17.856 ns  none
+spi_sck         pad ``spi_sck``                 100 ns     100 ns     none
+==============  ==============================  =========  =========  =======
+
+The core clock is the output of the glitch-free mux ``u_clkmux``. Each
+pad clock has an enable synchronizer in its own domain feeding an
+integrated clock gate, and an OR joins the two gated clocks. An enable
+rises only after the other gate's enable has fallen, so the core clock
+has no pulse shorter than the shorter phase of either pad clock. In
+func_a the OR input fed by the clk_b gate is held at 0 by case analysis
+and in func_b the input fed by the clk_a gate, so the core tree is timed
+as the active pad clock while both enable-to-gate checks stay in force.
+No clock groups are set between clk_a and clk_b. Setup uncertainty is
+0.2 ns in func_a and shift and 0.25 ns in func_b, and hold uncertainty is
+0.05 ns.
+
+Every crossing and asynchronous input is bounded by a maximum delay of at
+most 7.142 ns with the hold check removed: rx_clk to core through the
+Gray-pointer FIFO, spi_sck to core and back through a request with held
+data, clk_a and clk_b to the mux enables, and ``rst_n`` to one reset
+synchronizer per domain.
+
+In shift mode ``test_mode`` and ``scan_en`` are 1. Test clock muxes move
+every register of the rx_clk, spi_sck, clk_b and tx_clk_launch domains to
+clk_a, and the core mux is held on clk_a, so the whole chip shifts on
+clk_a at 25 MHz.
+
+7 Latency budget
+================
+
+Loop latency is counted from the rx_clk edge that captures a sample at
+the pins to the tx_clk edge at the centre of its tone's data window. The
+budget below must hold in both plans.
+
+====================================================  ===========
+Segment                                               Core cycles
+====================================================  ===========
+RX capture, pair write, pointer synchronizer, read    7
+Dealer to lane input register                         1
+Lane, sample in to tone out                           20
+Merge and TX output register                          2
+Wait for the TX slot                                  1
+Launch to the centred tx_clk edge                     1
+Margin, including synchronizer phase                  4
+Total                                                 36
+====================================================  ===========
+
+In the RTL the top's share is at most 13 cycles, 10 from the capturing
+rx_clk edge to ``smp_valid`` (dealer start wait included) and 3 from
+``tone_valid`` to the centred tx_clk edge, not counting the cycle of
+synchronizer wander that the margin holds. With the lane latencies of
+section 3.5 the loop latency is therefore at most 25 cycles at SHARE 4
+and 5 and 27 cycles at SHARE 6 to 8, and a 20-cycle lane would give 33.
+
+8 Floorplan
+===========
+
+The die is a rectangle with the pad ring and a core holding a 2x2 lane
+array split by a horizontal spine. North lanes have their pin edge on the
+south, south lanes are mirrored about the x axis and east lanes about the
+y axis, so every lane's pins face the spine and its SRAMs sit at its
+outer corner. Data flows west to east along the spine: RX capture at its
+west end near the RX pads, the clock mux, SPI slave and registers at its
+centre, and the TX output registers and the tx_clk divider at its east
+end. The clock, SPI, reset and test nets enter through the channel
+between ``u_lane2`` and ``u_lane3``.
+
+The lane size follows from 56% utilization at the start of placement,
+counted as standard cells, taps and macros over the lane area. The
+planning estimate is given below, with 20 um2 per cell after scan.
+
+=================================================  =====================
+Item                                               Size
+=================================================  =====================
+Lane cells, 17,000 x 20 um2                        340,000 um2
+Two 2P 256x32 (702.8 x 137.0 um), one 1P 256x48    263,400 um2
+(596.5 x 118.8 um)
+Lane at 56%                                        1,077,000 um2, about
+                                                   1,040 x 1,040 um
+Spine, 12,000 cells at 50%                         about 2,190 x 210 um
+Core, 40 um routing margin round the lanes         about 2,190 x 2,370 um
+Pad ring per side (70 um seal offset, 70 um bond   360 um
+pad, 180 um IO cell, 40 um ring gap)
+Die                                                about 2,910 x 3,090 um,
+                                                   aspect 1.06
+=================================================  =====================
+
+Plain channels between lanes, the spine aside, are at most 30 um. Inside
+a lane the SRAMs form a column against the outer edge. The two 2P macros
+face each other across a band of at least 60 um that holds their capture
+registers, input registers and hold delay cells, and the band is widened
+if its density passes 50%. The 1P macro faces the main logic region. The
+rest of the lane logic lies between the SRAM column and the pin edge and
+beside the column. The outline is fixed at RTL freeze from the lane's
+synthesized size.
+
+9 Power
+=======
+
+Lanes use Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins,
+and TopMetal1 straps that are the lane's supply pins. The top adds
+TopMetal2 straps across the core, TopMetal1 in the spine and channels,
+and a core ring fed by VDD and VSS pads on all four sides. Signal routing
+stops at Metal5 on both levels. The 3% static IR drop per rail is split
+as 1.0% inside the lane and 2.0% from the pads to the lane pins. The pad
+ring has eight pads each of VDD, VSS, IOVDD and IOVSS, one IO supply pair
+for every four of the 30 mA output drivers.
+
+10 Test
+=======
+
+Every register is a scan register, and every clock gate has a test
+enable driven by ``test_mode``. Each lane has four chains and the top has
+four, 20 in all, with scan_in on ``rx_data[19:0]`` and scan_out on
+``tx_tone[19:0]`` while ``test_mode`` is 1. No chain ends on a
+synchronizer's first stage, and lockup latches separate clock domains and
+clock edges. While ``test_mode`` is 1 every reset synchronizer passes the
+pad ``rst_n`` straight through, the CTRL reset bits reach no reset pin,
+and the SPI bit logic ignores ``spi_cs_n``.

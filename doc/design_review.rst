@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+==========================
+tamarin-frd design review
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by readers who had no part in
+it and were given only the requirements and the plan. They worked
+concrete cases through it (area and pin counts against the floorplan,
+timing budgets across boundaries and corners, clock and power plans, and
+the design's own hazards) and reported only faults that a case shows. A
+second reading of the plan and the requirements added R14 to R16. Each
+fault was fixed in the specification as stated below.
+
+2 Findings
+==========
+
+The findings, their fixes and the test or run that covers each are given
+in the following table. The last column names what has been run; a row
+that names a test still to be written says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rx_ramp`` on chip channel 0 reaches only u_lane0, so 384 channels
+       never reset their ramp phase or produce flux.
+     - high
+     - ``rx_ramp`` counts only with ``rx_frame``. The dealer latches it
+       and sends it with every sample of the frame, and each lane acts at
+       its local channel 0.
+     - Top testbench, ramp run: all 512 flux words update.
+   * - R2
+     - A one-transfer frame gap moves each lane's next sample by 2 cycles
+       against a fixed 8-cycle slot grid, so the loop latency reaches 38.
+     - high
+     - Samples reach lanes on even cycles. The lane schedule restarts
+       per sample, reads on even and writes on odd cycles, each within
+       an 8-cycle window. Host and framer use idle cycles.
+     - Top testbench, gap run (gaps of 1, 2, 3, 5 and 17), with the port
+       conflict assertion in frd_sram_2p.
+   * - R3
+     - A host write lands between a channel's read and write-back and is
+       overwritten, and a same-word access on the two ports of a 2P
+       macro returns undefined data.
+     - medium
+     - Host writes to lane-rewritten words are held while the channel
+       is in flight. Port A only reads and port B only writes, and no
+       access targets the word the other port touches in that cycle.
+     - Top testbench, host run (writes at offsets around the visit).
+   * - R4
+     - 512 words of 32 bits at one bit per core cycle take 16 frames, so
+       a ramp every 8 frames overwrites half a record.
+     - medium
+     - Record of a 32-bit header and 512 words of 24 bits (12.03
+       frames). Periods of 13 frames or more are carried whole, and a
+       sooner ramp ends the record and sets the overrun bit.
+     - Top testbench, ramp run (periods of 8, 13 and 32 frames).
+   * - R5
+     - In the frame after a ramp reset every channel needs an
+       arctangent, but the CORDIC is shared with the loop.
+     - medium
+     - The arctangent has its own CORDIC with one result per sample
+       period.
+     - Top testbench, ramp run (ramp every 8 frames, latency and flux).
+   * - R6
+     - The chip and the card switch plans at different frame
+       boundaries, so 102 surplus samples meet a 16-entry FIFO, or dead
+       time stretches tx_clk inside a frame.
+     - high
+     - In-band marker. The armed chip stops dealing, waits for the last
+       tone, then switches. The card leaves a gap of at least 24
+       transfers.
+     - Top testbench, switch run. The 20-switch netlist run is not yet
+       built.
+   * - R7
+     - Resetting one half of the RX FIFO shows the reader 21 entries or
+       moves five Gray bits at once, and a held reset resumes mid-frame.
+     - high
+     - Either reset bit resets the whole FIFO in both domains, the
+       writer waits for both halves, and transfers are discarded up to
+       the next ``rx_frame``.
+     - Top testbench, reset run (each reset alone, mid-traffic).
+   * - R8
+     - A spi_sck reset synchronizer needs two SCK edges to release, so
+       the first two bits after reset are lost.
+     - high
+     - The SPI bit logic is reset by ``rst_n`` and while ``spi_cs_n`` is
+       high. Registers live in the core domain.
+     - Top testbench, reset run (first transaction after ``rst_n``). The
+       four-state Icarus run is not yet built.
+   * - R9
+     - Case analysis on the mux select does not pass the enable
+       synchronizers, so clk_b reaches every core register in func_a.
+     - high
+     - Only the active clock reaches the core, by case analysis inside
+       the mux (see R15 for where the constant is set).
+     - Constraint check: no core endpoint is reached from clk_b in
+       func_a, nor from clk_a in func_b.
+   * - R10
+     - 10 pF on the 30 mA pad exceeds its Liberty capacitance and slew
+       limits.
+     - high
+     - Each output pad pin is listed as a macro pin with the board load
+       as its reason, held to its table range.
+     - Electrical check of the first routed top (not yet run).
+   * - R11
+     - The pad ring left out the 70 um bond pad, so the die was 60 um
+       short per axis and lane utilization would rise to 59%.
+     - high
+     - The die is the core plus 360 um per side.
+     - Top floorplan check in CI.
+   * - R12
+     - STA takes every core edge as a TX launch, so the hold check
+       against -4.0 ns fails on all 27 TX outputs.
+     - medium
+     - TX output registers run on ``tx_clk_launch`` (core divided by 2).
+     - Fast-corner hold to ``tx_tone`` in both functional modes (first
+       routed top, not yet run).
+   * - R13
+     - SRAM input hold of 0.85 to 1.05 ns at slow needs about two delay
+       cells on each used input, which neither the cell estimate nor the
+       60 um band included.
+     - medium
+     - One read and one write port with the mask tied, two delay cells
+       per input budgeted, band halo by script.
+     - Lane hold repair after the clock tree (not yet run).
+   * - R14
+     - The dealer can find the FIFO empty inside a frame when a pointer
+       is caught one core cycle late or channel 0 is the second half of
+       an entry after an odd gap. TX has no valid pin, so every later
+       tone lands on the wrong channel.
+     - high
+     - A frame is dealt only once enough of it is in the FIFO to cover
+       the synchronizer's phase, and the wait is charged to the latency
+       margin.
+     - Top testbench, gap run with odd gaps and several rx_clk phases,
+       and an assertion in the dealer.
+   * - R15
+     - Case analysis on the mux's gate enables removes the setup and hold
+       checks from each enable register to its clock gate, so a late
+       enable can clip a core clock pulse with every report clean.
+     - high
+     - Both enables stay free. In each functional mode the OR input fed
+       by the inactive gate is held at 0.
+     - Constraint check: enable-to-gate checks reported in both
+       functional modes.
+   * - R16
+     - After ``rst_n`` during plan B the mux returns to a fixed clock and
+       the chip accepts frames at the wrong rate, leaving holes or
+       overflowing the FIFO.
+     - high
+     - The mux resets to clk_a and RX stays closed until the host selects
+       the plan, which then moves the mux without a marker.
+     - Top testbench, switch run (reset during plan B).
