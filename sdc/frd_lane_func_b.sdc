@@ -47,49 +47,52 @@ set_load 0.05 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # Each path through a lane pin is split between the spine and the lane,
-# counted from the mean clock arrival at the lane registers. The spine takes
-# 60% and the lane keeps 40%. Host inputs are split evenly, because they
-# reach the SRAM controls through decode, hold delay cells and the macro's
-# 1.15 ns setup time. Minimum delays are zero, and the top times hold across
-# the boundary through the lane's views.
+# counted from the mean clock arrival at the lane registers. On inputs the
+# spine takes 40% and the lane keeps 60%, because the lane fans every sample
+# and host input out to its slot schedule and SRAM controls. On outputs the
+# spine takes 60% and the lane keeps 40%, because tones and flux words cross
+# the spine to the TX registers and the framer. The top's placed timing used
+# at most 42% of a plan A period into the lanes and 59% out of them. Minimum
+# delays are zero, and the top times hold across the boundary through the
+# lane's views.
 source /opt/signoff/sdc.tcl
 
-set outside [at_mean_arrival clk]
-set spine   [expr {0.6 * $period}]
-set half    [expr {0.5 * $period}]
+set outside   [at_mean_arrival clk]
+set spine_in  [expr {0.4 * $period}]
+set spine_out [expr {0.6 * $period}]
 
 # Sample in
 set sample_in [get_ports {smp_valid smp_chan[*] smp_data[*] smp_ramp}]
-set_input_delay {*}$outside -max $spine $sample_in
-set_input_delay {*}$outside -min 0.0    $sample_in
+set_input_delay {*}$outside -max $spine_in $sample_in
+set_input_delay {*}$outside -min 0.0       $sample_in
 
 # Tone out
 set tone_out [get_ports {tone_valid tone_data[*]}]
-set_output_delay {*}$outside -max $spine $tone_out
-set_output_delay {*}$outside -min 0.0    $tone_out
+set_output_delay {*}$outside -max $spine_out $tone_out
+set_output_delay {*}$outside -min 0.0        $tone_out
 
 # Flux word read
 set flux_in  [get_ports {flux_req flux_chan[*]}]
 set flux_out [get_ports {flux_valid flux_data[*]}]
-set_input_delay  {*}$outside -max $spine $flux_in
-set_input_delay  {*}$outside -min 0.0    $flux_in
-set_output_delay {*}$outside -max $spine $flux_out
-set_output_delay {*}$outside -min 0.0    $flux_out
+set_input_delay  {*}$outside -max $spine_in  $flux_in
+set_input_delay  {*}$outside -min 0.0        $flux_in
+set_output_delay {*}$outside -max $spine_out $flux_out
+set_output_delay {*}$outside -min 0.0        $flux_out
 
 # Host access
 set host_in  [get_ports {host_req host_we host_sel[*] host_addr[*] host_wdata[*]}]
 set host_out [get_ports {host_ack host_rdata[*]}]
-set_input_delay  {*}$outside -max $half  $host_in
-set_input_delay  {*}$outside -min 0.0    $host_in
-set_output_delay {*}$outside -max $spine $host_out
-set_output_delay {*}$outside -min 0.0    $host_out
+set_input_delay  {*}$outside -max $spine_in  $host_in
+set_input_delay  {*}$outside -min 0.0        $host_in
+set_output_delay {*}$outside -max $spine_out $host_out
+set_output_delay {*}$outside -min 0.0        $host_out
 
 # Reset, released by the top's synchronizer
-set_input_delay {*}$outside -max $spine [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0    [get_ports rst_n]
+set_input_delay {*}$outside -max $spine_in [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0       [get_ports rst_n]
 
 # Scan chains
-set_input_delay  {*}$outside -max $spine [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0    [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $spine [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0    [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max $spine_in  [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0        [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $spine_out [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0        [get_ports {scan_out[*]}]

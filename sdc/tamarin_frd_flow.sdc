@@ -10,24 +10,30 @@ create_clock -name clk_a -period 7.142 [get_ports clk_a]
 create_clock -name clk_b -period 8.928 [get_ports clk_b]
 
 # Plan A holds the OR input from the B gate at 0, so only clk_a reaches the
-# core. Both gate enables stay free to keep their enable-to-gate checks.
+# core. The timer passes a clock through an integrated gate whatever its
+# enable, so the constant sits after the gate, and both gate enables stay
+# free to keep their enable-to-gate checks.
 set_case_analysis 0 [get_pins u_clkmux.u_or.u_cell/B]
 
 # ----------------------------------------------------------------------------
 # TX clocks
 # ----------------------------------------------------------------------------
 
-# launch_q rises on every second core edge and clocks the TX output
-# registers. The clock is created after the test mux that passes it on.
+# Both TX clocks are counted from the core clock root at the OR of
+# u_clkmux. Synthesis names the divider registers after the nets they drive,
+# and the flow may buffer their outputs, so no register or net is named.
+
+# The launch register rises on every second core edge and clocks the TX
+# output registers. The clock is created after the test mux that passes it on.
 create_generated_clock -name tx_clk_launch \
-    -source [get_pins u_tx_div.launch_q*/CLK] -master_clock clk_a \
+    -source [get_pins u_clkmux.u_or.u_cell/X] -master_clock clk_a \
     -edges {1 3 5} [get_pins u_test_clocks.u_mux_txl.u_cell/X]
 
-# txclk_q toggles one core cycle after each launch edge, which puts every
-# tx_clk edge in the middle of its data window. The edge list gives the
-# timer that phase, which a plain division by four would not.
+# The tx_clk register toggles one core cycle after each launch edge, which
+# puts every tx_clk edge in the middle of its data window. The edge list
+# gives the timer that phase, which a plain division by four would not.
 create_generated_clock -name tx_clk \
-    -source [get_pins u_tx_div.txclk_q*/CLK] -master_clock clk_a \
+    -source [get_pins u_clkmux.u_or.u_cell/X] -master_clock clk_a \
     -edges {3 7 11} [get_ports tx_clk]
 
 # ----------------------------------------------------------------------------
@@ -141,14 +147,21 @@ set_false_path -hold                                -from [get_ports rst_n]
 # repair along with the functional ones. The test clock muxes then also put
 # clk_a on the RX, SPI and clk_b registers.
 
-# Test inputs, which change only between test steps and are held by case
-# analysis in every sign-off mode
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-set_false_path -hold                                -from [get_ports {test_mode scan_en}]
+# Both test inputs change only between test steps and are held by case
+# analysis in every sign-off mode. Each is bounded only to the pins it
+# steers: the registers' scan enables and reset pins, clock gate enables,
+# and the lanes' test, scan and reset pins. Their paths through the scan
+# output select to the TX pads and bond pads, and into the test clock muxes,
+# are static and stay untimed. Registers and gates are named as cells, so
+# that the bound still covers the scan enables that the flow adds after
+# synthesis, when it rewrites this file with the objects resolved.
+set test_ends [concat \
+    [all_registers] \
+    [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"] \
+    [get_pins {u_lane*/test_mode u_lane*/scan_en u_lane*/rst_n}]]
 
-# The scan output select at the TX pads matters only in shift mode, which
-# times those pins against clk_a with its own delays
-set_false_path -from [get_ports {test_mode scan_en}] -to [all_outputs]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to $test_ends
+set_false_path -hold                                -from [get_ports {test_mode scan_en}]
 
 # The RX and SPI pin budgets belong to their own clocks. Paired with clk_a on
 # the test clock path they bind only in shift mode, which times the same pins

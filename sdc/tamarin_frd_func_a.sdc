@@ -10,24 +10,30 @@ create_clock -name clk_a -period 7.142 [get_ports clk_a]
 create_clock -name clk_b -period 8.928 [get_ports clk_b]
 
 # Plan A holds the OR input from the B gate at 0, so only clk_a reaches the
-# core. Both gate enables stay free to keep their enable-to-gate checks.
+# core. The timer passes a clock through an integrated gate whatever its
+# enable, so the constant sits after the gate, and both gate enables stay
+# free to keep their enable-to-gate checks.
 set_case_analysis 0 [get_pins u_clkmux.u_or.u_cell/B]
 
 # ----------------------------------------------------------------------------
 # TX clocks
 # ----------------------------------------------------------------------------
 
-# launch_q rises on every second core edge and clocks the TX output
-# registers. The clock is created after the test mux that passes it on.
+# Both TX clocks are counted from the core clock root at the OR of
+# u_clkmux. Synthesis names the divider registers after the nets they drive,
+# and the flow may buffer their outputs, so no register or net is named.
+
+# The launch register rises on every second core edge and clocks the TX
+# output registers. The clock is created after the test mux that passes it on.
 create_generated_clock -name tx_clk_launch \
-    -source [get_pins u_tx_div.launch_q*/CLK] -master_clock clk_a \
+    -source [get_pins u_clkmux.u_or.u_cell/X] -master_clock clk_a \
     -edges {1 3 5} [get_pins u_test_clocks.u_mux_txl.u_cell/X]
 
-# txclk_q toggles one core cycle after each launch edge, which puts every
-# tx_clk edge in the middle of its data window. The edge list gives the
-# timer that phase, which a plain division by four would not.
+# The tx_clk register toggles one core cycle after each launch edge, which
+# puts every tx_clk edge in the middle of its data window. The edge list
+# gives the timer that phase, which a plain division by four would not.
 create_generated_clock -name tx_clk \
-    -source [get_pins u_tx_div.txclk_q*/CLK] -master_clock clk_a \
+    -source [get_pins u_clkmux.u_or.u_cell/X] -master_clock clk_a \
     -edges {3 7 11} [get_ports tx_clk]
 
 # ----------------------------------------------------------------------------
@@ -58,11 +64,18 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 
+# Each test input is held at its port and again at its pad's core-side pin,
+# which feeds every scan enable, test mux, clock gate and lane pin. The
+# second constant reaches the core even where a pad model does not pass the
+# first, and the first marks the port as static.
+
 # Scan shift off, scan flops take their functional inputs
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins u_io.u_pad_scan_en/p2c]
 
 # Test clock muxes and reset bypasses on their functional inputs
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_pins u_io.u_pad_test_mode/p2c]
 
 # The lanes read scan_in only while scan_en is 1, which their views cannot
 # show. Holding these pins keeps the RX pins that share them out of the

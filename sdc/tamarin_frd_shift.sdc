@@ -33,12 +33,19 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ----------------------------------------------------------------------------
 
+# Each test input is held at its port and again at its pad's core-side pin,
+# which feeds every scan enable, test mux, clock gate and lane pin. The
+# second constant reaches the core even where a pad model does not pass the
+# first, and the first marks the port as static.
+
 # Scan flops shift, taking their scan inputs
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins u_io.u_pad_scan_en/p2c]
 
 # Test clock muxes put every register on clk_a, and the reset
 # synchronizers pass the pad reset straight through
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_pins u_io.u_pad_test_mode/p2c]
 
 # ----------------------------------------------------------------------------
 # Board drive and load

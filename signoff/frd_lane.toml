@@ -46,18 +46,15 @@ sdc  = ["sdc/frd_lane_shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The spine takes 60% of the period on each path through a lane pin and the
-# lane keeps 40%. Host inputs drive SRAM controls through decode, hold delay
-# cells and the macro's setup time, so they are split evenly.
+# On inputs the spine takes 40% of the period and the lane keeps 60%, since
+# the lane fans samples and host requests out to its schedule and SRAM
+# controls. On outputs the spine takes 60% to carry tones and flux words to
+# the TX registers and the framer. The top's placed timing used at most 42%
+# of a plan A period into the lanes and 59% out of them.
 
 [[timing.port]]
-name      = ["smp_*", "flux_req", "flux_chan*", "rst_n", "scan_in*"]
-input_pct = [0, 60]
-against   = "mean"
-
-[[timing.port]]
-name      = ["host_req", "host_we", "host_sel*", "host_addr*", "host_wdata*"]
-input_pct = [0, 50]
+name      = ["smp_*", "flux_req", "flux_chan*", "host_req", "host_we", "host_sel*", "host_addr*", "host_wdata*", "rst_n", "scan_in*"]
+input_pct = [0, 40]
 against   = "mean"
 
 [[timing.port]]

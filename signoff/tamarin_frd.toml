@@ -64,13 +64,13 @@ reason = "the board loads every output pad with 10 pF, above the 30 mA pad's Lib
 # RX FIFO, rx_clk to core and back
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_fifo.wr_gray_q*", "u_rx_fifo.wr_bin_q[4]"]
-reason = "Gray write pointer of the RX FIFO, with one bit changing per write. Its top bit equals the binary pointer's, which synthesis keeps in its place."
+from   = ["u_rx_fifo.wr_*_q[*"]
+reason = "Gray write pointer of the RX FIFO, with one bit changing per write. Its top bit equals the binary pointer's, and synthesis keeps one register for the two, either the Gray or the binary one, so the name takes both pointers."
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_fifo.rd_gray_q*", "u_rx_fifo.rd_bin_q[4]"]
-reason = "Gray read pointer of the RX FIFO, with one bit changing per read. Its top bit equals the binary pointer's, which synthesis keeps in its place."
+from   = ["u_rx_fifo.rd_*_q[*"]
+reason = "Gray read pointer of the RX FIFO, with one bit changing per read. Its top bit equals the binary pointer's, and synthesis keeps one register for the two, either the Gray or the binary one, so the name takes both pointers."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,12 +84,12 @@ reason = "FIFO entries, read only once the synchronized write pointer has passed
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_cap.busy_q*", "u_rx_cap.in_frame*", "u_rx_cap.overflow_q*"]
+from   = ["u_rx_cap.rx_busy*", "u_rx_cap.in_frame*", "u_rx_cap.overflow*"]
 reason = "RX status levels for the plan control and STATUS, each bit used alone"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_plan.open_q*"]
+from   = ["u_plan.rx_open*"]
 reason = "RX open level from the core, taken by the writer only at a frame start"
 
 # SPI, spi_sck to core and back
@@ -100,7 +100,7 @@ reason = "SPI write and read requests, one toggle per transaction"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_spi.addr_q*", "u_spi.wdata_q*"]
+from   = ["u_spi.reg_addr*", "u_spi.reg_wdata*"]
 reason = "SPI address and write data, held from before the request toggles until the next transaction"
 
 [[crossing]]
@@ -117,12 +117,12 @@ reason = "read data, held in the core and loaded on SCK only after the acknowled
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_clkmux.u_sync_a.q*", "u_clkmux.u_sync_b.q*"]
-gated_by = ["u_plan.active_q*"]
+gated_by = ["u_plan.active_plan*"]
 reason   = "each side's enable into the other side's request. A side asks for its clock only once the other enable has fallen, and the plan select moves only while both enables are steady, so one input of a request changes at a time."
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_plan.active_q*"]
+from     = ["u_plan.active_plan*"]
 gated_by = ["u_clkmux.u_sync_a.q*", "u_clkmux.u_sync_b.q*"]
 reason   = "plan select into the other side's request, which the enables gate as above"
 
@@ -136,7 +136,7 @@ reason = "the SPI bit logic and command registers take the pad reset directly, b
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "u_regs.rx_hold_q*"]
+from   = ["rst_n", "u_regs.rx_hold*"]
 modes  = ["func_a", "func_b"]
 reason = "pad reset and the RX reset bit, asserted asynchronously and released through each domain's synchronizer"
 
