@@ -1,18 +1,16 @@
 // ============================================================================
-// frd_cordic_rotate.sv : iterative rotation CORDIC for the tone
+// frd_cordic_rotate.sv : rotation CORDIC for the tone
 // ============================================================================
 
-module frd_cordic_rotate #(
-    parameter int STAGES = 2
-) (
-    input  logic                     clk,
-    input  logic [12/STAGES-1:0]     step,
-    input  logic [15:0]              angle,
-    output logic signed [16:0]       x,
-    output logic signed [16:0]       y
+module frd_cordic_rotate (
+    input  logic               clk,
+    input  logic               start,
+    input  logic [3:0]         front_step,
+    input  logic [3:0]         back_step,
+    input  logic [15:0]        angle,
+    output logic signed [16:0] x,
+    output logic signed [16:0] y
 );
-
-    localparam int STEPS = 12 / STAGES;
 
     function automatic logic [15:0] arctangent(input int i);
         case (i)
@@ -31,66 +29,178 @@ module frd_cordic_rotate #(
         endcase
     endfunction
 
-    logic signed [15:0] residual;
-    logic [1:0]         quadrant;
-    logic signed [16:0] start_x;
-    logic signed [16:0] start_y;
-    logic signed [15:0] start_residual;
-    logic signed [16:0] x_chain [STAGES+1];
-    logic signed [16:0] y_chain [STAGES+1];
-    logic signed [15:0] r_chain [STAGES+1];
+    // Vector after iterations 0 to 3, from angle[15:13] and the turns of
+    // iterations 2 and 3. The residual starts in [-8192, 8191], so
+    // iteration 1 always turns against iteration 0.
+    function automatic logic [33:0] start_vector(input int index);
+        int code;
+        int turn0;
+        int turn2;
+        int turn3;
+        int quadrant;
+        int x0;
+        int y0;
+        int x1;
+        int y1;
+        int x2;
+        int y2;
+        int x3;
+        int y3;
+        int x4;
+        int y4;
+        code     = index / 4;
+        turn0    = (code % 2 == 1) ? -1 : 1;
+        turn2    = ((index / 2) % 2 == 1) ? 1 : -1;
+        turn3    = (index % 2 == 1) ? 1 : -1;
+        quadrant = ((code / 2) + (code % 2)) % 4;
+        case (quadrant)
+            0:       begin x0 =  19429; y0 =  0;     end
+            1:       begin x0 =  0;     y0 =  19429; end
+            2:       begin x0 = -19429; y0 =  0;     end
+            default: begin x0 =  0;     y0 = -19429; end
+        endcase
+        x1 = x0 - turn0 * y0;
+        y1 = y0 + turn0 * x0;
+        x2 = x1 + turn0 * (y1 >>> 1);
+        y2 = y1 - turn0 * (x1 >>> 1);
+        x3 = x2 - turn2 * (y2 >>> 2);
+        y3 = y2 + turn2 * (x2 >>> 2);
+        x4 = x3 - turn3 * (y3 >>> 3);
+        y4 = y3 + turn3 * (x3 >>> 3);
+        start_vector = {17'(x4), 17'(y4)};
+    endfunction
 
-    // Quadrant and start vector
-    assign quadrant       = angle[15:14] + {1'b0, angle[13]};
-    assign start_residual = {{2{angle[13]}}, angle[13:0]};
+    // One iteration a cycle after the start. The front half takes the start
+    // and iterations 4 to 7, and the back half 8 to 11, so that each is busy
+    // for less than one sample interval.
+    logic [33:0]        start_table [32];
+    logic signed [15:0] residual_start;
+    logic               turn0;
+    logic signed [15:0] residual_two;
+    logic signed [15:0] residual_three_up;
+    logic signed [15:0] residual_three_down;
+    logic               turn2;
+    logic               turn3;
+    logic signed [15:0] start_offset;
+    logic signed [15:0] residual_four;
+
+    logic signed [16:0] front_x;
+    logic signed [16:0] front_y;
+    logic signed [15:0] front_residual;
+    logic signed [16:0] front_x_shifted [4];
+    logic signed [16:0] front_y_shifted [4];
+    logic signed [16:0] front_x_shift;
+    logic signed [16:0] front_y_shift;
+    logic [15:0]        front_angle;
+    logic signed [16:0] front_x_next;
+    logic signed [16:0] front_y_next;
+    logic signed [15:0] front_residual_next;
+
+    logic signed [15:0] back_residual;
+    logic signed [16:0] back_x_shifted [4];
+    logic signed [16:0] back_y_shifted [4];
+    logic signed [16:0] back_x_shift;
+    logic signed [16:0] back_y_shift;
+    logic [15:0]        back_angle;
+
+    // ------------------------------------------------------------------------
+    // Start: iterations 0 to 3
+    // ------------------------------------------------------------------------
+
+    for (genvar k = 0; k < 32; k++) begin : g_start
+        assign start_table[k] = start_vector(k);
+    end
+
+    // The turns of iterations 2 and 3 compare the start residual with fixed
+    // thresholds, so both candidates of iteration 3 are formed at once and
+    // only the residual after iteration 3 waits for them.
+    assign residual_start = {{2{angle[13]}}, angle[13:0]};
+    assign turn0          = !angle[13];
+
+    assign residual_two        = turn0 ? residual_start - 16'sd3356 : residual_start + 16'sd3356;
+    assign residual_three_up   = turn0 ? residual_start - 16'sd5911 : residual_start + 16'sd801;
+    assign residual_three_down = turn0 ? residual_start - 16'sd801 : residual_start + 16'sd5911;
+
+    assign turn2 = !residual_two[15];
+    assign turn3 = turn2 ? !residual_three_up[15] : !residual_three_down[15];
 
     always_comb begin
-        case (quadrant)
-            2'd0:    begin start_x =  17'sd19429; start_y =  17'sd0;     end
-            2'd1:    begin start_x =  17'sd0;     start_y =  17'sd19429; end
-            2'd2:    begin start_x = -17'sd19429; start_y =  17'sd0;     end
-            default: begin start_x =  17'sd0;     start_y = -17'sd19429; end
-        endcase
+        start_offset = turn0 ? 16'sd3356 : -16'sd3356;
+        start_offset = start_offset + (turn2 ? 16'sd2555 : -16'sd2555);
+        start_offset = start_offset + (turn3 ? 16'sd1297 : -16'sd1297);
     end
 
-    assign x_chain[0] = step[0] ? start_x : x;
-    assign y_chain[0] = step[0] ? start_y : y;
-    assign r_chain[0] = step[0] ? start_residual : residual;
+    assign residual_four = residual_start - start_offset;
 
-    // Iterations of this cycle
-    for (genvar s = 0; s < STAGES; s++) begin : g_stage
-        logic signed [16:0] x_shifted [STEPS];
-        logic signed [16:0] y_shifted [STEPS];
-        logic signed [16:0] x_term;
-        logic signed [16:0] y_term;
-        logic [15:0]        angle_term;
+    // ------------------------------------------------------------------------
+    // Front half, iterations 4 to 7
+    // ------------------------------------------------------------------------
 
-        for (genvar t = 0; t < STEPS; t++) begin : g_shift
-            assign x_shifted[t] = x_chain[s] >>> (t * STAGES + s);
-            assign y_shifted[t] = y_chain[s] >>> (t * STAGES + s);
-        end
-
-        always_comb begin
-            x_term     = '0;
-            y_term     = '0;
-            angle_term = '0;
-            for (int t = 0; t < STEPS; t++) begin
-                x_term     = x_term | (x_shifted[t] & {17{step[t]}});
-                y_term     = y_term | (y_shifted[t] & {17{step[t]}});
-                angle_term = angle_term | (arctangent(t * STAGES + s) & {16{step[t]}});
-            end
-        end
-
-        assign x_chain[s+1] = r_chain[s][15] ? x_chain[s] + y_term : x_chain[s] - y_term;
-        assign y_chain[s+1] = r_chain[s][15] ? y_chain[s] - x_term : y_chain[s] + x_term;
-        assign r_chain[s+1] = r_chain[s][15] ? r_chain[s] + angle_term : r_chain[s] - angle_term;
+    // Shifts are taken apart from the select, so that they stay arithmetic
+    for (genvar k = 0; k < 4; k++) begin : g_front_shift
+        assign front_x_shifted[k] = front_x >>> (k + 4);
+        assign front_y_shifted[k] = front_y >>> (k + 4);
     end
 
-    // With no step selected every term is zero and the registers hold
+    always_comb begin
+        front_x_shift = '0;
+        front_y_shift = '0;
+        front_angle   = '0;
+        for (int k = 0; k < 4; k++) begin
+            front_x_shift = front_x_shift | (front_x_shifted[k] & {17{front_step[k]}});
+            front_y_shift = front_y_shift | (front_y_shifted[k] & {17{front_step[k]}});
+            front_angle   = front_angle | (arctangent(k + 4) & {16{front_step[k]}});
+        end
+    end
+
+    assign front_x_next        = front_residual[15] ? front_x + front_y_shift : front_x - front_y_shift;
+    assign front_y_next        = front_residual[15] ? front_y - front_x_shift : front_y + front_x_shift;
+    assign front_residual_next = front_residual[15] ? front_residual + front_angle : front_residual - front_angle;
+
     always_ff @(posedge clk) begin
-        x        <= x_chain[STAGES];
-        y        <= y_chain[STAGES];
-        residual <= r_chain[STAGES];
+        if (start) begin
+            front_x        <= start_table[{angle[15:13], turn2, turn3}][33:17];
+            front_y        <= start_table[{angle[15:13], turn2, turn3}][16:0];
+            front_residual <= residual_four;
+        end else if (|front_step[2:0]) begin
+            front_x        <= front_x_next;
+            front_y        <= front_y_next;
+            front_residual <= front_residual_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Back half, iterations 8 to 11
+    // ------------------------------------------------------------------------
+
+    for (genvar k = 0; k < 4; k++) begin : g_back_shift
+        assign back_x_shifted[k] = x >>> (k + 8);
+        assign back_y_shifted[k] = y >>> (k + 8);
+    end
+
+    always_comb begin
+        back_x_shift = '0;
+        back_y_shift = '0;
+        back_angle   = '0;
+        for (int k = 0; k < 4; k++) begin
+            back_x_shift = back_x_shift | (back_x_shifted[k] & {17{back_step[k]}});
+            back_y_shift = back_y_shift | (back_y_shifted[k] & {17{back_step[k]}});
+            back_angle   = back_angle | (arctangent(k + 8) & {16{back_step[k]}});
+        end
+    end
+
+    // Iteration 7 of the front half writes the back half, which then holds
+    // the tone until the next sample reaches it
+    always_ff @(posedge clk) begin
+        if (front_step[3]) begin
+            x             <= front_x_next;
+            y             <= front_y_next;
+            back_residual <= front_residual_next;
+        end else if (|back_step) begin
+            x             <= back_residual[15] ? x + back_y_shift : x - back_y_shift;
+            y             <= back_residual[15] ? y - back_x_shift : y + back_x_shift;
+            back_residual <= back_residual[15] ? back_residual + back_angle : back_residual - back_angle;
+        end
     end
 
 endmodule

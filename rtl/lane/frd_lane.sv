@@ -30,20 +30,20 @@ module frd_lane #(
     output logic [3:0]  scan_out
 );
 
-    // Schedule, in cycles after smp_valid
-    localparam int CORDIC_STAGES = (12 + SHARE - 1) / SHARE;
-    localparam int CORDIC_STEPS  = 12 / CORDIC_STAGES;
+    // Schedule, in cycles after smp_valid. Words read at cycle 2 (tone
+    // phase, frequency offset, projection sums) are valid at WORD_AGE, and
+    // words read at cycle 4 (base frequency, flux word, coefficients) at
+    // STATE_AGE. The rotation takes a start cycle and eight iterations.
     localparam int PROJECT_STEPS = (SHARE >= 6) ? 7 : 5;
     localparam int WORD_AGE      = 4;
-    localparam int ERROR_AGE     = 5;
     localparam int STATE_AGE     = 6;
-    localparam int RESULT_AGE    = 7;
-    localparam int ROTATE_AGE    = 8;
-    localparam int VECTOR_AGE    = 7;
-    localparam int TONE_AGE      = ROTATE_AGE + CORDIC_STEPS;
-    localparam int FLUX_AGE      = VECTOR_AGE + CORDIC_STEPS;
+    localparam int ERROR_AGE     = 7;
+    localparam int RESULT_AGE    = 8;
+    localparam int ROTATE_AGE    = 9;
+    localparam int TONE_AGE      = ROTATE_AGE + 9;
+    localparam int VECTOR_AGE    = WORD_AGE;
 
-    logic [15:1]        age;
+    logic [18:1]        age;
     logic [6:0]         chan;
     logic               ramp;
     logic [15:0]        ramp_step;
@@ -192,13 +192,15 @@ module frd_lane #(
         .sample      (smp_data),
         .eta_i       (coef_word[47:40]),
         .eta_q       (coef_word[39:32]),
-        .error_load  (age[ERROR_AGE]),
         .error       (error)
     );
 
     frd_track_filter u_track (
         .clk         (clk),
         .word_valid  (age[WORD_AGE]),
+        .sum_load    (age[WORD_AGE+1]),
+        .state_valid (age[STATE_AGE]),
+        .error_load  (age[ERROR_AGE]),
         .result_load (age[RESULT_AGE]),
         .theta       (tone_word),
         .df          (track_word),
@@ -213,13 +215,13 @@ module frd_lane #(
         .df_new      (df_new)
     );
 
-    frd_tone_gen #(
-        .SHARE (SHARE)
-    ) u_tone (
-        .clk   (clk),
-        .step  (age[ROTATE_AGE +: CORDIC_STEPS]),
-        .theta (theta_new),
-        .tone  (tone_data)
+    frd_tone_gen u_tone (
+        .clk        (clk),
+        .start      (age[ROTATE_AGE]),
+        .front_step (age[ROTATE_AGE+1 +: 4]),
+        .back_step  (age[ROTATE_AGE+5 +: 4]),
+        .theta      (theta_new),
+        .tone       (tone_data)
     );
 
     assign tone_valid = age[TONE_AGE];
@@ -232,12 +234,13 @@ module frd_lane #(
         .SHARE (SHARE)
     ) u_project (
         .clk        (clk),
-        .coef_valid (age[WORD_AGE]),
+        .coef_valid (age[STATE_AGE]),
         .coef_word  (coef_word),
-        .sums_valid (age[STATE_AGE]),
+        .sums_valid (age[WORD_AGE]),
         .sums_word  (coef_word),
         .ramp       (ramp),
-        .step       (age[STATE_AGE +: PROJECT_STEPS]),
+        .prime      (age[ERROR_AGE]),
+        .step       (age[ERROR_AGE+1 +: PROJECT_STEPS]),
         .error      (error),
         .ramp_cos   (ramp_cos),
         .ramp_sin   (ramp_sin),
@@ -246,16 +249,12 @@ module frd_lane #(
         .coef_new   (coef_new)
     );
 
-    frd_atan_unwrap #(
-        .SHARE (SHARE)
-    ) u_atan (
+    frd_atan_unwrap u_atan (
         .clk       (clk),
         .rst_n     (rst_n),
         .test_mode (test_mode),
-        .start     (age[STATE_AGE]),
         .ramp      (ramp),
-        .step      (age[VECTOR_AGE +: CORDIC_STEPS]),
-        .finish    (age[FLUX_AGE]),
+        .load      (age[VECTOR_AGE]),
         .sums      (coef_word),
         .flux_word (track_word[23:0]),
         .flux_new  (flux_new)

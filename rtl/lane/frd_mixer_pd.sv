@@ -8,7 +8,6 @@ module frd_mixer_pd (
     input  logic [23:0]        sample,
     input  logic signed [7:0]  eta_i,
     input  logic signed [7:0]  eta_q,
-    input  logic               error_load,
     output logic signed [15:0] error
 );
 
@@ -37,14 +36,13 @@ module frd_mixer_pd (
         scaled <= mix[20:4];
     end
 
-    // Phase detector
-    always_ff @(posedge clk) begin
-        if (error_load) begin
-            if (scaled[16] != scaled[15]) begin
-                error <= scaled[16] ? 16'sh8000 : 16'sh7fff;
-            end else begin
-                error <= scaled[15:0];
-            end
+    // Phase detector. The error is valid in the cycle after the product,
+    // and its users register it there.
+    always_comb begin
+        if (scaled[16] != scaled[15]) begin
+            error = scaled[16] ? 16'sh8000 : 16'sh7fff;
+        end else begin
+            error = scaled[15:0];
         end
     end
 

@@ -13,6 +13,7 @@ module frd_projection #(
     input  logic               sums_valid,
     input  logic [47:0]        sums_word,
     input  logic               ramp,
+    input  logic               prime,
     input  logic [STEPS-1:0]   step,
     input  logic signed [15:0] error,
     input  logic signed [15:0] ramp_cos,
@@ -24,29 +25,29 @@ module frd_projection #(
 
     // Result steps. The product is registered, so each result is taken one
     // step after its last multiplier pass. With an 8-bit digit each ramp
-    // product takes two passes, low byte first.
+    // product takes two passes, low byte first. With a 16-bit digit both
+    // bytes are multiplied in one pass by two 16x9 multipliers, because a
+    // whole 16x17 product does not fit the cycle.
     localparam int PC_STEP = (DIGIT == 8) ? 2 : 1;
     localparam int PS_STEP = (DIGIT == 8) ? 4 : 2;
     localparam int A1_STEP = (DIGIT == 8) ? 5 : 3;
     localparam int B1_STEP = (DIGIT == 8) ? 6 : 4;
 
-    logic [47:0]              coef_hold;
-    logic signed [23:0]       sum_c;
-    logic signed [23:0]       sum_s;
-    logic                     restart;
-    logic signed [15:0]       multiplicand;
-    logic signed [DIGIT:0]    multiplier;
-    logic signed [DIGIT+16:0] product;
-    logic signed [31:0]       ramp_product;
-    logic signed [15:0]       projected;
-    logic signed [15:0]       pc;
-    logic signed [15:0]       ps;
-    logic signed [24:0]       sum_next;
-    logic signed [23:0]       sum_sat;
-    logic signed [15:0]       update;
-    logic signed [15:0]       coef_old;
-    logic signed [16:0]       coef_next;
-    logic signed [15:0]       coef_sat;
+    logic [47:0]           coef_hold;
+    logic signed [23:0]    sum_c;
+    logic signed [23:0]    sum_s;
+    logic                  restart;
+    logic signed [15:0]    multiplicand;
+    logic signed [DIGIT:0] multiplier;
+    logic signed [31:0]    ramp_product;
+    logic signed [24:0]    gain_product;
+    logic signed [15:0]    projected;
+    logic signed [24:0]    sum_next;
+    logic signed [23:0]    sum_sat;
+    logic signed [15:0]    update;
+    logic signed [15:0]    coef_old;
+    logic signed [16:0]    coef_next;
+    logic signed [15:0]    coef_sat;
 
     // Words of this visit
     always_ff @(posedge clk) begin
@@ -60,67 +61,90 @@ module frd_projection #(
         end
     end
 
-    // Operand select and ramp product
+    // ------------------------------------------------------------------------
+    // Multiplier passes
+    // ------------------------------------------------------------------------
+
+    // The operands of each pass are registered one cycle ahead, so that the
+    // step decode stays off the multiplier path. A pass that needs a result
+    // of the pass before takes it from the projection itself, as it is
+    // loaded.
     if (DIGIT == 8) begin : g_byte
+        logic signed [15:0]       pc;
+        logic signed [DIGIT+16:0] product;
         logic signed [DIGIT+16:0] low;
 
-        always_comb begin
-            multiplicand = error;
-            multiplier   = {1'b0, kh};
+        always_ff @(posedge clk) begin
+            if (prime) begin
+                multiplicand <= error;
+                multiplier   <= {1'b0, ramp_cos[7:0]};
+            end
             if (step[0]) begin
-                multiplier = {1'b0, ramp_cos[7:0]};
+                multiplier <= {ramp_cos[15], ramp_cos[15:8]};
             end
             if (step[1]) begin
-                multiplier = {ramp_cos[15], ramp_cos[15:8]};
+                multiplier <= {1'b0, ramp_sin[7:0]};
             end
             if (step[2]) begin
-                multiplier = {1'b0, ramp_sin[7:0]};
+                multiplier <= {ramp_sin[15], ramp_sin[15:8]};
             end
             if (step[3]) begin
-                multiplier = {ramp_sin[15], ramp_sin[15:8]};
+                multiplicand <= pc;
+                multiplier   <= {1'b0, kh};
             end
             if (step[4]) begin
-                multiplicand = pc;
+                multiplicand <= projected;
             end
-            if (step[5]) begin
-                multiplicand = ps;
-            end
+        end
+
+        // Shared multiplier
+        always_ff @(posedge clk) begin
+            product <= multiplicand * multiplier;
         end
 
         always_ff @(posedge clk) begin
             if (step[1] || step[3]) begin
                 low <= product;
             end
+            if (step[PC_STEP]) begin
+                pc <= projected;
+            end
         end
 
         assign ramp_product = 32'(low) + (32'(product) <<< 8);
+        assign gain_product = product;
     end else begin : g_word
-        always_comb begin
-            multiplicand = error;
-            multiplier   = {1'b0, 8'd0, kh};
+        logic signed [24:0] product_low;
+        logic signed [24:0] product_high;
+
+        always_ff @(posedge clk) begin
+            if (prime) begin
+                multiplicand <= error;
+                multiplier   <= {ramp_cos[15], ramp_cos};
+            end
             if (step[0]) begin
-                multiplier = {ramp_cos[15], ramp_cos};
+                multiplier <= {ramp_sin[15], ramp_sin};
             end
-            if (step[1]) begin
-                multiplier = {ramp_sin[15], ramp_sin};
-            end
-            if (step[2]) begin
-                multiplicand = pc;
-            end
-            if (step[3]) begin
-                multiplicand = ps;
+            if (step[1] || step[2]) begin
+                multiplicand <= projected;
+                multiplier   <= {1'b0, 8'd0, kh};
             end
         end
 
-        assign ramp_product = 32'(product);
+        // Shared multipliers, one for each byte of the multiplier
+        always_ff @(posedge clk) begin
+            product_low  <= multiplicand * $signed({1'b0, multiplier[7:0]});
+            product_high <= multiplicand * $signed(multiplier[16:8]);
+        end
+
+        assign ramp_product = 32'(product_low) + (32'(product_high) <<< 8);
+        assign gain_product = product_low;
     end
 
-    // Shared multiplier
-    always_ff @(posedge clk) begin
-        product <= multiplicand * multiplier;
-    end
-
+    // ------------------------------------------------------------------------
     // Projection sums
+    // ------------------------------------------------------------------------
+
     assign projected = ramp_product[30:15];
     assign sum_next  = restart ? 25'(projected) : (step[PC_STEP] ? 25'(sum_c) : 25'(sum_s)) + 25'(projected);
 
@@ -134,17 +158,18 @@ module frd_projection #(
 
     always_ff @(posedge clk) begin
         if (step[PC_STEP]) begin
-            pc              <= projected;
             sums_new[47:24] <= sum_sat;
         end
         if (step[PS_STEP]) begin
-            ps             <= projected;
             sums_new[23:0] <= sum_sat;
         end
     end
 
+    // ------------------------------------------------------------------------
     // Coefficient update
-    assign update    = product[23:8];
+    // ------------------------------------------------------------------------
+
+    assign update    = gain_product[23:8];
     assign coef_old  = step[A1_STEP] ? coef_hold[31:16] : coef_hold[15:0];
     assign coef_next = 17'(coef_old) + 17'(update);
 

@@ -10,7 +10,7 @@ module frd_slot_sched (
     input  logic        smp_valid,
     input  logic [6:0]  smp_chan,
     input  logic        smp_ramp,
-    output logic [15:1] age,
+    output logic [18:1] age,
     output logic [6:0]  chan,
     output logic        ramp,
 
@@ -63,12 +63,14 @@ module frd_slot_sched (
 );
 
     // Slots, in cycles after smp_valid. Reads are even and within the
-    // first 8 cycles, writes odd and within cycles 9 to 15.
+    // first 8 cycles, writes odd and within cycles 9 to 15. The coefficient
+    // macro gives the projection sums first, so that the arctangent can
+    // start at cycle 4.
     localparam int READ_WORD  = 2;
     localparam int READ_STATE = 4;
-    localparam int WRITE_LOOP = 9;
-    localparam int WRITE_SUMS = 11;
-    localparam int WRITE_COEF = 13;
+    localparam int WRITE_LOOP = 11;
+    localparam int WRITE_SUMS = 13;
+    localparam int WRITE_COEF = 15;
     localparam int WRITE_FLUX = 15;
 
     logic [6:0]  chan_late;
@@ -84,6 +86,12 @@ module frd_slot_sched (
     logic        flux_capture;
     logic [6:0]  flux_chan_held;
 
+    logic        host_req_held;
+    logic        host_we_held;
+    logic [1:0]  host_sel_held;
+    logic [7:0]  host_addr_held;
+    logic [47:0] host_wdata_held;
+    logic        host_done;
     logic        host_busy;
     logic        host_wait;
     logic        host_lane_reg;
@@ -98,6 +106,7 @@ module frd_slot_sched (
     logic        host_track_read;
     logic        host_track_write;
     logic        host_coef;
+    logic        host_coef_write;
     logic [31:0] host_track_data;
 
     // ------------------------------------------------------------------------
@@ -108,7 +117,7 @@ module frd_slot_sched (
         if (!rst_n) begin
             age <= '0;
         end else begin
-            age <= {age[14:1], smp_valid};
+            age <= {age[17:1], smp_valid};
         end
     end
 
@@ -166,19 +175,37 @@ module frd_slot_sched (
     // Host access
     // ------------------------------------------------------------------------
 
-    // Host fields are held by the requester until host_ack, so they are
-    // used straight from the ports. Every access to a channel waits while
-    // that channel is in flight, from its arrival to its last write.
-    assign host_lane_reg = host_sel == 2'd3;
+    // The request is registered at the pins, so that the SRAM controls and
+    // their hold delay cells are driven from flops and not through the
+    // spine. The held copy still shows the request in the cycle after
+    // host_ack, so the port stays busy for that cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_req_held <= 1'b0;
+        end else begin
+            host_req_held <= host_req;
+        end
+    end
 
-    assign host_chan_busy = (smp_valid && smp_chan == host_addr[6:0])
-                         || (|age[8:1] && chan == host_addr[6:0])
-                         || (|age[WRITE_FLUX-1:9] && chan_late == host_addr[6:0]);
+    always_ff @(posedge clk) begin
+        host_we_held    <= host_we;
+        host_sel_held   <= host_sel;
+        host_addr_held  <= host_addr;
+        host_wdata_held <= host_wdata;
+    end
+
+    // Every access to a channel waits while that channel is in flight,
+    // from its arrival to its last write
+    assign host_lane_reg = host_sel_held == 2'd3;
+
+    assign host_chan_busy = (smp_valid && smp_chan == host_addr_held[6:0])
+                         || (|age[8:1] && chan == host_addr_held[6:0])
+                         || (|age[WRITE_FLUX-1:9] && chan_late == host_addr_held[6:0]);
 
     always_comb begin
-        case (host_sel)
-            2'd0:    host_slot_free = host_we ? !loop_write_next : !read_next;
-            2'd1:    host_slot_free = !flux_issue && (host_we ? !loop_write_next && !flux_write_next : !read_next);
+        case (host_sel_held)
+            2'd0:    host_slot_free = host_we_held ? !loop_write_next : !read_next;
+            2'd1:    host_slot_free = !flux_issue && (host_we_held ? !loop_write_next && !flux_write_next : !read_next);
             default: host_slot_free = !read_next && !coef_write_next;
         endcase
     end
@@ -187,20 +214,27 @@ module frd_slot_sched (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            host_busy <= 1'b0;
-            host_wait <= 1'b0;
-            host_go   <= 1'b0;
-            host_read <= '0;
-            host_ack  <= 1'b0;
-            ramp_step <= '0;
-            kf        <= '0;
-            kh        <= '0;
+            host_busy        <= 1'b0;
+            host_wait        <= 1'b0;
+            host_go          <= 1'b0;
+            host_tone_read   <= 1'b0;
+            host_tone_write  <= 1'b0;
+            host_track_read  <= 1'b0;
+            host_track_write <= 1'b0;
+            host_coef        <= 1'b0;
+            host_coef_write  <= 1'b0;
+            host_read        <= '0;
+            host_ack         <= 1'b0;
+            host_done        <= 1'b0;
+            ramp_step        <= '0;
+            kf               <= '0;
+            kh               <= '0;
         end else begin
-            if (!host_busy && host_req) begin
+            if (!host_busy && host_req_held) begin
                 host_busy <= 1'b1;
                 host_wait <= 1'b1;
             end else begin
-                if (host_ack) begin
+                if (host_done) begin
                     host_busy <= 1'b0;
                 end
                 if (host_issue || (host_wait && host_lane_reg)) begin
@@ -208,17 +242,27 @@ module frd_slot_sched (
                 end
             end
             host_go   <= host_issue;
-            host_read <= {host_read[0], host_go && !host_we};
-            host_ack  <= (host_go && host_we) || host_read[1] || (host_wait && host_lane_reg);
+            host_read <= {host_read[0], host_go && !host_we_held};
+            host_ack  <= (host_go && host_we_held) || host_read[1] || (host_wait && host_lane_reg);
+            host_done <= host_ack;
+
+            // SRAM strobes, decoded ahead of the access so that the SRAM
+            // input selects come straight from flops
+            host_tone_read   <= host_issue && host_sel_held == 2'd0 && !host_we_held;
+            host_tone_write  <= host_issue && host_sel_held == 2'd0 && host_we_held;
+            host_track_read  <= host_issue && host_sel_held == 2'd1 && !host_we_held;
+            host_track_write <= host_issue && host_sel_held == 2'd1 && host_we_held;
+            host_coef        <= host_issue && host_sel_held == 2'd2;
+            host_coef_write  <= host_issue && host_sel_held == 2'd2 && host_we_held;
 
             // Lane registers
-            if (host_wait && host_lane_reg && host_we) begin
-                if (host_addr == 8'd0) begin
-                    ramp_step <= host_wdata[15:0];
+            if (host_wait && host_lane_reg && host_we_held) begin
+                if (host_addr_held == 8'd0) begin
+                    ramp_step <= host_wdata_held[15:0];
                 end
-                if (host_addr == 8'd1) begin
-                    kf <= host_wdata[15:8];
-                    kh <= host_wdata[7:0];
+                if (host_addr_held == 8'd1) begin
+                    kf <= host_wdata_held[15:8];
+                    kh <= host_wdata_held[7:0];
                 end
             end
         end
@@ -226,7 +270,7 @@ module frd_slot_sched (
 
     // Read data
     always_comb begin
-        case (host_addr)
+        case (host_addr_held)
             8'd0:    lane_reg_value = ramp_step;
             8'd1:    lane_reg_value = {kf, kh};
             default: lane_reg_value = '0;
@@ -237,7 +281,7 @@ module frd_slot_sched (
         if (host_wait && host_lane_reg) begin
             host_rdata <= {32'd0, lane_reg_value};
         end else if (host_read[1]) begin
-            case (host_sel)
+            case (host_sel_held)
                 2'd0:    host_rdata <= {16'd0, tone_word};
                 2'd1:    host_rdata <= {16'd0, track_word};
                 default: host_rdata <= coef_word;
@@ -249,35 +293,29 @@ module frd_slot_sched (
     // SRAM ports
     // ------------------------------------------------------------------------
 
-    assign host_tone_read   = host_go && host_sel == 2'd0 && !host_we;
-    assign host_tone_write  = host_go && host_sel == 2'd0 && host_we;
-    assign host_track_read  = host_go && host_sel == 2'd1 && !host_we;
-    assign host_track_write = host_go && host_sel == 2'd1 && host_we;
-    assign host_coef        = host_go && host_sel == 2'd2;
-
     // Tone phase and base frequency
     assign tone_rd_en   = age[READ_WORD] || age[READ_STATE] || host_tone_read;
-    assign tone_rd_addr = host_tone_read ? host_addr : {age[READ_STATE], chan};
+    assign tone_rd_addr = host_tone_read ? host_addr_held : {age[READ_STATE], chan};
     assign tone_wr_en   = age[WRITE_LOOP] || host_tone_write;
-    assign tone_wr_addr = host_tone_write ? host_addr : {1'b0, chan_late};
-    assign tone_wr_data = host_tone_write ? host_wdata[31:0] : theta_new;
+    assign tone_wr_addr = host_tone_write ? host_addr_held : {1'b0, chan_late};
+    assign tone_wr_data = host_tone_write ? host_wdata_held[31:0] : theta_new;
 
     // Frequency offset and flux word, read only in ramp frames
-    assign host_track_data = host_addr[7] ? {8'd0, host_wdata[23:0]} : host_wdata[31:0];
+    assign host_track_data = host_addr_held[7] ? {8'd0, host_wdata_held[23:0]} : host_wdata_held[31:0];
 
     assign track_rd_en   = age[READ_WORD] || (age[READ_STATE] && ramp) || flux_go || host_track_read;
-    assign track_rd_addr = flux_go ? {1'b1, flux_chan_held} : (host_track_read ? host_addr : {age[READ_STATE], chan});
+    assign track_rd_addr = flux_go ? {1'b1, flux_chan_held} : (host_track_read ? host_addr_held : {age[READ_STATE], chan});
     assign track_wr_en   = age[WRITE_LOOP] || (age[WRITE_FLUX] && ramp_late) || host_track_write;
-    assign track_wr_addr = host_track_write ? host_addr : {age[WRITE_FLUX], chan_late};
+    assign track_wr_addr = host_track_write ? host_addr_held : {age[WRITE_FLUX], chan_late};
     assign track_wr_data = host_track_write ? host_track_data : (age[WRITE_FLUX] ? {8'd0, flux_new} : df_new);
 
-    // Coefficients and projection sums
+    // Projection sums, read first, and coefficients
     assign coef_en      = age[READ_WORD] || age[READ_STATE] || age[WRITE_SUMS] || age[WRITE_COEF] || host_coef;
-    assign coef_we      = age[WRITE_SUMS] || age[WRITE_COEF] || (host_coef && host_we);
-    assign coef_addr    = host_coef ? host_addr
-                        : (age[READ_WORD] || age[READ_STATE]) ? {age[READ_STATE], chan}
+    assign coef_we      = age[WRITE_SUMS] || age[WRITE_COEF] || host_coef_write;
+    assign coef_addr    = host_coef ? host_addr_held
+                        : (age[READ_WORD] || age[READ_STATE]) ? {age[READ_WORD], chan}
                         : {age[WRITE_SUMS], chan_late};
-    assign coef_wr_data = host_coef ? host_wdata : (age[WRITE_SUMS] ? sums_new : coef_new);
+    assign coef_wr_data = host_coef ? host_wdata_held : (age[WRITE_SUMS] ? sums_new : coef_new);
 
     // ------------------------------------------------------------------------
     // Checks
@@ -289,12 +327,12 @@ module frd_slot_sched (
                 else $error("frd_lane: sample less than 8 cycles after the last");
             assert (!(smp_valid && (age[9] || age[11] || age[13] || age[15])))
                 else $error("frd_lane: sample an odd number of cycles after the last");
-            assert (!(host_go && ((|age[8:1] && chan == host_addr[6:0])
-                               || (|age[15:9] && chan_late == host_addr[6:0]))))
-                else $error("frd_lane: host access to channel %0d in flight", host_addr[6:0]);
+            assert (!(host_go && ((|age[8:1] && chan == host_addr_held[6:0])
+                               || (|age[15:9] && chan_late == host_addr_held[6:0]))))
+                else $error("frd_lane: host access to channel %0d in flight", host_addr_held[6:0]);
             assert (!(flux_req && (flux_wait || flux_go || flux_capture)))
                 else $error("frd_lane: flux request while one is outstanding");
-            assert (!(host_busy && !host_req))
+            assert (!(host_busy && !host_req_held))
                 else $error("frd_lane: host request dropped before host_ack");
         end
     end

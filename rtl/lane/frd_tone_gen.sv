@@ -2,28 +2,26 @@
 // frd_tone_gen.sv : tone of the new phase
 // ============================================================================
 
-module frd_tone_gen #(
-    parameter  int SHARE  = 8,
-    localparam int STAGES = (12 + SHARE - 1) / SHARE,
-    localparam int STEPS  = 12 / STAGES
-) (
-    input  logic             clk,
-    input  logic [STEPS-1:0] step,
-    input  logic [31:0]      theta,
-    output logic [23:0]      tone
+module frd_tone_gen (
+    input  logic        clk,
+    input  logic        start,
+    input  logic [3:0]  front_step,
+    input  logic [3:0]  back_step,
+    input  logic [31:0] theta,
+    output logic [23:0] tone
 );
 
     logic signed [16:0] x;
     logic signed [16:0] y;
 
-    frd_cordic_rotate #(
-        .STAGES (STAGES)
-    ) u_rotate (
-        .clk   (clk),
-        .step  (step),
-        .angle (theta[31:16]),
-        .x     (x),
-        .y     (y)
+    frd_cordic_rotate u_rotate (
+        .clk        (clk),
+        .start      (start),
+        .front_step (front_step),
+        .back_step  (back_step),
+        .angle      (theta[31:16]),
+        .x          (x),
+        .y          (y)
     );
 
     // Amplitude stays below 2^15, so bits 15:4 carry x >>> 4 whole

@@ -5,6 +5,9 @@
 module frd_track_filter (
     input  logic               clk,
     input  logic               word_valid,
+    input  logic               sum_load,
+    input  logic               state_valid,
+    input  logic               error_load,
     input  logic               result_load,
     input  logic [31:0]        theta,
     input  logic [31:0]        df,
@@ -29,13 +32,32 @@ module frd_track_filter (
     logic signed [24:0] sin_high;
     logic signed [32:0] harmonic_sum;
     logic signed [16:0] harmonic;
+    logic [31:0]        word_hold;
     logic [31:0]        phase_sum;
-    logic [31:0]        phase_wait;
-    logic [31:0]        phase_base;
+    logic [31:0]        phase_start;
     logic [31:0]        df_hold;
     logic signed [24:0] product;
     logic signed [23:0] correction;
     logic signed [8:0]  gain;
+
+    // Words of this visit. The capture registers sit by the SRAMs, so each
+    // word is copied before it is added. word_hold takes the tone phase and
+    // then the base frequency.
+    always_ff @(posedge clk) begin
+        if (word_valid) begin
+            word_hold <= theta;
+            df_hold   <= df;
+        end
+        if (sum_load) begin
+            phase_sum <= word_hold + df_hold;
+        end
+        if (state_valid) begin
+            word_hold <= f0;
+        end
+        if (error_load) begin
+            phase_start <= phase_sum + word_hold;
+        end
+    end
 
     // Harmonic partial products, split by byte of the ramp value so that
     // no cycle holds a whole 16x16 product
@@ -45,10 +67,12 @@ module frd_track_filter (
     assign sin_byte_high = {ramp_sin[15], ramp_sin[15:8]};
 
     always_ff @(posedge clk) begin
-        cos_low  <= a1 * cos_byte_low;
-        cos_high <= a1 * cos_byte_high;
-        sin_low  <= b1 * sin_byte_low;
-        sin_high <= b1 * sin_byte_high;
+        if (state_valid) begin
+            cos_low  <= a1 * cos_byte_low;
+            cos_high <= a1 * cos_byte_high;
+            sin_low  <= b1 * sin_byte_low;
+            sin_high <= b1 * sin_byte_high;
+        end
     end
 
     // Harmonic prediction
@@ -58,31 +82,20 @@ module frd_track_filter (
         harmonic <= harmonic_sum[31:15];
     end
 
-    // Phase sum of the words just captured, kept for the base frequency
-    always_ff @(posedge clk) begin
-        phase_sum  <= theta + df;
-        phase_wait <= phase_sum;
-    end
-
-    always_ff @(posedge clk) begin
-        if (word_valid) begin
-            df_hold <= df;
-        end
-    end
-
-    // Base frequency, harmonic and error correction
+    // Error correction
     assign gain    = {1'b0, kf};
     assign product = error * gain;
 
     always_ff @(posedge clk) begin
-        phase_base <= phase_wait + f0 + {{5{harmonic[16]}}, harmonic, 10'd0};
-        correction <= product[23:0];
+        if (error_load) begin
+            correction <= product[23:0];
+        end
     end
 
     // New offset and phase
     always_ff @(posedge clk) begin
         if (result_load) begin
-            theta_new <= phase_base + {{8{correction[23]}}, correction};
+            theta_new <= phase_start + {{5{harmonic[16]}}, harmonic, 10'd0} + {{8{correction[23]}}, correction};
             df_new    <= df_hold + {{8{correction[23]}}, correction};
         end
     end
