@@ -177,7 +177,7 @@ cycles after the frame's channel 0 is dealt to the lanes. At the pins the
 first bit pair of the header is sent 65 - L/2 slots after the slot that
 carries the ramp frame's ``tx_frame``, where L is the lane latency in core
 cycles given in the specification (section 3.5, Lane timing and SRAM
-slots). At the default SHARE of 8 (L = 14) the offset is 58 slots.
+slots). With L = 18 the offset is 56 slots.
 
 The chip reads each word from its lane while the previous one is being
 sent, after the ramp frame's visit of that channel has written it, so a

@@ -202,28 +202,27 @@ port. On the two-port macros port A only reads and port B only writes,
 with the bit mask tied to all ones. The host and the flux framer use
 cycles that the data path leaves idle, and a host or framer access never
 targets the word that the other port touches in that cycle. The data path
-reads a channel's words 2 and 4 cycles after its ``smp_valid`` and writes
-them back 9 cycles (tone phase and frequency offset), 11 (projection
-sums), 13 (coefficients) and 15 cycles (flux word, ramp frames only)
+reads a channel's words 2 and 4 cycles after its ``smp_valid`` (the
+projection sums at 2 and the coefficients at 4 on u_sram_coef) and writes
+them back 11 cycles (tone phase and frequency offset), 13 (projection
+sums) and 15 cycles (coefficients, and the flux word in ramp frames)
 after it. When the host and the flux framer are ready for the track SRAM
 in the same cycle, the framer goes first.
 
-The tone of a sample leaves the lane a fixed number of cycles after the
-sample enters, at most 20 at every value of ``SHARE``. ``SHARE`` (4 to 8,
-default 8) is the number of cycles over which the lane's multipliers and
-CORDIC stages are reused for one sample. The lane latency that follows
-from it is listed below.
-
-=========  ==============================  ==========================
-SHARE      CORDIC iterations per cycle     Latency, smp_valid to
-                                           tone_valid
-=========  ==============================  ==========================
-4, 5       3                               12 cycles
-6, 7, 8    2                               14 cycles
-=========  ==============================  ==========================
+The tone of a sample leaves the lane 18 cycles after the sample enters,
+at every value of ``SHARE``, against a budget of 20. ``SHARE`` (4 to 8,
+default 8) is the number of cycles over which the multipliers off the
+loop path (projection and coefficient update) are reused for one sample:
+one 16x17 multiplier at SHARE 6 to 8 and two 16x9 multipliers at SHARE 4
+and 5. Both CORDIC units run one iteration per cycle and are split in two
+halves, each busy for less than one 8-cycle sample interval, because a
+second iteration in the same cycle does not fit 7.142 ns at the slow
+corner. The rotation unit resolves its first four iterations in its start
+cycle from the top three angle bits, a 32-entry table and threshold
+compares, with the result of section 3.4 unchanged.
 
 The arctangent unit has its own clock gate, which is open only for the
-samples of a ramp frame.
+samples of a ramp frame (cycles 4 to 14 of each such sample).
 
 Every host access to a channel's words (``host_sel`` 0 to 2), reads and
 base-frequency writes included, waits while that channel is in flight,
@@ -534,8 +533,8 @@ In the RTL the top's share is at most 13 cycles, 10 from the capturing
 rx_clk edge to ``smp_valid`` (dealer start wait included) and 3 from
 ``tone_valid`` to the centred tx_clk edge, not counting the cycle of
 synchronizer wander that the margin holds. With the lane latencies of
-section 3.5 the loop latency is therefore at most 25 cycles at SHARE 4
-and 5 and 27 cycles at SHARE 6 to 8, and a 20-cycle lane would give 33.
+section 3.5 the loop latency is therefore at most 31 cycles, and a
+20-cycle lane would give 33.
 
 8 Floorplan
 ===========
