@@ -1,0 +1,113 @@
+# =============================================================================
+# config.mk : frd_lane flow settings
+# =============================================================================
+
+export DESIGN_NAME     = frd_lane
+export DESIGN_NICKNAME = frd_lane
+export PLATFORM        = ihp-sg13g2
+
+LANE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_HOOKS  := $(LANE_ROOT)/flow/frd_lane
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_2P     := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P     := RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+LANE_SOURCES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_ROOT)/designs/frd_lane.json)
+
+export VERILOG_FILES      ?= $(addprefix $(LANE_ROOT)/,$(LANE_SOURCES))
+export SDC_FILE           ?= $(LANE_ROOT)/sdc/frd_lane_flow.sdc
+export SYNTH_HDL_FRONTEND  = slang
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef \
+                         $(SRAM_DIR)/lef/$(SRAM_1P).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM_2P).gds \
+                         $(SRAM_DIR)/gds/$(SRAM_1P).gds
+
+export CORNERS        ?= slow fast
+export SLOW_LIB_FILES  = $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+export TYP_LIB_FILES   = $(CELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+export FAST_LIB_FILES  = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                         $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+
+# Synthesis maps against the slow corner, where the lane signs off.
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES))
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS    += sg13g2_IOPad*
+
+# The flow SDC gives its period through a Tcl variable, which the platform's
+# lookup of the ABC clock period cannot read.
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Lane area follows from this utilization at the start of placement
+# (standard cells, taps and macros over the lane area), at this aspect.
+export LANE_UTILIZATION = 56
+export LANE_ASPECT      = 1.0
+
+# The first floorplan only starts the flow, and the floorplan hook sizes the
+# lane again once the scan flops are in.
+export CORE_UTILIZATION = $(LANE_UTILIZATION)
+
+# SRAM band width and density ceiling
+export SRAM_BAND_MIN     = 60
+export SRAM_BAND_DENSITY = 0.50
+
+# Floorplan hooks
+export POST_FLOORPLAN_TCL  = $(LANE_HOOKS)/floorplan.tcl
+export MAKE_TRACKS         = $(LANE_HOOKS)/tracks.tcl
+export FASTROUTE_TCL       = $(LANE_HOOKS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_HOOKS)/macro_place.tcl
+export PDN_TCL             = $(LANE_HOOKS)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# Metal1 carries the rails and cell pins, so the global router starts on
+# Metal2. TopMetal1 is the lane grid and stays free of signals.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Placement hooks
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_HOOKS)/scan_chains.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(LANE_HOOKS)/band_cells.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LANE_HOOKS)/place_report.tcl
+export POST_DETAIL_PLACE_TCL         = $(LANE_HOOKS)/detail_place.tcl
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN = 0.05
