@@ -92,6 +92,17 @@ scheme = "synchroniser"
 from   = ["u_plan.rx_open*"]
 reason = "RX open level from the core, taken by the writer only at a frame start"
 
+# RX FIFO tail word, rx_clk falling edge to core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.tail_toggle_q*"]
+reason = "tail word toggle, one change for each frame whose channel 511 falls on a falling rx_clk edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.rd_tail_data*"]
+reason = "tail word, held from channel 511 of its frame until channel 511 of the next such frame, and dealt only after its toggle has passed the synchronizer"
+
 # SPI, spi_sck to core and back
 [[crossing]]
 scheme = "synchroniser"

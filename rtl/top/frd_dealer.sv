@@ -12,8 +12,12 @@ module frd_dealer (
     input  logic        overflow,
     input  logic [53:0] rd_data,
     input  logic        rd_visible,
+    input  logic        rd_aged_1,
     input  logic        rd_aged_2,
+    input  logic        rd_aged_3,
     input  logic        rd_aged_4,
+    input  logic [24:0] rd_tail_data,
+    input  logic        rd_tail_toggle,
     output logic        rd_pop,
     output logic [3:0]  smp_valid,
     output logic [6:0]  smp_chan,
@@ -25,8 +29,9 @@ module frd_dealer (
     output logic        idle
 );
 
-    localparam logic [1:0] KIND_EMPTY  = 2'b00;
-    localparam logic [1:0] KIND_JOINED = 2'b11;
+    localparam logic [1:0] KIND_EMPTY = 2'b00;
+    localparam logic [1:0] KIND_DATA  = 2'b01;
+    localparam logic [1:0] KIND_FIRST = 2'b10;
 
     localparam logic [8:0] LAST_CHANNEL = 9'd511;
 
@@ -36,11 +41,16 @@ module frd_dealer (
     logic        chain_q;
     logic [1:0]  rest_q;
     logic        frame_ramp_q;
+    logic        tail_frame_q;
+    logic        tail_mark_q;
     logic [3:0]  valid_q;
     logic        ramp_start_q;
     logic        marker_q;
 
     logic        half_select;
+    logic        at_tail;
+    logic        tail_ready;
+    logic        head_ready;
     logic [26:0] current;
     logic [1:0]  kind;
     logic        ramp;
@@ -53,32 +63,56 @@ module frd_dealer (
     logic        take;
     logic [8:0]  channel;
     logic        first;
+    logic        bus_enable;
     logic        bus_clk;
 
     // Head transfer
     // An entry whose first half is empty holds a frame that starts on its
-    // second half.
+    // second half. Channel 511 of such a frame comes from the tail word,
+    // which is ready once its toggle differs from the value seen when the
+    // frame started.
     assign half_select = half_q | (rd_data[26:25] == KIND_EMPTY);
-    assign current     = half_select ? rd_data[53:27] : rd_data[26:0];
-    assign kind        = current[26:25];
-    assign ramp        = current[24];
-    assign is_start    = kind[1];
-    assign last_half   = half_select | (rd_data[53:52] == KIND_EMPTY);
+    assign at_tail     = running_q & tail_frame_q & (channel_q == LAST_CHANNEL);
+    assign tail_ready  = (rd_tail_toggle != tail_mark_q);
+    assign head_ready  = at_tail ? tail_ready : rd_visible;
+
+    always_comb begin
+        if (at_tail) begin
+            current = {KIND_DATA, rd_tail_data};
+        end else if (half_select) begin
+            current = rd_data[53:27];
+        end else begin
+            current = rd_data[26:0];
+        end
+    end
+
+    assign kind      = current[26:25];
+    assign ramp      = current[24];
+    assign is_start  = (kind == KIND_FIRST);
+    assign last_half = half_select | (rd_data[53:52] == KIND_EMPTY);
 
     // Frame start
-    // A frame that follows the last one without a gap carries on at once.
-    // Otherwise its first entry must have been visible for two cycles, or
-    // for four if channel 0 is the entry's second half. That covers one
-    // cycle of synchronizer wander and the late last entry of a marker
-    // frame, whose write waits for rx_clk edges at the slower new rate.
-    assign start_ready = (chain_q & (kind == KIND_JOINED)) | (half_select ? rd_aged_4 : rd_aged_2);
+    // A first entry must have been visible for two cycles, or for four if
+    // channel 0 is its second half, whose next entry comes a whole rx_clk
+    // period later. A start in the slot right after channel 511 needs one
+    // cycle less, the least that still covers one cycle of synchronizer
+    // wander. A frame that follows without a gap always has that, so it
+    // leaves TX without a gap too, and one that comes late because the card
+    // held or moved rx_clk between the frames waits until it has.
+    always_comb begin
+        if (chain_q) begin
+            start_ready = half_select ? rd_aged_3 : rd_aged_1;
+        end else begin
+            start_ready = half_select ? rd_aged_4 : rd_aged_2;
+        end
+    end
 
     // Slot decision
     always_comb begin
         deal    = 1'b0;
         drop    = 1'b0;
         abandon = 1'b0;
-        if (slot && !flush && rd_visible) begin
+        if (slot && !flush && head_ready) begin
             if (running_q) begin
                 abandon = is_start;
                 deal    = ~is_start;
@@ -89,7 +123,7 @@ module frd_dealer (
         end
     end
 
-    assign take    = deal | drop;
+    assign take    = (deal & ~at_tail) | drop;
     assign rd_pop  = take & last_half;
     assign channel = running_q ? channel_q : 9'd0;
     assign first   = (channel == 9'd0);
@@ -103,6 +137,8 @@ module frd_dealer (
             chain_q      <= 1'b0;
             rest_q       <= '0;
             frame_ramp_q <= 1'b0;
+            tail_frame_q <= 1'b0;
+            tail_mark_q  <= 1'b0;
         end else if (flush) begin
             running_q    <= 1'b0;
             channel_q    <= '0;
@@ -116,12 +152,12 @@ module frd_dealer (
             if (deal) begin
                 running_q <= (channel != LAST_CHANNEL);
                 channel_q <= channel + 9'd1;
-                chain_q   <= (channel == LAST_CHANNEL);
-            end else begin
-                chain_q   <= 1'b0;
             end
+            chain_q <= deal & (channel == LAST_CHANNEL);
             if (deal && first) begin
                 frame_ramp_q <= ramp;
+                tail_frame_q <= half_select;
+                tail_mark_q  <= rd_tail_toggle;
             end
             // After an abandoned frame the lanes get two idle slots, so that
             // no lane sees two samples closer than 8 cycles.
@@ -148,9 +184,13 @@ module frd_dealer (
     end
 
     // Sample bus, shared by the four lanes
+    // The gate also opens during reset, so the reset branch runs on a clock
+    // edge where the reset net never falls.
+    assign bus_enable = deal | ~rst_n;
+
     frd_clkgate u_gate_bus (
         .clk         (clk),
-        .enable      (deal),
+        .enable      (bus_enable),
         .test_enable (test_mode),
         .gclk        (bus_clk)
     );
@@ -177,7 +217,7 @@ module frd_dealer (
     // Frame continuity
     always_ff @(posedge clk) begin
         if (slot && running_q && !flush && !overflow) begin
-            assert (rd_visible && !is_start)
+            assert (head_ready && !is_start)
                 else $error("frd_dealer: hole in frame at channel %0d", channel_q);
         end
     end

@@ -25,6 +25,7 @@ module frd_host_seq (
     logic        we_q;
     logic        done;
     logic        capture;
+    logic        rdata_enable;
     logic        rdata_clk;
     logic [47:0] rdata_q;
 
@@ -55,11 +56,14 @@ module frd_host_seq (
     assign host_addr = addr[7:0];
 
     // Read data, kept through a core reset like the other registers
-    assign capture = done & ~we_q;
+    // The gate also opens during reset, so the reset branch runs on a clock
+    // edge where the reset net never falls.
+    assign capture      = done & ~we_q;
+    assign rdata_enable = capture | ~rst_n;
 
     frd_clkgate u_gate_rdata (
         .clk         (clk),
-        .enable      (capture),
+        .enable      (rdata_enable),
         .test_enable (test_mode),
         .gclk        (rdata_clk)
     );

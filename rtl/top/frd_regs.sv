@@ -57,6 +57,7 @@ module frd_regs (
     logic        overrun_q;
     logic        write_ctrl;
     logic [3:0]  write_host;
+    logic [3:0]  host_enable;
     logic [3:0]  host_clk;
     logic [11:0] host_addr_q;
     logic [15:0] wdata0_q;
@@ -105,10 +106,15 @@ module frd_regs (
     assign write_host[2] = reg_write & (reg_addr == ADDR_HOST_WDATA1);
     assign write_host[3] = reg_write & (reg_addr == ADDR_HOST_WDATA2);
 
+    // Each gate also opens while the reset is asserted. A reset synchronizer
+    // that powers up asserted gives the reset net no falling edge, and the
+    // reset branch then needs a clock edge to run in simulation.
+    assign host_enable = write_host | {4{~rst_n}};
+
     for (genvar i = 0; i < 4; i++) begin : g_host_gate
         frd_clkgate u_gate (
             .clk         (clk),
-            .enable      (write_host[i]),
+            .enable      (host_enable[i]),
             .test_enable (test_mode),
             .gclk        (host_clk[i])
         );

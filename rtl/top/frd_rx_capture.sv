@@ -13,25 +13,24 @@ module frd_rx_capture (
     input  logic        wr_full,
     output logic        wr_en,
     output logic [53:0] wr_entry,
+    output logic        tail_en,
+    output logic [24:0] tail_word,
     output logic        rx_busy,
     output logic        in_frame,
     output logic        overflow
 );
 
     // Half kinds, shared with the dealer
-    localparam logic [1:0] KIND_EMPTY  = 2'b00;
-    localparam logic [1:0] KIND_DATA   = 2'b01;
-    localparam logic [1:0] KIND_FIRST  = 2'b10;
-    localparam logic [1:0] KIND_JOINED = 2'b11;
+    localparam logic [1:0] KIND_EMPTY = 2'b00;
+    localparam logic [1:0] KIND_DATA  = 2'b01;
+    localparam logic [1:0] KIND_FIRST = 2'b10;
 
     localparam logic [8:0] LAST_CHANNEL = 9'd511;
 
-    logic [25:0] rise_q;
     logic [25:0] fall_q;
     logic        open_sync;
     logic        accept;
     logic [8:0]  channel_q;
-    logic        frame_end_q;
     logic        busy_q;
     logic        overflow_q;
 
@@ -45,22 +44,13 @@ module frd_rx_capture (
     logic        b_start;
     logic        b_valid;
     logic        b_end;
-    logic [8:0]  b_channel;
     logic [1:0]  b_kind;
     logic        b_in_frame;
     logic [8:0]  b_next;
     logic        write;
     logic        lost;
 
-    // Pin capture
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rise_q <= '0;
-        end else begin
-            rise_q <= {rx_ramp, rx_frame, rx_data};
-        end
-    end
-
+    // Falling-edge capture
     always_ff @(negedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fall_q <= '0;
@@ -82,10 +72,17 @@ module frd_rx_capture (
 
     assign accept = open_sync & wr_ready;
 
-    // First transfer of the pair (rising edge)
+    // Pairing
+    // A pair is a falling-edge transfer and the rising-edge transfer after
+    // it, written on that rising edge straight from the pins, so no write
+    // waits for an edge of the gap that follows a frame. That edge can come
+    // late, or not at all, when the card changes its rate or stops rx_clk.
+    // Channel 511 on a falling edge goes through the FIFO's tail word.
+
+    // First transfer of the pair (falling edge)
     // A frame starts only on rx_frame while RX is open. Inside a frame
     // rx_frame is ignored and exactly 512 transfers are taken.
-    assign a_start    = ~in_frame & rise_q[24] & accept;
+    assign a_start    = ~in_frame & fall_q[24] & accept;
     assign a_valid    = in_frame | a_start;
     assign a_channel  = a_start ? 9'd0 : channel_q;
     assign a_end      = a_valid & (a_channel == LAST_CHANNEL);
@@ -94,26 +91,28 @@ module frd_rx_capture (
 
     always_comb begin
         if (a_start) begin
-            a_kind = frame_end_q ? KIND_JOINED : KIND_FIRST;
-        end else if (a_valid) begin
+            a_kind = KIND_FIRST;
+        end else if (a_in_frame) begin
             a_kind = KIND_DATA;
         end else begin
             a_kind = KIND_EMPTY;
         end
     end
 
-    // Second transfer of the pair (falling edge)
-    assign b_start    = ~a_in_frame & fall_q[24] & accept;
+    // Second transfer of the pair (rising edge, from the pins)
+    // Only the frame flag comes from the pin. The rest is worked out from
+    // registers, so the flag enters the frame logic late, within the RX
+    // input window.
+    assign b_end      = a_in_frame & (a_next == LAST_CHANNEL);
+    assign b_start    = ~a_in_frame & accept & rx_frame;
     assign b_valid    = a_in_frame | b_start;
-    assign b_channel  = b_start ? 9'd0 : a_next;
-    assign b_end      = b_valid & (b_channel == LAST_CHANNEL);
-    assign b_in_frame = b_valid & ~b_end;
-    assign b_next     = b_channel + 9'd1;
+    assign b_in_frame = (a_in_frame & ~b_end) | b_start;
+    assign b_next     = b_start ? 9'd1 : a_next + 9'd1;
 
     always_comb begin
         if (b_start) begin
-            b_kind = a_end ? KIND_JOINED : KIND_FIRST;
-        end else if (b_valid) begin
+            b_kind = KIND_FIRST;
+        end else if (a_in_frame) begin
             b_kind = KIND_DATA;
         end else begin
             b_kind = KIND_EMPTY;
@@ -123,25 +122,26 @@ module frd_rx_capture (
     // Pair write
     // A full FIFO drops the pair and abandons the frame, and the writer
     // waits for the next rx_frame.
-    assign write    = a_valid | b_valid;
+    assign write    = b_valid;
     assign lost     = write & wr_full;
     assign wr_en    = write & ~wr_full;
-    assign wr_entry = {b_kind, fall_q[25], fall_q[23:0], a_kind, rise_q[25], rise_q[23:0]};
+    assign wr_entry = {b_kind, rx_ramp, rx_data, a_kind, fall_q[25], fall_q[23:0]};
 
-    // Frame state
+    // Tail word, taken on the falling edge that carries channel 511
+    assign tail_en   = in_frame & (channel_q == LAST_CHANNEL);
+    assign tail_word = {rx_ramp, rx_data};
+
+    // Frame state, kept for the next falling-edge transfer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_frame    <= 1'b0;
-            channel_q   <= '0;
-            frame_end_q <= 1'b0;
+            in_frame  <= 1'b0;
+            channel_q <= '0;
         end else if (lost) begin
-            in_frame    <= 1'b0;
-            channel_q   <= '0;
-            frame_end_q <= 1'b0;
+            in_frame  <= 1'b0;
+            channel_q <= '0;
         end else begin
-            in_frame    <= b_in_frame;
-            channel_q   <= b_in_frame ? b_next : 9'd0;
-            frame_end_q <= b_end;
+            in_frame  <= b_in_frame;
+            channel_q <= b_in_frame ? b_next : 9'd0;
         end
     end
 

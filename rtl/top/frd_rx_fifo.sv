@@ -9,18 +9,27 @@ module frd_rx_fifo (
     input  logic [53:0] wr_data,
     output logic        wr_full,
     output logic        wr_ready,
+    input  logic        tail_en,
+    input  logic [24:0] tail_data,
     input  logic        rd_clk,
     input  logic        rd_rst_n,
     input  logic        rd_pop,
     output logic [53:0] rd_data,
     output logic        rd_visible,
+    output logic        rd_aged_1,
     output logic        rd_aged_2,
+    output logic        rd_aged_3,
     output logic        rd_aged_4,
+    output logic [24:0] rd_tail_data,
+    output logic        rd_tail_toggle,
     input  logic        test_mode
 );
 
     logic [53:0] memory [16];
     logic [15:0] entry_clk;
+
+    logic [24:0] tail_word_q;
+    logic        tail_toggle_q;
 
     logic [4:0]  wr_bin_q;
     logic [4:0]  wr_gray_q;
@@ -36,7 +45,9 @@ module frd_rx_fifo (
     logic [4:0]  wr_seen_2_q;
     logic [4:0]  wr_seen_3_q;
     logic [4:0]  wr_seen_4_q;
+    logic [4:0]  ahead_1;
     logic [4:0]  ahead_2;
+    logic [4:0]  ahead_3;
     logic [4:0]  ahead_4;
     logic        rd_live_q;
 
@@ -89,6 +100,23 @@ module frd_rx_fifo (
     );
 
     assign wr_full = (wr_gray_q == {~rd_gray_sync[4:3], rd_gray_sync[2:0]});
+
+    // Tail word
+    // Channel 511 on a falling edge is held here with its own toggle, so the
+    // frame's last transfer never waits for a later rx_clk edge.
+    always_ff @(negedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            tail_toggle_q <= 1'b0;
+        end else if (tail_en) begin
+            tail_toggle_q <= ~tail_toggle_q;
+        end
+    end
+
+    always_ff @(negedge wr_clk) begin
+        if (tail_en) begin
+            tail_word_q <= tail_data;
+        end
+    end
 
     // The writer starts only once the read side is out of reset too.
     frd_sync2 #(
@@ -164,9 +192,26 @@ module frd_rx_fifo (
         end
     end
 
+    assign ahead_1   = wr_seen_1_q - rd_bin_q;
     assign ahead_2   = wr_seen_2_q - rd_bin_q;
+    assign ahead_3   = wr_seen_3_q - rd_bin_q;
     assign ahead_4   = wr_seen_4_q - rd_bin_q;
+    assign rd_aged_1 = (ahead_1 != 5'd0) & (~ahead_1[4] | (ahead_1 == 5'd16));
     assign rd_aged_2 = (ahead_2 != 5'd0) & (~ahead_2[4] | (ahead_2 == 5'd16));
+    assign rd_aged_3 = (ahead_3 != 5'd0) & (~ahead_3[4] | (ahead_3 == 5'd16));
     assign rd_aged_4 = (ahead_4 != 5'd0) & (~ahead_4[4] | (ahead_4 == 5'd16));
+
+    // Tail word, read once its toggle has passed the synchronizer
+    frd_sync2 #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_sync_tail (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (tail_toggle_q),
+        .q     (rd_tail_toggle)
+    );
+
+    assign rd_tail_data = tail_word_q;
 
 endmodule

@@ -64,13 +64,19 @@ module tamarin_frd (
     logic [53:0]       wr_entry;
     logic              wr_full;
     logic              wr_ready;
+    logic              tail_en;
+    logic [24:0]       tail_word;
     logic              rx_busy;
     logic              rx_in_frame;
     logic              rx_overflow;
     logic [53:0]       rd_data;
     logic              rd_visible;
+    logic              rd_aged_1;
     logic              rd_aged_2;
+    logic              rd_aged_3;
     logic              rd_aged_4;
+    logic [24:0]       rd_tail_data;
+    logic              rd_tail_toggle;
     logic              rd_pop;
 
     // Lane ports
@@ -238,59 +244,71 @@ module tamarin_frd (
     // ------------------------------------------------------------------------
 
     frd_rx_capture u_rx_cap (
-        .clk      (rx_clk_mux),
-        .rst_n    (rx_rst_n),
-        .rx_data  (rx_data_in),
-        .rx_frame (rx_frame_in),
-        .rx_ramp  (rx_ramp_in),
-        .rx_open  (rx_open),
-        .wr_ready (wr_ready),
-        .wr_full  (wr_full),
-        .wr_en    (wr_en),
-        .wr_entry (wr_entry),
-        .rx_busy  (rx_busy),
-        .in_frame (rx_in_frame),
-        .overflow (rx_overflow)
+        .clk       (rx_clk_mux),
+        .rst_n     (rx_rst_n),
+        .rx_data   (rx_data_in),
+        .rx_frame  (rx_frame_in),
+        .rx_ramp   (rx_ramp_in),
+        .rx_open   (rx_open),
+        .wr_ready  (wr_ready),
+        .wr_full   (wr_full),
+        .wr_en     (wr_en),
+        .wr_entry  (wr_entry),
+        .tail_en   (tail_en),
+        .tail_word (tail_word),
+        .rx_busy   (rx_busy),
+        .in_frame  (rx_in_frame),
+        .overflow  (rx_overflow)
     );
 
     frd_rx_fifo u_rx_fifo (
-        .wr_clk     (rx_clk_mux),
-        .wr_rst_n   (rx_rst_n),
-        .wr_en      (wr_en),
-        .wr_data    (wr_entry),
-        .wr_full    (wr_full),
-        .wr_ready   (wr_ready),
-        .rd_clk     (core_clk),
-        .rd_rst_n   (rx_core_rst_n),
-        .rd_pop     (rd_pop),
-        .rd_data    (rd_data),
-        .rd_visible (rd_visible),
-        .rd_aged_2  (rd_aged_2),
-        .rd_aged_4  (rd_aged_4),
-        .test_mode  (test_mode_in)
+        .wr_clk         (rx_clk_mux),
+        .wr_rst_n       (rx_rst_n),
+        .wr_en          (wr_en),
+        .wr_data        (wr_entry),
+        .wr_full        (wr_full),
+        .wr_ready       (wr_ready),
+        .tail_en        (tail_en),
+        .tail_data      (tail_word),
+        .rd_clk         (core_clk),
+        .rd_rst_n       (rx_core_rst_n),
+        .rd_pop         (rd_pop),
+        .rd_data        (rd_data),
+        .rd_visible     (rd_visible),
+        .rd_aged_1      (rd_aged_1),
+        .rd_aged_2      (rd_aged_2),
+        .rd_aged_3      (rd_aged_3),
+        .rd_aged_4      (rd_aged_4),
+        .rd_tail_data   (rd_tail_data),
+        .rd_tail_toggle (rd_tail_toggle),
+        .test_mode      (test_mode_in)
     );
 
     frd_dealer u_dealer (
-        .clk        (core_clk),
-        .rst_n      (datapath_rst_n),
-        .test_mode  (test_mode_in),
-        .slot       (slot),
-        .flush      (rx_hold),
-        .hold       (deal_hold),
-        .overflow   (status_overflow),
-        .rd_data    (rd_data),
-        .rd_visible (rd_visible),
-        .rd_aged_2  (rd_aged_2),
-        .rd_aged_4  (rd_aged_4),
-        .rd_pop     (rd_pop),
-        .smp_valid  (smp_valid),
-        .smp_chan   (smp_chan),
-        .smp_data   (smp_data),
-        .smp_ramp   (smp_ramp),
-        .smp_first  (smp_first),
-        .ramp_start (ramp_start),
-        .marker     (marker),
-        .idle       (dealer_idle)
+        .clk            (core_clk),
+        .rst_n          (datapath_rst_n),
+        .test_mode      (test_mode_in),
+        .slot           (slot),
+        .flush          (rx_hold),
+        .hold           (deal_hold),
+        .overflow       (status_overflow),
+        .rd_data        (rd_data),
+        .rd_visible     (rd_visible),
+        .rd_aged_1      (rd_aged_1),
+        .rd_aged_2      (rd_aged_2),
+        .rd_aged_3      (rd_aged_3),
+        .rd_aged_4      (rd_aged_4),
+        .rd_tail_data   (rd_tail_data),
+        .rd_tail_toggle (rd_tail_toggle),
+        .rd_pop         (rd_pop),
+        .smp_valid      (smp_valid),
+        .smp_chan       (smp_chan),
+        .smp_data       (smp_data),
+        .smp_ramp       (smp_ramp),
+        .smp_first      (smp_first),
+        .ramp_start     (ramp_start),
+        .marker         (marker),
+        .idle           (dealer_idle)
     );
 
     // ------------------------------------------------------------------------
@@ -443,7 +461,7 @@ module tamarin_frd (
         .slot_first (slot_first),
         .slot_data  (slot_data),
         .flux_bits  (flux_bits),
-        .test_mode  (test_mode_in),
+        .scan_en    (scan_en_in),
         .scan_out   ({top_scan_out, scan_out[15:0]}),
         .tx_tone    (tx_tone_out),
         .tx_frame   (tx_frame_out),
