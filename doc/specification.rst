@@ -529,12 +529,14 @@ Margin, including synchronizer phase                  4
 Total                                                 36
 ====================================================  ===========
 
-In the RTL the top's share is at most 13 cycles, 10 from the capturing
+In the RTL the top's share is at most 11 cycles, 8 from the capturing
 rx_clk edge to ``smp_valid`` (dealer start wait included) and 3 from
 ``tone_valid`` to the centred tx_clk edge, not counting the cycle of
-synchronizer wander that the margin holds. With the lane latencies of
-section 3.5 the loop latency is therefore at most 31 cycles, and a
-20-cycle lane would give 33.
+synchronizer wander that the margin holds. A pair is written on the
+rising edge that ends it, and channel 511 on a falling edge goes to a
+tail word, so no write waits for an edge after the frame. With the lane
+latency of section 3.5 (18 cycles) the loop latency is therefore at most
+29 cycles, and a 20-cycle lane would give 31.
 
 8 Floorplan
 ===========
