@@ -24,15 +24,17 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
   -corner_site IOLibCSite -offset $io_offset
 
 # Supply plan
-# Core pads feed the ring from every side. The south side keeps one pair only,
-# because its slots also hold the clock, SPI and test pads and the end of the
-# TX run. IO supply pairs follow the 30 mA TX drivers, one pair for about
-# four of them, with one pair on each input side.
+# Core pads feed the ring from every side. The south side holds the clock,
+# SPI and test pads and the end of the TX run, so it keeps only the two
+# quiet grounds beside the clock group and one IO supply pair, and the north
+# side, which carries only the end of the RX run, takes the rest. IO supply
+# pairs sit with the 30 mA TX drivers on the east and south edges where the
+# slots allow, about one pair for five drivers.
 set supply_share {
-  sg13g2_IOPadVdd   {W 2 N 3 E 2 S 1}
+  sg13g2_IOPadVdd   {W 2 N 4 E 2 S 0}
   sg13g2_IOPadVss   {W 2 N 3 E 2 S 1}
-  sg13g2_IOPadIOVdd {W 1 N 1 E 4 S 2}
-  sg13g2_IOPadIOVss {W 1 N 1 E 4 S 2}
+  sg13g2_IOPadIOVdd {W 1 N 3 E 3 S 1}
+  sg13g2_IOPadIOVss {W 1 N 3 E 3 S 1}
 }
 
 # Pads by port
