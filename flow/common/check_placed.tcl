@@ -85,10 +85,29 @@ foreach inst [$block getInsts] {
 verdict [expr { $checked > 0 && [llength $open_pins] == 0 }] \
   "$checked supply pins on supply nets, [llength $open_pins] open [lrange $open_pins 0 9]"
 
+# A supply net with no grid must be an IO ring supply, joined by abutment of
+# the pad cells alone
+set ring_types {
+  PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER PAD_SPACER PAD_AREAIO
+  COVER COVER_BUMP
+  ENDCAP ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT
+}
 foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    verdict [expr { [llength [$net getSWires]] > 0 }] "supply net [$net getName] has a grid"
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
   }
+  if { [llength [$net getSWires]] > 0 } {
+    verdict 1 "supply net [$net getName] has a grid"
+    continue
+  }
+  set core_cells 0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] ni $ring_types } {
+      incr core_cells
+    }
+  }
+  verdict [expr { $core_cells == 0 && [llength [$net getITerms]] > 0 }] \
+    "supply net [$net getName] joins IO cells by abutment, $core_cells core cells on it"
 }
 
 puts "$passed passed, $failed failed"

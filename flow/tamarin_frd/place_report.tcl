@@ -19,3 +19,8 @@ utl::report [format "%s slow corner: WNS %.3f ns, TNS %.3f ns" $stage [expr { mi
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report
 report_checks -path_delay max -scenes slow -group_path_count 3 \
   -fields {slew capacitance fanout} -digits 3 >> $report
+
+# Supplies of placement's new cells
+# Buffers from placement and repair arrive without supply connections, and
+# the placed top is read by the checks before any later stage connects them.
+global_connect
