@@ -8,7 +8,7 @@ BUILD      := build
 STAMPS     := $(BUILD)/stamps
 STAGE      := flow/common/stage.sh
 
-.PHONY: all ci model-test bench bench-lane mutants lane top early early-lane early-top \
+.PHONY: all ci model-test bench bench-lane mutants lane lane-placed top early early-lane early-top \
         check-floorplan check-negative clean
 
 all: ci
@@ -25,15 +25,24 @@ json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 
 LANE_RTL   := $(call json_files,designs/frd_lane.json)
 TOP_RTL    := $(filter-out rtl/lane/%,$(call json_files,design.json))
-LANE_FLOW  := $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh)) flow/frd_lane/config.mk flow/frd_lane/lane.mk
+LANE_CTS   := $(addprefix flow/frd_lane/,cts_prepare.tcl cts_repair.tcl lane_report.tcl)
+LANE_ROUTE := $(addprefix flow/frd_lane/,global_route.tcl grt_report.tcl)
+LANE_FINAL := $(addprefix flow/frd_lane/,final_report.tcl)
+LANE_VIEW  := $(addprefix flow/frd_lane/,views.tcl)
+LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_FINAL) $(LANE_VIEW), \
+              $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh))) flow/frd_lane/config.mk flow/frd_lane/lane.mk
 TOP_FLOW   := $(sort $(wildcard flow/tamarin_frd/*.tcl)) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk
 
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
 
+# The committed bench cases must be what the model writes now
 model-test:
 	python3 model/frd_model.py --self-test
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/frd_model.py --cases $(BUILD)/cases > /dev/null
+	for file in $(BUILD)/cases/*.hex; do cmp "$$file" tests/cases/$$(basename "$$file") || exit 1; done
 
 bench:
 	signoff run signoff/tamarin_frd.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(BUILD)/signoff/bench_top
@@ -50,14 +59,24 @@ mutants:
 
 # Each stage runs again only when the content of its inputs, or the stamp
 # of the stage before it, has changed.
-lane:
+lane-placed:
 	$(STAGE) $(STAMPS)/lane_synth "$(LANE_RTL) sdc/frd_lane_flow.sdc flow/frd_lane/config.mk" \
 	    $(MAKE) lane-synth
 	$(STAGE) $(STAMPS)/lane_floorplan "$(STAMPS)/lane_synth $(LANE_FLOW)" \
 	    $(MAKE) lane-floorplan
 	$(STAGE) $(STAMPS)/lane_place "$(STAMPS)/lane_floorplan" \
 	    $(MAKE) lane-place
-	$(STAGE) $(STAMPS)/lane_views "$(STAMPS)/lane_place" \
+
+lane: lane-placed
+	$(STAGE) $(STAMPS)/lane_cts "$(STAMPS)/lane_place $(LANE_CTS)" \
+	    $(MAKE) lane-cts
+	$(STAGE) $(STAMPS)/lane_grt "$(STAMPS)/lane_cts $(LANE_ROUTE)" \
+	    $(MAKE) lane-grt
+	$(STAGE) $(STAMPS)/lane_route "$(STAMPS)/lane_grt" \
+	    $(MAKE) lane-route
+	$(STAGE) $(STAMPS)/lane_final "$(STAMPS)/lane_route $(LANE_FINAL)" \
+	    $(MAKE) lane-final
+	$(STAGE) $(STAMPS)/lane_views "$(STAMPS)/lane_final $(LANE_VIEW)" \
 	    $(MAKE) lane-views
 
 top: lane

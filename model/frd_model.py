@@ -437,24 +437,44 @@ CHECKED = tuple(range(0, 8)) + tuple(range(256, 260)) + tuple(range(508, 512))
 SAMPLE_FRAMES = 8
 RAMP_STEP = 0x0A40
 GAIN = (2 << 8) | 48
-RACED_CHANNEL = 257
-WORD_RACE_CHANNEL = 258
-RACE_EPISODES = 37
+
+# Host race: tone phase of channel 256 at every offset, words of 258
+RACED_CHANNEL = 256
+RACE_STEP = 0x0123
+RACE_EPISODES = 49
+RACE_VISITS = 32
+WORD_CHANNEL = 258
 WORD_EPISODES = 16
 
 
 def sample_frames(seed=1):
     rng = random.Random(seed)
-    return [[pack24(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(CHANNELS)]
-            for _ in range(SAMPLE_FRAMES)]
+    frames = [[pack24(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(CHANNELS)]
+              for _ in range(SAMPLE_FRAMES)]
+
+    # full-scale samples that saturate the phase detector and the sums
+    frames[0][508] = pack24(-2048, -2048)
+    frames[0][509] = pack24(-2048, -2048)
+    return frames
 
 
-def tracking_words(rng):
+def saturating_words(rng, sign):
+    # eta -128 with a sample of -2048 on both rails is the one case where
+    # e >>> 4 leaves 16 bits; the sums start next to the end they will hit
+    eta = -128 if sign > 0 else 127
+    return dataclasses.replace(tracking_words(rng), eta_i=eta, eta_q=eta,
+                               sum_c=sign * 0x7FFFF0, sum_s=sign * 0x7FFFF0)
+
+
+def tracking_words(rng, weak=False):
+    # weak coupling keeps the projection sums small, where the arctangent's
+    # low bits decide its result
+    eta = (1, 4) if weak else (20, 127)
     return ChannelWords(theta=rng.getrandbits(32), f0=rng.getrandbits(32),
                         df=rng.randint(-(1 << 20), 1 << 20),
                         p=rng.getrandbits(16), w=rng.choice((0, 1, 127, 128, 254, 255, rng.getrandbits(8))),
-                        eta_i=rng.choice((-1, 1)) * rng.randint(20, 127),
-                        eta_q=rng.choice((-1, 1)) * rng.randint(20, 127),
+                        eta_i=rng.choice((-1, 1)) * rng.randint(*eta),
+                        eta_q=rng.choice((-1, 1)) * rng.randint(*eta),
                         a1=rng.randint(-3000, 3000), b1=rng.randint(-3000, 3000),
                         sum_c=rng.randint(-(1 << 20), 1 << 20), sum_s=rng.randint(-(1 << 20), 1 << 20))
 
@@ -465,16 +485,23 @@ def frozen_words(k):
                         p=(k * 0x1234) & 0xFFFF, w=k & 0xFF)
 
 
+def stepping_words(k):
+    # as frozen, but theta[31:16] steps by RACE_STEP at every visit
+    return dataclasses.replace(frozen_words(k), f0=RACE_STEP << 16)
+
+
 class Case:
-    def __init__(self, name, frozen=False, seed=0):
+    def __init__(self, name, frozen=False, seed=0, special=None, weak=()):
         self.name = name
         self.chip = Chip()
         self.writes = []
         self.frames = []
         self.tones = []
         self.rng = random.Random(seed)
+        special = special or {}
         for k in CHECKED:
-            words = frozen_words(k) if frozen else tracking_words(self.rng)
+            words = frozen_words(k) if frozen else tracking_words(self.rng, k in weak)
+            words = special.get(k, words)
             lane, c = Chip.place(k)
             for sel, offset, value in words.raw():
                 self.host(lane, sel, offset + c, value)
@@ -491,9 +518,12 @@ class Case:
         """schedule: (gap, ramp, marker, plan) per frame."""
         self.chip.spi_write(REG_CTRL, ctrl)
         for index, (gap, ramp, marker, plan) in enumerate(schedule):
-            tones = self.chip.frame(samples[index % SAMPLE_FRAMES], ramp, gap, marker)
-            self.frames.append((gap, ramp, marker, plan))
-            self.tones.append([tones[k] for k in CHECKED])
+            self.step(samples, index, gap, ramp, marker, plan)
+
+    def step(self, samples, index, gap, ramp, marker, plan):
+        tones = self.chip.frame(samples[index % SAMPLE_FRAMES], ramp, gap, marker)
+        self.frames.append((gap, ramp, marker, plan))
+        self.tones.append([tones[k] for k in CHECKED])
 
     def write(self, folder):
         def emit(suffix, lines):
@@ -514,6 +544,7 @@ class Case:
         emit("flux", [f"{len(records):08X}", f"{flux_count:08X}"]
              + [line for record in records
                 for line in [f"{record.header:08X}"] + [f"{record.words[k]:08X}" for k in CHECKED]])
+        emit("state", [f"{value:012X}" for k in CHECKED for _, _, value in self.chip.channel(k).raw()])
 
 
 def schedule(count, gap=0, ramps=(), plan=0):
@@ -525,7 +556,9 @@ def build_cases():
     cases = []
 
     # sustained traffic with two whole flux records
-    case = Case("workload", seed=11)
+    rng = random.Random(21)
+    case = Case("workload", seed=11,
+                special={508: saturating_words(rng, 1), 509: saturating_words(rng, -1)})
     case.run(samples, schedule(30, ramps=(2, 15)), CTRL_RX_ENABLE | CTRL_FLUX_ENABLE)
     cases.append(case)
 
@@ -537,15 +570,23 @@ def build_cases():
                  CTRL_RX_ENABLE | CTRL_FLUX_ENABLE | plan)
         cases.append(case)
 
-    # ramp periods of 2, 8, 13 and 32 frames
-    case = Case("ramps", seed=14)
-    case.run(samples, schedule(124, ramps=(1, 3, 5, 13, 21, 34, 47, 79, 111)),
-             CTRL_RX_ENABLE | CTRL_FLUX_ENABLE)
+    # ramp periods of 2, 8, 13 and 32 frames, then a ramp every second
+    # frame with six weakly coupled channels at the head of each record
+    case = Case("ramps", seed=14, weak=range(6))
+    ramps = (1, 3, 5, 13, 21, 34, 47, 79, 111) + tuple(range(124, 164, 2))
+    case.run(samples, schedule(177, ramps=ramps), CTRL_RX_ENABLE | CTRL_FLUX_ENABLE)
     cases.append(case)
 
-    # constant tones for the reset and host access runs
+    # constant tones for the reset runs
     case = Case("frozen", frozen=True)
     case.run(samples, schedule(1))
+    cases.append(case)
+
+    # host access against the data path: the raced channels are left to the
+    # bench, the other checked channels track as usual
+    case = Case("host_race", seed=16,
+                special={RACED_CHANNEL: stepping_words(RACED_CHANNEL), WORD_CHANNEL: frozen_words(WORD_CHANNEL)})
+    case.run(samples, schedule(260))
     cases.append(case)
 
     # twenty armed switches from B, each marker 3 frames after the last,
@@ -574,16 +615,14 @@ def run_switches(case, samples, frames):
         following = frames[index + 1][3] if index + 1 < len(frames) else plan
         if marker and following != plan:
             chip.spi_write(REG_CTRL, CTRL_RX_ENABLE | CTRL_FLUX_ENABLE | CTRL_ARM | following)
-        tones = chip.frame(samples[index % SAMPLE_FRAMES], ramp, gap, marker)
+        case.step(samples, index, gap, ramp, marker, plan)
         assert chip.active_plan == following
-        case.frames.append((gap, ramp, marker, plan))
-        case.tones.append([tones[k] for k in CHECKED])
 
 
 def race_values():
     """Tone-phase values written to the raced channel, and the word writes."""
     rng = random.Random(16)
-    thetas = [frozen_words(RACED_CHANNEL).theta >> 16]
+    thetas = [stepping_words(RACED_CHANNEL).theta >> 16]
     while len(thetas) <= RACE_EPISODES:
         value = rng.getrandbits(16)
         if abs(((value - thetas[-1] + 32768) % 65536) - 32768) > 4096:
@@ -599,14 +638,18 @@ def race_values():
             value = (rng.getrandbits(23) << 24) | rng.getrandbits(23)
         else:
             value = rng.getrandbits(24)
-        words.append((sel, offset + WORD_RACE_CHANNEL // LANES, value))
+        words.append((sel, offset + WORD_CHANNEL // LANES, value))
     return thetas, words
 
 
 def write_race(folder):
+    """Per episode, the tone after k visits from the written phase."""
     thetas, words = race_values()
-    lines = [f"{len(thetas) - 1:016X}"]
-    lines += [f"{(theta << 24) | pack24(*cordic_rotate(theta)):016X}" for theta in thetas]
+    lines = [f"{RACE_EPISODES:016X}", f"{RACE_STEP:016X}"]
+    for theta in thetas:
+        for k in range(RACE_VISITS):
+            angle = (theta + k * RACE_STEP) & 0xFFFF
+            lines.append(f"{(angle << 24) | pack24(*cordic_rotate(angle)):016X}")
     lines += [f"{len(words):016X}"]
     lines += [f"{(sel << 56) | (addr << 48) | value:016X}" for sel, addr, value in words]
     with open(os.path.join(folder, "host_race.hex"), "w") as out:

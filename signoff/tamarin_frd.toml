@@ -103,6 +103,11 @@ scheme = "qualified"
 from   = ["u_rx_fifo.rd_tail_data*"]
 reason = "tail word, held from channel 511 of its frame until channel 511 of the next such frame, and dealt only after its toggle has passed the synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_cap.drop_q*", "u_rx_cap.drop_toggle*"]
+reason = "dropped-frame toggle, one change for each frame the writer drops on a full FIFO"
+
 # SPI, spi_sck to core and back
 [[crossing]]
 scheme = "synchroniser"

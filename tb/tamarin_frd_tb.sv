@@ -13,12 +13,16 @@ module tamarin_frd_tb;
     localparam int    CHANNELS    = 512;
     localparam int    CHECKED     = 16;
     localparam int    MAX_FRAMES  = 640;
-    localparam int    MAX_WINDOWS = 64;
+    localparam int    MAX_WINDOWS = 128;
     localparam real   LATENCY_MAX = 36.0;
     localparam real   SCK_HALF    = 50.0;
     localparam real   MOSI_DELAY  = 20.0;
     localparam real   MISO_VALID  = 40.0;
     localparam real   TX_WINDOW   = 4.0;
+
+    // A transaction that must end at a given time starts this much earlier:
+    // half a period to the first rising edge, 31 periods to the last.
+    localparam real   SPI_LEAD    = 3150.0;
 
     // Range of i*i + q*q of the rotate CORDIC over every angle
     localparam int    AMPLITUDE_MIN = 3993301;
@@ -27,6 +31,7 @@ module tamarin_frd_tb;
     localparam int    REQUIRED  = 0;
     localparam int    OPTIONAL  = 1;
     localparam int    FORBIDDEN = 2;
+    localparam int    UNTIMED   = 3;
 
     localparam logic [6:0] REG_ID         = 7'h00;
     localparam logic [6:0] REG_CTRL       = 7'h01;
@@ -103,7 +108,8 @@ module tamarin_frd_tb;
     logic [19:0] frames_mem  [0:1023];
     logic [23:0] tones_mem   [0:8191];
     logic [31:0] flux_mem    [0:1023];
-    logic [63:0] race_mem    [0:127];
+    logic [63:0] race_mem    [0:2047];
+    logic [47:0] state_mem   [0:CHECKED*6-1];
 
     int init_count;
     int frame_count;
@@ -117,12 +123,20 @@ module tamarin_frd_tb;
     task automatic fail(input string message);
         errors++;
         if (errors <= 25)
-            $display("ERROR %0t ns: %s", $realtime, message);
+            $display("ERROR %.1f ns: %s", $realtime, message);
         if (errors == 50) begin
             $display("BENCH FAIL: stopped after %0d errors", errors);
             $finish;
         end
     endtask
+
+    function automatic int checked_channel(input int index);
+        if (index < 8)
+            return index;
+        if (index < 12)
+            return index + 248;
+        return index + 496;
+    endfunction
 
     function automatic int checked_index(input int channel);
         if (channel < 8)
@@ -192,6 +206,10 @@ module tamarin_frd_tb;
     int  windows = 0;
 
     function automatic int open_window(input int kind, input real start);
+        if (windows == MAX_WINDOWS) begin
+            $display("BENCH FAIL: window table full");
+            $finish;
+        end
         window_start[windows] = start;
         window_end[windows] = 1.0e12;
         window_kind[windows] = kind;
@@ -266,9 +284,11 @@ module tamarin_frd_tb;
             rx_data  = 24'($urandom);
             rx_frame = 1'($urandom_range(0, 1));
             rx_ramp  = 1'($urandom_range(0, 1));
+            // The card's clock pauses while it changes rate, up to about
+            // three cycles of its own clocks.
             if (t.switch_after) begin
                 card_plan = 1 - card_plan;
-                #($urandom_range(0, 9000) / 1000.0);
+                #($urandom_range(0, 50000) / 1000.0);
             end
         end
     end
@@ -373,6 +393,15 @@ module tamarin_frd_tb;
         return kind;
     endfunction
 
+    // Frames of a deliberate FIFO overflow, which have no latency bound
+    function automatic bit frame_untimed(input int frame);
+        for (int w = 0; w < windows; w++)
+            if (window_kind[w] == UNTIMED && frame_start[frame] <= window_end[w]
+                && frame_end[frame] + 400.0 >= window_start[w])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // TX monitor
     // ------------------------------------------------------------------------
@@ -396,14 +425,53 @@ module tamarin_frd_tb;
     bit [1:0] flux_queue [$];
     int       flux_pending = 0;
 
-    // Tone of the raced channel while a host write is in flight
+    // The raced channel steps its tone phase at every visit. Its phase is
+    // the written value of episode race_base plus race_visits steps; while
+    // a write is in flight (race_frame) either outcome is taken.
+    localparam int RACE_VISITS = 32;
+
     int          race_channel = -1;
     int          race_frame = -1;
-    logic [23:0] race_old;
-    logic [23:0] race_new;
+    int          race_next = 0;
+    int          race_base = 0;
+    int          race_visits = 0;
     int          race_early = 0;
     int          race_late = 0;
-    int          skip_channel = -1;
+    bit          skip [0:CHANNELS-1];
+
+    function automatic logic [39:0] race_entry(input int episode, input int visits);
+        return race_mem[2 + episode * RACE_VISITS + visits][39:0];
+    endfunction
+
+    task automatic check_raced_tone(input int case_frame);
+        logic [23:0] taken;
+        logic [23:0] after;
+        if (race_visits + 1 >= RACE_VISITS) begin
+            fail("raced channel went too long without a write");
+            return;
+        end
+        after = race_entry(race_base, race_visits + 1)[23:0];
+        if (race_frame >= 0 && case_frame == race_frame) begin
+            taken = race_entry(race_next, 1)[23:0];
+            if (tx_tone == taken) begin
+                race_visits = 1;
+                race_early++;
+            end else if (tx_tone == after) begin
+                race_visits = 0;
+                race_late++;
+            end else begin
+                fail($sformatf("raced channel %0d tone %06h in case frame %0d, neither %06h (write taken) nor %06h",
+                               tx_slot, tx_tone, case_frame, taken, after));
+            end
+            race_base = race_next;
+            race_frame = -1;
+        end else begin
+            if (tx_tone != after)
+                fail($sformatf("raced channel %0d tone %06h in case frame %0d, expected %06h",
+                               tx_slot, tx_tone, case_frame, after));
+            race_visits++;
+        end
+    endtask
 
     always @(tx_tone or tx_frame or tx_flux) begin
         if (rst_n && last_tx_edge > 0.0 && $realtime - last_tx_edge < TX_WINDOW && !in_window($realtime))
@@ -458,30 +526,21 @@ module tamarin_frd_tb;
 
         frame = tx_rx_frame;
         latency = ($realtime - capture[frame][tx_slot]) / core_period(frame_plan[frame]);
-        if (latency > worst_latency)
-            worst_latency = latency;
-        if (latency > LATENCY_MAX)
-            fail($sformatf("loop latency %.2f cycles for channel %0d of RX frame %0d", latency, tx_slot, frame));
+        if (!frame_untimed(frame)) begin
+            if (latency > worst_latency)
+                worst_latency = latency;
+            if (latency > LATENCY_MAX)
+                fail($sformatf("loop latency %.2f cycles for channel %0d of RX frame %0d", latency, tx_slot, frame));
+        end
 
         tone_i = tx_tone[23:12];
         tone_q = tx_tone[11:0];
         amplitude = int'(tone_i) * int'(tone_i) + int'(tone_q) * int'(tone_q);
         index = checked_index(tx_slot);
         if (frame_case[frame] >= 0 && tx_slot == race_channel) begin
-            if (race_frame >= 0 && frame_case[frame] == race_frame) begin
-                if (tx_tone == race_new)
-                    race_early++;
-                else if (tx_tone == race_old)
-                    race_late++;
-                else
-                    fail($sformatf("raced channel %0d tone %06h, neither %06h nor %06h", tx_slot, tx_tone, race_old, race_new));
-            end else begin
-                want = (race_frame >= 0 && frame_case[frame] > race_frame) ? race_new : race_old;
-                if (tx_tone != want)
-                    fail($sformatf("raced channel %0d tone %06h, expected %06h (case frame %0d)", tx_slot, tx_tone, want, frame_case[frame]));
-            end
+            check_raced_tone(frame_case[frame]);
             tones_compared++;
-        end else if (index >= 0 && frame_case[frame] >= 0 && tx_slot != skip_channel) begin
+        end else if (index >= 0 && frame_case[frame] >= 0 && !skip[tx_slot]) begin
             row = frame_case[frame] % tone_frames;
             want = tones_mem[1 + row * CHECKED + index];
             if (tx_tone !== want)
@@ -502,7 +561,7 @@ module tamarin_frd_tb;
         if (last_tx_edge > 0.0 && rst_n) begin
             if (tx_interval < 2.0 * period_a - 0.01)
                 fail($sformatf("tx_clk phase of %.3f ns", tx_interval));
-            if (tx_in_frame && tx_slot > 0
+            if (tx_in_frame && tx_slot > 0 && !frame_untimed(tx_rx_frame)
                 && (tx_interval > 2.0 * core_period(frame_plan[tx_rx_frame]) * 1.01
                     || tx_interval < 2.0 * core_period(frame_plan[tx_rx_frame]) * 0.99))
                 fail($sformatf("tx_clk phase of %.3f ns inside a TX frame", tx_interval));
@@ -712,15 +771,10 @@ module tamarin_frd_tb;
             fail($sformatf("%s: register %02h reads %04h, expected %04h", what, address, value & mask, want & mask));
     endtask
 
-    // Start a transaction so that its last rising edge falls at a given time
     task automatic wait_until(input real when);
         if (when > $realtime)
             #(when - $realtime);
     endtask
-
-    function automatic real spi_end(input real start);
-        return start + SCK_HALF + 31.0 * 2.0 * SCK_HALF;
-    endfunction
 
     task automatic host_setup(input int lane, input int sel, input int address, input logic [47:0] data);
         logic [11:0] target;
@@ -848,7 +902,7 @@ module tamarin_frd_tb;
 
     task automatic wait_schedule_done();
         int last;
-        wait (schedule_pushed >= frame_count && rx_pending == 0);
+        wait ((schedule_stop || schedule_pushed >= frame_count) && rx_pending == 0);
         last = rx_frames - 1;
         fork
             wait (frame_done[last] || (!tx_in_frame && last_matched == last && frame_class(last) != REQUIRED));
@@ -872,6 +926,23 @@ module tamarin_frd_tb;
             fail($sformatf("%0d flux records parsed, %0d expected", records_parsed, record_count));
         if (record_count > 0)
             reg_expect(REG_FLUX_COUNT, 16'hFFFF, 16'(flux_mem[1]), "FLUX_COUNT");
+    endtask
+
+    // Every word of the checked channels against the model, once traffic
+    // has stopped. This shows low state bits that no tone has shown yet.
+    task automatic check_final_state();
+        logic [47:0] data;
+        int channel;
+        $readmemh({"tests/cases/", case_name, "_state.hex"}, state_mem);
+        for (int i = 0; i < CHECKED; i++) begin
+            channel = checked_channel(i);
+            for (int j = 0; j < 6; j++) begin
+                host_read(channel % 4, j / 2, (j % 2) * 128 + channel / 4, data);
+                if (data != state_mem[i * 6 + j])
+                    fail($sformatf("final state of channel %0d, sel %0d word %0d: %012h, expected %012h",
+                                   channel, j / 2, (j % 2) * 128 + channel / 4, data, state_mem[i * 6 + j]));
+            end
+        end
     endtask
 
     task automatic finish_run();
@@ -907,6 +978,7 @@ module tamarin_frd_tb;
         join_none
         run_traffic(0);
         reg_expect(REG_STATUS, 16'h000C, 16'h0000, "STATUS after the traffic");
+        check_final_state();
         throughput = (tones_seen - 1) / ((last_tone_time - first_tone_time) / 1000.0);
         $display("FIGURE throughput_msps %.2f", throughput);
         $display("FIGURE loop_latency_cycles %.2f", worst_latency);
@@ -951,7 +1023,7 @@ module tamarin_frd_tb;
                                 + (3 * CHANNELS - 1) * 2.0 * core_period(card_plan);
             arm_end = $realtime + 3200.0
                       + $urandom_range(0, 1000) / 1000.0 * (last_channel_time - 1100.0 - $realtime - 3400.0);
-            wait_until(arm_end - 3150.0);
+            wait_until(arm_end - SPI_LEAD);
             reg_write(REG_CTRL, CTRL_RX_ENABLE | CTRL_FLUX_ENABLE | CTRL_ARM | (next[18] ? CTRL_PLAN : 16'h0));
             if ($realtime > last_channel_time - 1000.0)
                 fail("arm write ended too late for the marker");
@@ -971,14 +1043,32 @@ module tamarin_frd_tb;
     // Resets hit the frame in flight at channel 0, 255 or 511
     localparam int POSITIONS [3] = '{0, 255, 511};
 
+    // The chip moves to plan B with RX closed while the card stays at the A
+    // rate, then RX opens, so the FIFO overflows. The specification gives
+    // only the sticky STATUS bit, which the next rst_n clears.
+    task automatic overflow();
+        int untimed;
+        untimed = open_window(UNTIMED, $realtime);
+        reg_write(REG_CTRL, CTRL_PLAN);
+        reg_write(REG_CTRL, CTRL_PLAN | CTRL_RX_ENABLE);
+        #(4.0 * CHANNELS * 2.0 * period_a);
+        reg_expect(REG_STATUS, 16'h0009, 16'h0009, "STATUS.overflow with the card faster than plan B");
+        reg_write(REG_CTRL, 16'h0000);
+        reg_write(REG_CTRL, CTRL_RX_ENABLE);
+        window_end[untimed] = $realtime + 1500.0;
+        reg_expect(REG_STATUS, 16'h0009, 16'h0008, "STATUS.overflow kept after the plan is back");
+        #(3.0 * CHANNELS * 2.0 * period_a);
+    endtask
+
     task automatic run_reset_chip();
-        logic [15:0] value;
         int near;
         int forbid;
         schedule_loop = 1'b1;
         startup(0, 16'h0000);
         #(8000.0);
         for (int event_number = 0; event_number < 3; event_number++) begin
+            if (event_number == 2)
+                overflow();
             wait_channel(POSITIONS[event_number]);
             near = open_window(OPTIONAL, $realtime - 600.0);
             rst_n = 1'b0;
@@ -992,7 +1082,7 @@ module tamarin_frd_tb;
             reg_write(REG_WDATA0 + 2, 16'hC35A);
             reg_expect(REG_WDATA0 + 2, 16'hFFFF, 16'hC35A, "write in the first transaction after rst_n");
             reg_expect(REG_CTRL, 16'h003F, 16'h0000, "CTRL after rst_n");
-            reg_expect(REG_STATUS, 16'h0003, 16'h0000, "STATUS after rst_n");
+            reg_expect(REG_STATUS, 16'h000B, 16'h0000, "STATUS after rst_n");
             if (event_number == 0) begin
                 reg_write(7'h0C, 16'hFFFF);
                 reg_write(7'h7F, 16'hFFFF);
@@ -1013,20 +1103,20 @@ module tamarin_frd_tb;
 
     // Each reset bit set at a channel and cleared so that the clearing
     // write ends on the flag of a later frame.
-    task automatic pulse_reset(input logic [15:0] bit_mask, input int position);
+    task automatic pulse_reset(input logic [15:0] bit_mask, input int position, input int shift = 0);
         real set_end;
         real clear_end;
         int near;
         int forbid;
         wait_channel(position);
         set_end = $realtime + CHANNELS * 2.0 * period_a;
-        clear_end = frame_start[rx_frames - 1] + (position >= 256 ? 3.0 : 2.0) * CHANNELS * 2.0 * period_a;
-        wait_until(set_end - 3150.0);
+        clear_end = frame_start[rx_frames - 1] + ((position >= 256 ? 3 : 2) * CHANNELS + shift) * 2.0 * period_a;
+        wait_until(set_end - SPI_LEAD);
         near = open_window(OPTIONAL, set_end - 600.0);
         reg_write(REG_CTRL, ctrl | bit_mask);
         forbid = open_window(FORBIDDEN, $realtime + 300.0);
         window_end[near] = $realtime + 300.0;
-        wait_until(clear_end - 3150.0);
+        wait_until(clear_end - SPI_LEAD);
         reg_write(REG_CTRL, ctrl & ~bit_mask);
         window_end[forbid] = $realtime;
         void'(open_window(OPTIONAL, $realtime));
@@ -1045,6 +1135,11 @@ module tamarin_frd_tb;
         for (int n = 0; n < 3; n++)
             pulse_reset(CTRL_CORE_RESET, POSITIONS[n]);
 
+        // the RX release moved across a frame flag one transfer at a time,
+        // so that the flag meets the first edge of every release stage
+        for (int shift = -8; shift <= 2; shift++)
+            pulse_reset(CTRL_RX_RESET, 0, shift);
+
         // an aborted write of both reset bits and RX closed has no effect
         for (int n = 0; n < 3; n++) begin
             wait_channel(POSITIONS[n]);
@@ -1056,69 +1151,84 @@ module tamarin_frd_tb;
         wait_schedule_done();
     endtask
 
+    // Capture time of one channel in case frame n, counted from the frame
+    // in flight. Host race frames follow one another without gaps.
+    function automatic real visit_time(input int case_frame, input int channel);
+        int current;
+        current = rx_case_frames - 1;
+        return frame_start[case_frame_global[current]]
+               + ((case_frame - current) * CHANNELS + channel) * 2.0 * period_a;
+    endfunction
+
+    // First case frame whose visit of a channel, moved by an offset, leaves
+    // time for a whole transaction ending there
+    function automatic int next_visit(input int channel, input int offset);
+        int frame;
+        frame = rx_case_frames - 1;
+        while (visit_time(frame, channel) + offset * period_a - SPI_LEAD < $realtime + 10.0)
+            frame++;
+        return frame;
+    endfunction
+
     task automatic run_host_race();
         logic [63:0] entry;
         logic [47:0] data;
-        logic [15:0] value;
         int episodes;
         int words;
         int lane;
-        int local_channel;
         int offset;
         int frame;
-        real visit;
+        int neighbor;
         $readmemh("tests/cases/host_race.hex", race_mem);
         episodes = int'(race_mem[0]);
-        words = int'(race_mem[episodes + 2]);
-        schedule_loop = 1'b1;
+        words = int'(race_mem[2 + (episodes + 1) * RACE_VISITS]);
+        race_channel = 256;
         startup(0, 16'h0000);
 
-        // tone phase of channel 257, written at every fourth cycle offset
-        // from 48 before to 96 after its capture
-        race_channel = 257;
+        // tone phase of channel 256 written at every cycle offset from 24
+        // before to 24 after its capture; a read of the same word lands
+        // around the visit of channel 4 in the same lane
         lane = race_channel % 4;
-        local_channel = race_channel / 4;
-        race_old = race_mem[1][23:0];
-        race_new = race_old;
-        reg_write(REG_HOST_ADDR, {4'h0, 2'(lane), 2'd0, 8'(local_channel)});
+        reg_write(REG_HOST_ADDR, {4'h0, 2'(lane), 2'd0, 8'(race_channel / 4)});
+        reg_write(REG_WDATA0, 16'h0000);
         for (int e = 1; e <= episodes; e++) begin
-            entry = race_mem[1 + e];
-            reg_write(REG_WDATA0 + 1, entry[39:24]);
-            offset = -48 + 4 * (e - 1);
-            frame = rx_case_frames + 1;
-            wait (rx_case_frames > frame - 1);
-            visit = frame_start[rx_frames - 1] + (CHANNELS + race_channel) * 2.0 * period_a;
-            wait_until(visit + offset * period_a - 3150.0);
-            race_old = race_new;
-            race_new = entry[23:0];
+            reg_write(REG_WDATA0 + 1, race_entry(e, 0)[39:24]);
+            offset = e - 25;
+            frame = next_visit(race_channel, offset);
+            wait_until(visit_time(frame, race_channel) + offset * period_a - SPI_LEAD);
+            race_next = e;
             race_frame = frame;
             reg_write(REG_HOST_CMD, 16'h0003);
-            if (e % 2)
-                reg_expect(REG_HOST_CMD, 16'h0001, 16'h0000, "HOST_CMD.busy after a write");
-            if (e % 2 == 0) begin
-                visit = visit + CHANNELS * 2.0 * period_a;
-                wait_until(visit + offset * period_a / 2.0 - 3150.0);
-                reg_write(REG_HOST_CMD, 16'h0001);
-                reg_expect(REG_RDATA0 + 1, 16'hFFFF, entry[39:24], "tone phase read across a visit");
-                reg_expect(REG_RDATA0, 16'hFFFF, 16'h0000, "tone phase low half");
-            end
-            wait (rx_case_frames > frame + 1);
-        end
-        $display("raced tone phase: %0d writes taken by the visit, %0d after it", race_early, race_late);
 
-        // lane-rewritten words of channel 258, read back after the next visit
-        skip_channel = 258;
-        lane = skip_channel % 4;
+            neighbor = next_visit(4, -offset);
+            wait_until(visit_time(neighbor, 4) - offset * period_a - SPI_LEAD);
+            reg_write(REG_HOST_CMD, 16'h0001);
+            if (e % 8 == 0) begin
+                reg_expect(REG_HOST_CMD, 16'h0001, 16'h0000, "HOST_CMD.busy after a read");
+                wait (race_frame < 0 && rx_case_frames > frame + 1);
+                frame = next_visit(race_channel, -200);
+                wait_until(visit_time(frame, race_channel) - 200 * period_a - SPI_LEAD);
+                reg_write(REG_HOST_CMD, 16'h0001);
+                reg_expect(REG_RDATA0 + 1, 16'hFFFF, race_entry(race_base, race_visits)[39:24],
+                           "raced tone phase read between visits");
+                reg_expect(REG_RDATA0, 16'hFFFF, 16'h0000, "raced tone phase, low half");
+            end
+        end
+        $display("raced tone phase: %0d writes taken by the visit in flight, %0d after it", race_early, race_late);
+        skip[race_channel] = 1'b1;
+        race_channel = -1;
+
+        // lane-rewritten words of channel 258, which is frozen, read back
+        // after the visit that the write raced
+        skip[258] = 1'b1;
+        lane = 258 % 4;
         for (int n = 0; n < words; n++) begin
-            entry = race_mem[episodes + 3 + n];
+            entry = race_mem[3 + (episodes + 1) * RACE_VISITS + n];
             host_setup(lane, int'(entry[57:56]), int'(entry[55:48]), entry[47:0]);
             offset = -20 + 12 * (n / 4);
-            frame = rx_case_frames + 1;
-            wait (rx_case_frames > frame - 1);
-            visit = frame_start[rx_frames - 1] + (CHANNELS + skip_channel) * 2.0 * period_a;
-            wait_until(visit + offset * period_a - 3150.0);
+            frame = next_visit(258, offset);
+            wait_until(visit_time(frame, 258) + offset * period_a - SPI_LEAD);
             reg_write(REG_HOST_CMD, 16'h0003);
-            wait (rx_case_frames > frame + 1);
             host_read(lane, int'(entry[57:56]), int'(entry[55:48]), data);
             if (data != entry[47:0])
                 fail($sformatf("word %02h of sel %0d lane %0d reads %012h after a write of %012h at offset %0d",
@@ -1147,15 +1257,17 @@ module tamarin_frd_tb;
             frame_done[g] = 1'b0;
             frame_seen[g] = 1'b0;
         end
+        for (int k = 0; k < CHANNELS; k++)
+            skip[k] = 1'b0;
 
         case (test)
             "workload":    begin load_case("workload");                run_workload(); end
             "gaps":        begin load_case({"gaps_", plan_name});      run_gaps(plan_name == "b"); end
-            "ramps":       begin load_case("ramps");                   run_traffic(0); end
+            "ramps":       begin load_case("ramps");                   run_traffic(0); check_final_state(); end
             "plan_switch": begin load_case("plan_switch");             run_plan_switch(); end
             "reset_chip":  begin load_case("frozen");                  run_reset_chip(); end
             "reset_parts": begin load_case("frozen");                  run_reset_parts(); end
-            "host_race":   begin load_case("frozen");                  run_host_race(); end
+            "host_race":   begin load_case("host_race");               run_host_race(); end
             default:       fail({"unknown test ", test});
         endcase
         finish_run();

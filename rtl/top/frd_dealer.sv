@@ -18,6 +18,7 @@ module frd_dealer (
     input  logic        rd_aged_4,
     input  logic [24:0] rd_tail_data,
     input  logic        rd_tail_toggle,
+    input  logic        drop_toggle,
     output logic        rd_pop,
     output logic [3:0]  smp_valid,
     output logic [6:0]  smp_chan,
@@ -46,6 +47,9 @@ module frd_dealer (
     logic [3:0]  valid_q;
     logic        ramp_start_q;
     logic        marker_q;
+    logic        drop_sync;
+    logic        drop_seen_q;
+    logic        dropped;
 
     logic        half_select;
     logic        at_tail;
@@ -107,12 +111,34 @@ module frd_dealer (
         end
     end
 
+    // Frames dropped by the writer
+    // After a FIFO overflow the writer drops the rest of the frame, so the
+    // dealer leaves it at once instead of waiting for the next frame flag,
+    // which may never come while RX is closed. Its entries still in the
+    // FIFO are then dropped as entries outside a frame.
+    frd_sync2 u_sync_drop (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (drop_toggle),
+        .q     (drop_sync)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_seen_q <= 1'b0;
+        end else begin
+            drop_seen_q <= drop_sync;
+        end
+    end
+
+    assign dropped = drop_sync ^ drop_seen_q;
+
     // Slot decision
     always_comb begin
         deal    = 1'b0;
         drop    = 1'b0;
         abandon = 1'b0;
-        if (slot && !flush && head_ready) begin
+        if (slot && !flush && !dropped && head_ready) begin
             if (running_q) begin
                 abandon = is_start;
                 deal    = ~is_start;
@@ -145,6 +171,11 @@ module frd_dealer (
             half_q       <= 1'b0;
             chain_q      <= 1'b0;
             rest_q       <= 2'd2;
+        end else if (dropped) begin
+            if (running_q) begin
+                running_q <= 1'b0;
+                rest_q    <= 2'd2;
+            end
         end else if (slot) begin
             if (take) begin
                 half_q <= ~last_half;

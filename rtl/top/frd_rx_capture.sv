@@ -17,7 +17,8 @@ module frd_rx_capture (
     output logic [24:0] tail_word,
     output logic        rx_busy,
     output logic        in_frame,
-    output logic        overflow
+    output logic        overflow,
+    output logic        drop_toggle
 );
 
     // Half kinds, shared with the dealer
@@ -33,6 +34,7 @@ module frd_rx_capture (
     logic [8:0]  channel_q;
     logic        busy_q;
     logic        overflow_q;
+    logic        drop_q;
 
     logic        a_start;
     logic        a_valid;
@@ -146,17 +148,22 @@ module frd_rx_capture (
     end
 
     // Status
+    // drop_q toggles for every dropped frame, so that the dealer can leave
+    // a frame whose remaining transfers will never come.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy_q     <= 1'b0;
             overflow_q <= 1'b0;
+            drop_q     <= 1'b0;
         end else begin
             busy_q     <= open_sync | (b_in_frame & ~lost);
             overflow_q <= overflow_q | lost;
+            drop_q     <= drop_q ^ lost;
         end
     end
 
-    assign rx_busy  = busy_q;
-    assign overflow = overflow_q;
+    assign rx_busy     = busy_q;
+    assign overflow    = overflow_q;
+    assign drop_toggle = drop_q;
 
 endmodule

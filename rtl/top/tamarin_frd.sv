@@ -69,6 +69,7 @@ module tamarin_frd (
     logic              rx_busy;
     logic              rx_in_frame;
     logic              rx_overflow;
+    logic              rx_drop_toggle;
     logic [53:0]       rd_data;
     logic              rd_visible;
     logic              rd_aged_1;
@@ -258,7 +259,8 @@ module tamarin_frd (
         .tail_word (tail_word),
         .rx_busy   (rx_busy),
         .in_frame  (rx_in_frame),
-        .overflow  (rx_overflow)
+        .overflow  (rx_overflow),
+        .drop_toggle (rx_drop_toggle)
     );
 
     frd_rx_fifo u_rx_fifo (
@@ -300,6 +302,7 @@ module tamarin_frd (
         .rd_aged_4      (rd_aged_4),
         .rd_tail_data   (rd_tail_data),
         .rd_tail_toggle (rd_tail_toggle),
+        .drop_toggle    (rx_drop_toggle),
         .rd_pop         (rd_pop),
         .smp_valid      (smp_valid),
         .smp_chan       (smp_chan),
