@@ -8,7 +8,7 @@ BUILD      := build
 STAMPS     := $(BUILD)/stamps
 STAGE      := flow/common/stage.sh
 
-.PHONY: all ci model-test bench bench-lane mutants lane lane-placed top early early-lane early-top \
+.PHONY: all ci model-test bench bench-lane mutants coverage lane lane-placed top early early-lane early-top \
         check-floorplan check-negative clean
 
 all: ci
@@ -26,7 +26,7 @@ json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 LANE_RTL   := $(call json_files,designs/frd_lane.json)
 TOP_RTL    := $(filter-out rtl/lane/%,$(call json_files,design.json))
 LANE_CTS   := $(addprefix flow/frd_lane/,cts_prepare.tcl cts_repair.tcl lane_report.tcl)
-LANE_ROUTE := $(addprefix flow/frd_lane/,global_route.tcl grt_report.tcl)
+LANE_ROUTE := $(addprefix flow/frd_lane/,global_route.tcl grt_repair.tcl)
 LANE_FINAL := $(addprefix flow/frd_lane/,final_report.tcl)
 LANE_VIEW  := $(addprefix flow/frd_lane/,views.tcl)
 LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_FINAL) $(LANE_VIEW), \
@@ -52,6 +52,9 @@ bench-lane:
 
 mutants:
 	signoff run signoff/tamarin_frd.toml --only mutants -j $(SIGNOFF_J) --out $(BUILD)/signoff/mutants_top
+
+coverage:
+	signoff run signoff/tamarin_frd.toml --only coverage -j $(SIGNOFF_J) --out $(BUILD)/signoff/coverage_top
 
 # ----------------------------------------------------------------------------
 # Layout, stage by stage
@@ -128,10 +131,73 @@ check-negative: lane top
 	    env TOP_ODB=$(NEGATIVE)/top.odb openroad -no_init -exit flow/tamarin_frd/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Simulation checks
+# ----------------------------------------------------------------------------
+
+SIM_OUT      := $(BUILD)/sim
+SIM_LANE_ODB ?= $(LANE_RESULTS)/3_place.odb
+SIM_TOP_ODB  ?= $(TOP_RESULTS)/3_place.odb
+
+.PHONY: sim sim-fourstate sim-fourstate-netlist sim-switch sim-switch-rtl sim-scan-lane sim-scan-chip \
+        sim-negative
+
+sim: sim-fourstate sim-fourstate-netlist sim-switch sim-scan-lane sim-scan-chip
+
+sim-fourstate:
+	sim/fourstate.sh $(SIM_OUT)/fourstate rtl
+
+sim-fourstate-netlist: top
+	LANE_ODB=$(SIM_LANE_ODB) TOP_ODB=$(SIM_TOP_ODB) sim/fourstate.sh $(SIM_OUT)/fourstate_netlist netlist
+
+sim-switch: top
+	LANE_ODB=$(SIM_LANE_ODB) TOP_ODB=$(SIM_TOP_ODB) sim/switch.sh $(SIM_OUT)/switch netlist
+
+sim-switch-rtl:
+	sim/switch.sh $(SIM_OUT)/switch_rtl rtl
+
+sim-scan-lane: lane-placed
+	LANE_ODB=$(SIM_LANE_ODB) sim/scan.sh $(SIM_OUT)/scan_lane lane
+
+sim-scan-chip: top
+	LANE_ODB=$(SIM_LANE_ODB) TOP_ODB=$(SIM_TOP_ODB) sim/scan.sh $(SIM_OUT)/scan_chip chip
+
+# Each simulation check is seen to fail on a damaged copy of its input: the
+# RTL with one sed script of tests/cases applied, or a damaged lane database.
+SIM_NEGATIVE := $(NEGATIVE)/sim
+
+# $(call damaged_rtl,CASE,FILE)
+damaged_rtl = rm -rf $(SIM_NEGATIVE)/$(1) && mkdir -p $(SIM_NEGATIVE)/$(1) \
+              && cp -r design.json rtl $(SIM_NEGATIVE)/$(1)/ \
+              && sed -i -f tests/cases/$(1).sed $(SIM_NEGATIVE)/$(1)/$(2)
+
+sim-negative: lane-placed
+	mkdir -p $(SIM_NEGATIVE)
+	$(call damaged_rtl,fourstate_no_frame_reset,rtl/top/frd_tx_out.sv)
+	$(EXPECT) $(SIM_NEGATIVE)/fourstate_no_frame_reset.log "tx_frame unknown" \
+	    sim/fourstate.sh $(SIM_NEGATIVE)/fourstate_no_frame_reset/out rtl $(SIM_NEGATIVE)/fourstate_no_frame_reset
+	$(call damaged_rtl,fourstate_spi_count,rtl/top/frd_spi_slave.sv)
+	$(EXPECT) $(SIM_NEGATIVE)/fourstate_spi_count.log "first write after rst_n" \
+	    sim/fourstate.sh $(SIM_NEGATIVE)/fourstate_spi_count/out rtl $(SIM_NEGATIVE)/fourstate_spi_count
+	$(call damaged_rtl,switch_early_mux,rtl/top/frd_plan_ctrl.sv)
+	$(EXPECT) $(SIM_NEGATIVE)/switch_early_mux.log "tx_clk phase of .* inside frame" \
+	    env SEEDS=1 sim/switch.sh $(SIM_NEGATIVE)/switch_early_mux/out rtl $(SIM_NEGATIVE)/switch_early_mux
+	$(call damaged_rtl,switch_open_gates,rtl/top/frd_clkmux.sv)
+	$(EXPECT) $(SIM_NEGATIVE)/switch_open_gates.log "core clock .* phase of" \
+	    env SEEDS=1 sim/switch.sh $(SIM_NEGATIVE)/switch_open_gates/out rtl $(SIM_NEGATIVE)/switch_open_gates
+	GOOD_ODB=$(SIM_LANE_ODB) BAD_ODB=$(SIM_NEGATIVE)/lane_enable.odb DAMAGE=enable \
+	    openroad -no_init -exit tests/cases/bad_lane_scan.tcl > $(SIM_NEGATIVE)/lane_enable_make.log 2>&1
+	$(EXPECT) $(SIM_NEGATIVE)/scan_enable.log "pattern found after -1 shifts" \
+	    env LANE_ODB=$(SIM_NEGATIVE)/lane_enable.odb sim/scan.sh $(SIM_NEGATIVE)/scan_enable lane
+	GOOD_ODB=$(SIM_LANE_ODB) BAD_ODB=$(SIM_NEGATIVE)/lane_link.odb DAMAGE=link \
+	    openroad -no_init -exit tests/cases/bad_lane_scan.tcl > $(SIM_NEGATIVE)/lane_link_make.log 2>&1
+	$(EXPECT) $(SIM_NEGATIVE)/scan_link.log "lane chains broken" \
+	    env LANE_ODB=$(SIM_NEGATIVE)/lane_link.odb sim/scan.sh $(SIM_NEGATIVE)/scan_link lane
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test bench bench-lane mutants lane top early check-floorplan check-negative
+ci: model-test bench bench-lane mutants coverage lane top early check-floorplan check-negative
 
 clean:
 	rm -rf $(BUILD)/*
