@@ -40,7 +40,9 @@ that names a test still to be written says so.
      - ``rx_ramp`` counts only with ``rx_frame``. The dealer latches it
        and sends it with every sample of the frame, and each lane acts at
        its local channel 0.
-     - Top testbench, ramp run: all 512 flux words update.
+     - Top testbench, ramps run: every record carries 512 words and the
+       16 checked channels' words are exact. The other 496 words are not
+       compared.
    * - R2
      - A one-transfer frame gap moves each lane's next sample by 2 cycles
        against a fixed 8-cycle slot grid, so the loop latency reaches 38.
@@ -48,8 +50,9 @@ that names a test still to be written says so.
      - Samples reach lanes on even cycles. The lane schedule restarts
        per sample, reads on even and writes on odd cycles, each within
        an 8-cycle window. Host and framer use idle cycles.
-     - Top testbench, gap run (gaps of 1, 2, 3, 5 and 17), with the port
-       conflict assertion in frd_sram_2p.
+     - Top testbench, gaps runs in both plans (gaps of 1, 2, 3, 5 and 17,
+       latency of every sample), with the port conflict assertion in
+       frd_sram_2p. Passing.
    * - R3
      - A host write lands between a channel's read and write-back and is
        overwritten, and a same-word access on the two ports of a 2P
@@ -58,7 +61,8 @@ that names a test still to be written says so.
      - Host writes to lane-rewritten words are held while the channel
        is in flight. Port A only reads and port B only writes, and no
        access targets the word the other port touches in that cycle.
-     - Top testbench, host run (writes at offsets around the visit).
+     - Top testbench, host_race run (tone-phase writes at every cycle
+       from 24 before to 24 after the visit). Passing.
    * - R4
      - 512 words of 32 bits at one bit per core cycle take 16 frames, so
        a ramp every 8 frames overwrites half a record.
@@ -66,14 +70,16 @@ that names a test still to be written says so.
      - Record of a 32-bit header and 512 words of 24 bits (12.03
        frames). Periods of 13 frames or more are carried whole, and a
        sooner ramp ends the record and sets the overrun bit.
-     - Top testbench, ramp run (periods of 8, 13 and 32 frames).
+     - Top testbench, ramps run (periods of 2, 8, 13 and 32 frames, every
+       header and overrun bit). Passing.
    * - R5
      - In the frame after a ramp reset every channel needs an
        arctangent, but the CORDIC is shared with the loop.
      - medium
      - The arctangent has its own CORDIC with one result per sample
        period.
-     - Top testbench, ramp run (ramp every 8 frames, latency and flux).
+     - Top testbench, ramps run (ramp every second frame, latency and
+       flux). Passing.
    * - R6
      - The chip and the card switch plans at different frame
        boundaries, so 102 surplus samples meet a 16-entry FIFO, or dead
@@ -82,8 +88,9 @@ that names a test still to be written says so.
      - In-band marker. The armed chip stops dealing, waits for the last
        tone, then switches. The card leaves a gap of at least 24
        transfers.
-     - Top testbench, switch run. The 20-switch netlist run is not yet
-       built.
+     - Top testbench, plan_switch run (20 armed switches). sim-switch on
+       the placed netlists: 60 switches, shortest core phase 3.571 ns, no
+       sample lost or repeated. Passing.
    * - R7
      - Resetting one half of the RX FIFO shows the reader 21 entries or
        moves five Gray bits at once, and a held reset resumes mid-frame.
@@ -91,23 +98,25 @@ that names a test still to be written says so.
      - Either reset bit resets the whole FIFO in both domains, the
        writer waits for both halves, and transfers are discarded up to
        the next ``rx_frame``.
-     - Top testbench, reset run (each reset alone, mid-traffic).
+     - Top testbench, reset_parts run (each reset alone at channels 0,
+       255 and 511). Passing.
    * - R8
      - A spi_sck reset synchronizer needs two SCK edges to release, so
        the first two bits after reset are lost.
      - high
      - The SPI bit logic is reset by ``rst_n`` and while ``spi_cs_n`` is
        high. Registers live in the core domain.
-     - Top testbench, reset run (first transaction after ``rst_n``). The
-       four-state Icarus run is not yet built.
+     - Top testbench, reset_chip run, and sim-fourstate on the RTL (first
+       transaction after ``rst_n``). Passing.
    * - R9
      - Case analysis on the mux select does not pass the enable
        synchronizers, so clk_b reaches every core register in func_a.
      - high
      - Only the active clock reaches the core, by case analysis inside
        the mux (see R15 for where the constant is set).
-     - Constraint check: no core endpoint is reached from clk_b in
-       func_a, nor from clk_a in func_b.
+     - Constraint check in an OpenSTA session on the synthesized and
+       placed top: no core register is reached from clk_b in func_a, nor
+       from clk_a in func_b. Not yet a committed script.
    * - R10
      - 10 pF on the 30 mA pad exceeds its Liberty capacitance and slew
        limits.
@@ -120,14 +129,16 @@ that names a test still to be written says so.
        short per axis and lane utilization would rise to 59%.
      - high
      - The die is the core plus 360 um per side.
-     - Top floorplan check in CI.
+     - Top floorplan check in CI (IO cells outside the core, aspect,
+       channels). Passing.
    * - R12
      - STA takes every core edge as a TX launch, so the hold check
        against -4.0 ns fails on all 27 TX outputs.
      - medium
      - TX output registers run on ``tx_clk_launch`` (core divided by 2).
-     - Fast-corner hold to ``tx_tone`` in both functional modes (first
-       routed top, not yet run).
+     - Fast-corner hold to ``tx_tone`` in both functional modes: +2.65
+       ns (A) and +4.44 ns (B) on the synthesized top with ideal clocks.
+       The routed top is not yet timed.
    * - R13
      - SRAM input hold of 0.85 to 1.05 ns at slow needs about two delay
        cells on each used input, which neither the cell estimate nor the
@@ -145,8 +156,8 @@ that names a test still to be written says so.
      - A frame is dealt only once enough of it is in the FIFO to cover
        the synchronizer's phase, and the wait is charged to the latency
        margin.
-     - Top testbench, gap run with odd gaps and several rx_clk phases,
-       and an assertion in the dealer.
+     - Top testbench, gaps runs with odd gaps and rx_clk phase steps,
+       and the dealer's hole assertion. Passing.
    * - R15
      - Case analysis on the mux's gate enables removes the setup and hold
        checks from each enable register to its clock gate, so a late
@@ -154,8 +165,9 @@ that names a test still to be written says so.
      - high
      - Both enables stay free. In each functional mode the OR input fed
        by the inactive gate is held at 0.
-     - Constraint check: enable-to-gate checks reported in both
-       functional modes.
+     - Constraint check in an OpenSTA session: both enable-to-gate
+       checks reported in func_a and func_b (setup +6.43 and +8.14 ns,
+       hold +0.29 and +0.39 ns on the synthesized top).
    * - R16
      - After ``rst_n`` during plan B the mux returns to a fixed clock and
        the chip accepts frames at the wrong rate, leaving holes or
@@ -163,4 +175,5 @@ that names a test still to be written says so.
      - high
      - The mux resets to clk_a and RX stays closed until the host selects
        the plan, which then moves the mux without a marker.
-     - Top testbench, switch run (reset during plan B).
+     - Top testbench, plan_switch run (starts with RX closed while the
+       card is already at plan B). Passing.
