@@ -9,7 +9,7 @@ STAMPS     := $(BUILD)/stamps
 STAGE      := flow/common/stage.sh
 
 .PHONY: all ci model-test bench bench-lane mutants coverage lane lane-placed top early early-lane early-top \
-        check-floorplan check-negative clean
+        check-floorplan check-clock-mux check-negative clean
 
 all: ci
 
@@ -110,6 +110,13 @@ check-floorplan: lane top
 	PLACED_ODB=$(LANE_RESULTS)/3_place.odb openroad -no_init -exit flow/common/check_placed.tcl
 	PLACED_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit flow/common/check_placed.tcl
 
+# Only the active plan's clock reaches the core, and both mux enables are timed
+MUX_CHECK = NETLIST=$(TOP_RESULTS)/1_2_yosys.v LANE_LIB=$(LANE_VIEWS)/frd_lane_slow.lib
+
+check-clock-mux: top
+	MODE=func_a $(MUX_CHECK) sta -no_init -exit sdc/check_clock_mux.tcl
+	MODE=func_b $(MUX_CHECK) sta -no_init -exit sdc/check_clock_mux.tcl
+
 # Each check is seen to fail on a damaged copy of its database
 NEGATIVE := $(BUILD)/negative
 EXPECT   := tests/expect_fail.sh
@@ -129,6 +136,8 @@ check-negative: lane top
 	    env PLACED_ODB=$(NEGATIVE)/lane.odb openroad -no_init -exit flow/common/check_placed.tcl
 	$(EXPECT) $(NEGATIVE)/top_check.log "FAIL" \
 	    env TOP_ODB=$(NEGATIVE)/top.odb openroad -no_init -exit flow/tamarin_frd/check_floorplan.tcl
+	$(EXPECT) $(NEGATIVE)/clock_mux.log "FAIL u_clkmux.u_gate_a.u_cell/GATE max" \
+	    env MODE=func_a SDC=tests/cases/bad_clock_mux.tcl $(MUX_CHECK) sta -no_init -exit sdc/check_clock_mux.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation checks
@@ -197,7 +206,7 @@ sim-negative: lane-placed
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test bench bench-lane mutants coverage lane top early check-floorplan check-negative
+ci: model-test bench bench-lane mutants coverage lane top early check-floorplan check-clock-mux check-negative
 
 clean:
 	rm -rf $(BUILD)/*

@@ -114,9 +114,9 @@ that names a test still to be written says so.
      - high
      - Only the active clock reaches the core, by case analysis inside
        the mux (see R15 for where the constant is set).
-     - Constraint check in an OpenSTA session on the synthesized and
-       placed top: no core register is reached from clk_b in func_a, nor
-       from clk_a in func_b. Not yet a committed script.
+     - make check-clock-mux on the synthesized top: no core register is
+       reached from clk_b in func_a (448 on clk_a), nor from clk_a in
+       func_b. Passing.
    * - R10
      - 10 pF on the 30 mA pad exceeds its Liberty capacitance and slew
        limits.
@@ -165,9 +165,10 @@ that names a test still to be written says so.
      - high
      - Both enables stay free. In each functional mode the OR input fed
        by the inactive gate is held at 0.
-     - Constraint check in an OpenSTA session: both enable-to-gate
-       checks reported in func_a and func_b (setup +6.43 and +8.14 ns,
-       hold +0.29 and +0.39 ns on the synthesized top).
+     - make check-clock-mux: both enable-to-gate checks timed in func_a
+       and func_b (setup +6.43 and +8.16 ns, hold +0.29 and +0.37 ns on
+       the synthesized top, ideal clocks). The same check fails on the
+       plan's first constraints (tests/cases/bad_clock_mux.tcl).
    * - R16
      - After ``rst_n`` during plan B the mux returns to a fixed clock and
        the chip accepts frames at the wrong rate, leaving holes or
