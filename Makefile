@@ -27,11 +27,16 @@ LANE_RTL   := $(call json_files,designs/frd_lane.json)
 TOP_RTL    := $(filter-out rtl/lane/%,$(call json_files,design.json))
 LANE_CTS   := $(addprefix flow/frd_lane/,cts_prepare.tcl cts_repair.tcl lane_report.tcl)
 LANE_ROUTE := $(addprefix flow/frd_lane/,global_route.tcl grt_repair.tcl)
+LANE_ECO   := $(addprefix flow/frd_lane/,eco.tcl lane_report.tcl)
 LANE_FINAL := $(addprefix flow/frd_lane/,final_report.tcl)
 LANE_VIEW  := $(addprefix flow/frd_lane/,views.tcl)
-LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_FINAL) $(LANE_VIEW), \
+LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_ECO) $(LANE_FINAL) $(LANE_VIEW), \
               $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh))) flow/frd_lane/config.mk flow/frd_lane/lane.mk
-TOP_FLOW   := $(sort $(wildcard flow/tamarin_frd/*.tcl)) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk
+TOP_CTS    := $(addprefix flow/tamarin_frd/,clock_tree.tcl clock_balance.tcl)
+TOP_ROUTE  := $(addprefix flow/tamarin_frd/,route_setup.tcl antennas.tcl)
+TOP_GDS    := flow/tamarin_frd/gds_fill.py $(LANE_RESULTS)/6_final.gds
+TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE), \
+              $(sort $(wildcard flow/tamarin_frd/*.tcl))) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -77,7 +82,9 @@ lane: lane-placed
 	    $(MAKE) lane-grt
 	$(STAGE) $(STAMPS)/lane_route "$(STAMPS)/lane_grt" \
 	    $(MAKE) lane-route
-	$(STAGE) $(STAMPS)/lane_final "$(STAMPS)/lane_route $(LANE_FINAL)" \
+	$(STAGE) $(STAMPS)/lane_eco "$(STAMPS)/lane_route $(LANE_ECO)" \
+	    $(MAKE) lane-eco
+	$(STAGE) $(STAMPS)/lane_final "$(STAMPS)/lane_eco $(LANE_FINAL)" \
 	    $(MAKE) lane-final
 	$(STAGE) $(STAMPS)/lane_views "$(STAMPS)/lane_final $(LANE_VIEW)" \
 	    $(MAKE) lane-views
@@ -89,6 +96,14 @@ top: lane
 	    $(MAKE) top-floorplan
 	$(STAGE) $(STAMPS)/top_place "$(STAMPS)/top_floorplan" \
 	    $(MAKE) top-place
+	$(STAGE) $(STAMPS)/top_cts "$(STAMPS)/top_place $(TOP_CTS)" \
+	    $(MAKE) top-cts
+	$(STAGE) $(STAMPS)/top_route "$(STAMPS)/top_cts $(TOP_ROUTE)" \
+	    $(MAKE) top-route
+	$(STAGE) $(STAMPS)/top_finish "$(STAMPS)/top_route" \
+	    $(MAKE) top-finish
+	$(STAGE) $(STAMPS)/top_gds "$(STAMPS)/top_finish $(TOP_GDS)" \
+	    $(MAKE) top-gds
 
 # ----------------------------------------------------------------------------
 # Checks of the placed levels
@@ -206,7 +221,20 @@ sim-negative: lane-placed
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test bench bench-lane mutants coverage lane top early check-floorplan check-clock-mux check-negative
+# CI takes the lane through placement and places the top on the placed
+# lane's views, in a work folder of its own, then runs the checks there.
+CI_TOP_WORK   := $(abspath $(BUILD))/ci/tamarin_frd
+CI_LANE_VIEWS := $(abspath $(BUILD))/frd_lane/views_placed
+CI_LAYOUT     := TOP_WORK=$(CI_TOP_WORK) LANE_VIEWS=$(CI_LANE_VIEWS)
+
+ci: model-test bench bench-lane mutants coverage
+	$(MAKE) lane-placed
+	$(MAKE) lane-views-placed
+	$(MAKE) top-synth $(CI_LAYOUT)
+	$(MAKE) top-floorplan $(CI_LAYOUT)
+	$(MAKE) top-place $(CI_LAYOUT)
+	$(MAKE) -o lane -o top -o lane-placed early check-floorplan check-clock-mux check-negative $(CI_LAYOUT)
+	$(MAKE) -o lane-placed sim-fourstate sim-scan-lane
 
 clean:
 	rm -rf $(BUILD)/*

@@ -4,10 +4,17 @@ include = "signoff/tamarin_frd.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's results and the lane's views. A run on another build of the
+# same sources names its folders with -D.
+[vars]
+top_results = "build/tamarin_frd/flow/results/ihp-sg13g2/tamarin_frd/base"
+lane_views  = "build/frd_lane/views"
+lane_gds    = "build/frd_lane/flow/results/ihp-sg13g2/frd_lane/base/6_final.gds"
+
 [files]
-synth = "build/tamarin_frd/flow/results/ihp-sg13g2/tamarin_frd/base/1_2_yosys.v"
-odb   = "build/tamarin_frd/flow/results/ihp-sg13g2/tamarin_frd/base/6_final.odb"
-gds   = "build/tamarin_frd/flow/results/ihp-sg13g2/tamarin_frd/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -17,9 +24,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "frd_lane"
-lef  = "build/frd_lane/views/frd_lane.lef"
-gds  = "build/frd_lane/flow/results/ihp-sg13g2/frd_lane/base/6_final.gds"
-lib  = { slow = "build/frd_lane/views/frd_lane_slow.lib", typical = "build/frd_lane/views/frd_lane_typ.lib", fast = "build/frd_lane/views/frd_lane_fast.lib" }
+lef  = "$lane_views/frd_lane.lef"
+gds  = "$lane_gds"
+lib  = { slow = "$lane_views/frd_lane_slow.lib", typical = "$lane_views/frd_lane_typ.lib", fast = "$lane_views/frd_lane_fast.lib" }
 
 [[mode]]
 name = "func_a"
@@ -105,7 +112,7 @@ reason = "tail word, held from channel 511 of its frame until channel 511 of the
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_cap.drop_q*", "u_rx_cap.drop_toggle*"]
+from   = ["u_rx_cap.drop_toggle*"]
 reason = "dropped-frame toggle, one change for each frame the writer drops on a full FIFO"
 
 # SPI, spi_sck to core and back
@@ -171,6 +178,11 @@ reason = "set by the tester between test steps and held by case analysis in ever
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the top's scan chains, each open while its sending register's clock is low, where a chain passes from one clock tree to another on the same edge"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -82,6 +82,7 @@ export MAKE_TRACKS         = $(LANE_HOOKS)/tracks.tcl
 export FASTROUTE_TCL       = $(LANE_HOOKS)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_HOOKS)/macro_place.tcl
 export PDN_TCL             = $(LANE_HOOKS)/pdn.tcl
+export POST_PDN_TCL        = $(LANE_HOOKS)/pdn_halos.tcl
 
 # -----------------------------------------------------------------------------
 # Routing layers
@@ -107,7 +108,70 @@ export POST_GLOBAL_PLACE_TCL         = $(LANE_HOOKS)/place_report.tcl
 export POST_DETAIL_PLACE_TCL         = $(LANE_HOOKS)/detail_place.tcl
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export LANE_CLOCK_NET = clk
+export LANE_SDC       = $(SDC_FILE)
+
+# Leaves take at most 8 sinks, the Liberty fanout limit, within 50 um. The
+# trunk is repeated every 200 um by buf_8, which keeps the tree five or six
+# levels deep over the lane (nine or ten at 100 um, for 0.3 ns more insertion
+# and the same spread). Dummy loads did not change the spread, so none are
+# placed.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE     = 200
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF)
+
+# The tree hook repairs timing itself, once the SDC has been read again with
+# the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock tree hooks
+export PRE_CTS_TCL  = $(LANE_HOOKS)/cts_prepare.tcl
+export POST_CTS_TCL = $(LANE_HOOKS)/cts_repair.tcl
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired at both corners. The margin covers the difference between
+# the flow's parasitics and extraction, and the few ps that flat timing of
+# the chip reads worse inside a lane.
+export HOLD_SLACK_MARGIN = 0.1
+
+# The stock metrics run report_checks from every input, which need not end
+# where an input (test_mode at the arctangent's clock gate) gates the clock
+# ahead of the port budgets' reference pin. The hooks write their own reports.
+export SKIP_REPORT_METRICS = 1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Routing hooks
+export PRE_GLOBAL_ROUTE_TCL  = $(LANE_HOOKS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_HOOKS)/grt_repair.tcl
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+export LANE_ECO_SETUP_MARGIN = 0.05
+export LANE_ECO_HOLD_MARGIN  = 0.02
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(LANE_HOOKS)/final_report.tcl

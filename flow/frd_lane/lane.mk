@@ -27,7 +27,7 @@ LANE_RUN = $(call lane_flow,$(LANE_VARIANT))
 
 # Each stage starts from the database that the stage before it saved, and
 # a missing one is built first.
-.PHONY: lane-synth lane-floorplan lane-place
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final
 lane-synth:
 	$(LANE_RUN) do-yosys-canonicalize do-yosys do-1_synth
 	@sh $(LANE_DIR)/cell_count.sh $(LANE_REPORTS)/$(LANE_VARIANT)/synth_stat.txt
@@ -38,6 +38,28 @@ lane-floorplan: | $(LANE_RESULTS)/1_synth.odb
 lane-place: | $(LANE_RESULTS)/2_floorplan.odb
 	$(LANE_RUN) do-place
 
+lane-cts: | $(LANE_RESULTS)/3_place.odb
+	$(LANE_RUN) do-cts
+
+# Global routing with repair and antenna diodes
+lane-grt: | $(LANE_RESULTS)/4_cts.odb
+	$(LANE_RUN) do-5_1_grt
+
+# Detailed routing, antenna repair and fill
+lane-route: | $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Setup repair at sign-off's parasitics. It starts from the filled route
+# each time, so it can run again, and its result becomes 5_route.odb.
+lane-eco: | $(LANE_RESULTS)/5_3_fillcell.odb
+	rm -f $(LANE_RESULTS)/5_4_eco.odb
+	$(LANE_RUN) run RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+
+# Extraction, final reports and the GDS
+lane-final: | $(LANE_RESULTS)/5_route.odb
+	$(LANE_RUN) do-finish do-gds
+
 $(LANE_RESULTS)/1_synth.odb:
 	$(LANE_RUN) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -46,6 +68,18 @@ $(LANE_RESULTS)/2_floorplan.odb: | $(LANE_RESULTS)/1_synth.odb
 
 $(LANE_RESULTS)/3_place.odb: | $(LANE_RESULTS)/2_floorplan.odb
 	$(LANE_RUN) do-place
+
+$(LANE_RESULTS)/4_cts.odb: | $(LANE_RESULTS)/3_place.odb
+	$(LANE_RUN) do-cts
+
+$(LANE_RESULTS)/5_1_grt.odb: | $(LANE_RESULTS)/4_cts.odb
+	$(LANE_RUN) do-5_1_grt
+
+$(LANE_RESULTS)/5_route.odb: | $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LANE_RESULTS)/6_final.odb: | $(LANE_RESULTS)/5_route.odb
+	$(LANE_RUN) do-finish do-gds
 
 # -----------------------------------------------------------------------------
 # Cell counts
@@ -72,16 +106,26 @@ lane-check: | $(LANE_RESULTS)/3_place.odb
 	    openroad -no_init -exit $(LANE_DIR)/check_floorplan.tcl
 
 # -----------------------------------------------------------------------------
-# Views of the placed lane
+# Views of the routed lane
 # -----------------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own, because with
+# Each corner's Liberty is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output.
 .PHONY: lane-views
-lane-views: | $(LANE_RESULTS)/3_place.odb
+lane-views: | $(LANE_RESULTS)/6_final.odb
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typ fast; do \
-	    $(LANE_RUN) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
-	    cp $(LANE_RESULTS)/frd_lane_$$corner.lib $(LANE_VIEWS)/frd_lane_$$corner.lib || exit 1; \
+	    LANE_VIEWS=$(LANE_VIEWS) $(LANE_RUN) run RUN_SCRIPT=$(LANE_DIR)/views.tcl \
+	        RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner || exit 1; \
 	done
-	cp $(LANE_RESULTS)/frd_lane.lef $(LANE_VIEWS)/frd_lane.lef
+	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/frd_lane.v
+
+# Views of the placed lane, for a top placed before the lane is routed (CI)
+.PHONY: lane-views-placed
+lane-views-placed: | $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(LANE_BUILD)/views_placed
+	for corner in slow typ fast; do \
+	    $(LANE_RUN) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	    cp $(LANE_RESULTS)/frd_lane_$$corner.lib $(LANE_BUILD)/views_placed/frd_lane_$$corner.lib || exit 1; \
+	done
+	cp $(LANE_RESULTS)/frd_lane.lef $(LANE_BUILD)/views_placed/frd_lane.lef

@@ -16,6 +16,61 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # -----------------------------------------------------------------------------
+# Halos while the grid is built
+# -----------------------------------------------------------------------------
+
+# pdngen drops every via stack that touches a macro halo. The coefficient
+# SRAM's south halo ended on a Metal1 rail, which then reached TopMetal1 only
+# east of the halo and read 1.76% of drop on VDD in sign-off (limit 1.0%),
+# and the band's lowest rail had the same fault at the track SRAM. While the
+# grid is built, the south and north margins of each macro are pulled back
+# together until no rail's via stacks touch either edge, because pdngen does
+# not swap them on a mirrored macro. pdn_halos.tcl restores the planned halos
+# afterwards.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set stack_reach [expr {round(0.70 * $dbu)}]
+
+set rails {}
+foreach row [$block getRows] {
+  lappend rails [[$row getBBox] yMin] [[$row getBBox] yMax]
+}
+set rails [lsort -integer -unique $rails]
+
+proc touching_rail { rails south_edge north_edge reach } {
+  foreach rail $rails {
+    if { ($rail <= $south_edge && $rail > $south_edge - $reach)
+         || ($rail >= $north_edge && $rail < $north_edge + $reach) } {
+      return $rail
+    }
+  }
+  return ""
+}
+
+set ::planned_halos {}
+foreach inst [$block getInsts] {
+  set halo [$inst getHalo]
+  if { ![[$inst getMaster] isBlock] || $halo == "NULL" } {
+    continue
+  }
+  set margins [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+  lappend ::planned_halos [list $inst $margins]
+
+  lassign $margins west low east high
+  set box [$inst getBBox]
+  set margin [expr {min($low, $high)}]
+  while { [set rail [touching_rail $rails [expr {[$box yMin] - $margin}] \
+                       [expr {[$box yMax] + $margin}] $stack_reach]] ne "" } {
+    set margin [expr {min(abs([$box yMin] - $rail), abs($rail - [$box yMax])) - $stack_reach}]
+  }
+  if { $margin != $low || $margin != $high } {
+    puts [format "%s south and north halo %.2f um while the grid is built" [$inst getName] \
+      [expr {$margin / double($dbu)}]]
+    $inst setHalo $west $margin $east $margin 0
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Standard-cell grid
 # -----------------------------------------------------------------------------
 

@@ -10,7 +10,7 @@ TOP_ROOT   := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW   := $(TOP_ROOT)/flow/tamarin_frd
 LANE_VIEWS ?= $(TOP_ROOT)/build/frd_lane/views
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TOP_SDC    ?= $(TOP_ROOT)/sdc/tamarin_frd_flow.sdc
+export TOP_SDC ?= $(TOP_ROOT)/sdc/tamarin_frd_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -81,7 +81,14 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.60
+# The spine holds its cells at about a third of its area. At a density of
+# 0.60 the cells east of its centre packed into full rows, and global
+# routing overflowed across the spine there. At 0.45 the RX FIFO spilled
+# into the west margin beside the lanes (164 cells) and its read select
+# tree missed setup.
+export PLACE_DENSITY         = 0.50
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_chains.tcl
 
 # With spine regions in place, buffering the datapath reset in the first
 # timing-driven pass, at 60% overflow, stopped the placer with RSZ-2008, so
@@ -92,5 +99,40 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {40 20}
 # (DPL-0008 in the final check), so only the legalizer runs.
 export ENABLE_DPO = 0
 
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pad_repeaters.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk is built by script and the tree builder grows the rest. Timing
+# repair waits until the branches are balanced and the SDC is read again
+# with propagated clocks.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_setup.tcl
+
+# Antenna repair after global routing runs in the flow's hook, once the TX
+# pin paths are released from the timing repair that precedes it.
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+
+# Decap cells break M1.b beside some cells, so only plain fillers are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LANE_GDS ?= $(TOP_ROOT)/build/frd_lane/flow/results/ihp-sg13g2/frd_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)

@@ -4,8 +4,11 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
+# Crowding Metal2 slows detailed routing most, so it keeps the largest
+# reserve. Metal3 keeps less than Metal2, because every bus between the
+# spine's centre and its east half crosses the spine on Metal3 and Metal5,
+# and with half of Metal3 held back global routing overflowed there.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

@@ -241,6 +241,32 @@ dict for {master names} $supply {
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $pads \
   -offset [list 5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]]
 
+# Port pins on Metal5
+# The bond pads give each port a pin on TopMetal2, while signal nets stop at
+# Metal5 on this chip, ports included. The bond pad carries the same 70 um
+# square on every layer from Metal2 up, so each port pin moves down to its
+# bond pad's Metal5.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getName] eq "TopMetal2" } {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { $boxes eq {} } {
+      continue
+    }
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $metal5 {*}$box
+    }
+    $moved setPlacementStatus FIRM
+  }
+}
+
 remove_io_rows
 
 # Pad table

@@ -1,18 +1,20 @@
 # ============================================================================
-# top.mk : chip top flow from synthesis to placement
+# top.mk : chip top flow from synthesis to GDS
 # ============================================================================
 
 TOP_REPO    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK    ?= $(TOP_REPO)/build/tamarin_frd/flow
 TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/tamarin_frd/base
 TOP_LOGS     = $(TOP_WORK)/logs/ihp-sg13g2/tamarin_frd/base
+TOP_REPORTS  = $(TOP_WORK)/reports/ihp-sg13g2/tamarin_frd/base
 
 # One flow run at a time, on four cores
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(TOP_REPO)/flow/tamarin_frd/config.mk \
              WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
-.PHONY: top-synth top-floorplan top-place top-floorplan-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-gds top-clock-report \
+        top-floorplan-check
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -26,6 +28,47 @@ top-floorplan:
 top-place:
 	@test -f $(TOP_RESULTS)/2_floorplan.odb || { echo "top-place: run top-floorplan first"; exit 1; }
 	$(TOP_ORFS) do-place
+
+top-cts:
+	@test -f $(TOP_RESULTS)/3_place.odb || { echo "top-cts: run top-place first"; exit 1; }
+	$(TOP_ORFS) do-cts
+
+top-route:
+	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "top-route: run top-cts first"; exit 1; }
+	$(TOP_ORFS) do-route
+
+top-finish:
+	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-finish: run top-route first"; exit 1; }
+	$(TOP_ORFS) do-finish
+
+# The kit's seal ring and metal fill, then the flow's own Activ and GatPoly
+# fill, are added to the merged GDS. The kit's Activ fill takes too long on
+# this die, so it is left out. The seal ring script lays its width along y
+# and its height along x, so the die's height is passed as its width.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_RUN     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+
+top-gds:
+	@test -f $(TOP_RESULTS)/6_final.def || { echo "top-gds: run top-finish first"; exit 1; }
+	$(TOP_ORFS) do-gds
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit, $$8 / unit }' \
+	      $(TOP_RESULTS)/6_final.def) && \
+	$(KIT_RUN)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
+	    -rd input=$(TOP_RESULTS)/6_1_merged.gds -rd output=$(TOP_RESULTS)/6_2_sealed.gds \
+	    > $(TOP_LOGS)/6_2_seal.log 2>&1
+	$(KIT_RUN)/filler.py -rd output_file=$(TOP_RESULTS)/6_3_metal_fill.gds -rd no_activ \
+	    $(TOP_RESULTS)/6_2_sealed.gds > $(TOP_LOGS)/6_3_metal_fill.log 2>&1
+	klayout -zz -r $(TOP_REPO)/flow/tamarin_frd/gds_fill.py -rd input=$(TOP_RESULTS)/6_3_metal_fill.gds \
+	    -rd output=$(TOP_RESULTS)/6_final.gds 2>&1 | tee $(TOP_LOGS)/6_4_fill.log
+
+# Core insertion and skew, lanes included, and the TX window, one corner
+# per session
+top-clock-report:
+	@test -f $(TOP_RESULTS)/6_final.spef || { echo "top-clock-report: run top-finish first"; exit 1; }
+	for mode in func_a func_b; do for corner in slow fast; do \
+	    cd $(TOP_REPO) && MODE=$$mode CORNER=$$corner ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	    LANE_VIEWS=$(LANE_VIEWS) openroad -no_init -exit flow/tamarin_frd/clock_report.tcl | grep -E "^func_" || exit 1; \
+	done; done | tee $(TOP_REPORTS)/clock_report.txt
 
 top-floorplan-check:
 	@test -f $(TOP_RESULTS)/3_place.odb || { echo "top-floorplan-check: run top-place first"; exit 1; }

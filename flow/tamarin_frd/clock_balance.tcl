@@ -1,0 +1,385 @@
+# ============================================================================
+# clock_balance.tcl : core branches balanced, then timing repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# Propagated clocks from here on
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Lane insertion delay
+# ----------------------------------------------------------------------------
+
+# The lane's slow view gives the delay from its clock pin to its registers
+# as the earliest and latest clock tree paths. Their mean is taken.
+set lane_lib ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  if { [file tail $lib] eq "frd_lane_slow.lib" } {
+    set lane_lib $lib
+  }
+}
+set stream [open $lane_lib]
+set text [read $stream]
+close $stream
+set insertion {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+  if { ![regexp $pattern $text -> value] } {
+    error "no $kind on the lane clock pin in $lane_lib"
+  }
+  lappend insertion $value
+}
+set lane_insertion [expr { ([lindex $insertion 0] + [lindex $insertion 1]) / 2.0 }]
+set lane_insertion_max [lindex $insertion 1]
+utl::report [format "lane insertion at slow %.3f to %.3f ns, %.3f taken" {*}$insertion $lane_insertion]
+
+# ----------------------------------------------------------------------------
+# Branch latencies
+# ----------------------------------------------------------------------------
+
+proc loads_of { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Clock pins of the registers, latches and lanes below a clock net
+proc branch_sinks { net } {
+  set sinks {}
+  set pending [list $net]
+  while { $pending ne {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [loads_of $net] {
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if { [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] } {
+        lappend pending [[$cell findITerm X] getNet]
+      } elseif { [string match sg13g2_inv_* $master] } {
+        lappend pending [[$cell findITerm Y] getNet]
+      } elseif { [string match sg13g2_*lgcp_* $master] } {
+        lappend pending [[$cell findITerm GCLK] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Latest rising arrival of a clock at a pin, slow corner
+proc arrival { pin { clock clk_a } } {
+  sta::redirect_string_begin
+  report_arrival -scene slow [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if { [regexp "\\($clock \\^\\) r -?\[0-9.\]+:(-?\[0-9.\]+)" $text -> late] } {
+    return $late
+  }
+  return ""
+}
+
+# Mean, earliest and latest arrival over a branch's sinks. Under a test mux
+# whose output carries a generated clock, clk_a is not propagated, so its
+# arrival at the mux input, the mux's own delay and the generated clock's
+# delay from the mux output stand in for it.
+proc branch_latency { net lane_insertion { clock clk_a } { offset 0.0 } } {
+  set values {}
+  foreach iterm [branch_sinks $net] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set value [arrival $pin $clock]
+    if { $value eq "" } {
+      continue
+    }
+    set value [expr { $value + $offset }]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set value [expr { $value + $lane_insertion }]
+    }
+    lappend values $value
+  }
+  if { $values eq {} } {
+    return ""
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [list [expr { $sum / [llength $values] }] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+proc arc_delay { from to } {
+  sta::redirect_string_begin
+  report_dcalc -from [get_pins $from] -to [get_pins $to] -scene slow
+  set text [sta::redirect_string_end]
+  set delays [regexp -all -inline {Delay = (-?[0-9.]+)} $text]
+  return [tcl::mathfunc::max {*}[lmap {all value} $delays { set value }]]
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Branches are the trunk's loads, the lane pairs and the spine taps, and
+# the clk_a input of the TX launch test mux. The latest trunk branch sets
+# the target, and every other branch gets delay cells ahead of its input
+# until its mean is within 0.1 ns of it. The TX registers sit on the chip's
+# pins, and in shift mode they must arrive with the other pin registers, so
+# their test branch is balanced too. Delay there moves only the test clock.
+# The other test branches carry clk_a in the flow's constraints, so timing
+# repair sees their shift paths and mends their holds. The delays are those
+# of the cells at the slow corner with a light load.
+set root  [$block findInst clk_core_root]
+set trunk [[$root findITerm X] getNet]
+set branches {}
+foreach iterm [loads_of $trunk] {
+  set inst [$iterm getInst]
+  lappend branches [list $inst A [[$inst findITerm X] getNet]]
+}
+set launch_mux [$block findInst u_test_clocks.u_mux_txl.u_cell]
+lappend branches [list $launch_mux A1 [[$launch_mux findITerm X] getNet]]
+
+proc measure { inst pin net lane_insertion } {
+  set figures [branch_latency $net $lane_insertion]
+  if { $figures ne {} || $pin ne "A1" } {
+    return $figures
+  }
+  set name [$inst getName]
+  sta::redirect_string_begin
+  report_arrival -scene slow [get_pins $name/X]
+  set text [sta::redirect_string_end]
+  if { ![regexp {\((\S+) \^\) r -?[0-9.]+:(-?[0-9.]+)} $text -> clock at_output] } {
+    return {}
+  }
+  set offset [expr { [arrival $name/A1] + [arc_delay $name/A1 $name/X] - $at_output }]
+  return [branch_latency $net $lane_insertion $clock $offset]
+}
+
+set steps {
+  sg13g2_dlygate4sd3_1 0.65
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2         0.15
+}
+
+# Delay cell between an input pin and the net that feeds it
+proc add_delay { inst pin cell name } {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm $pin]
+  set input [$iterm getNet]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$stage findITerm A] connect $input
+  [$stage findITerm X] connect $net
+  $iterm connect $net
+  set box [$inst getBBox]
+  $stage setLocation [$box xMin] [$box yMin]
+  $stage setPlacementStatus PLACED
+}
+
+set added 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set latency {}
+  foreach branch $branches {
+    lassign $branch inst pin net
+    set figures [measure $inst $pin $net $lane_insertion]
+    if { $figures ne {} } {
+      lappend latency [list $inst $pin {*}$figures]
+    }
+  }
+  set target [tcl::mathfunc::max {*}[lmap entry $latency {
+    expr { [lindex $entry 1] eq "A" ? [lindex $entry 2] : 0.0 }
+  }]]
+  set moved 0
+  foreach entry $latency {
+    lassign $entry inst pin mean low high count
+    set short [expr { $target - $mean }]
+    utl::report [format "round %d %-32s mean %.3f ns (%.3f to %.3f, %d sinks), %.3f ns short" \
+      $round "[$inst getName]/$pin" $mean $low $high $count $short]
+    while { $short >= 0.1 } {
+      foreach {cell delay} $steps {
+        if { $delay <= $short + 0.05 } {
+          break
+        }
+      }
+      add_delay $inst $pin $cell "clk_balance_[incr added]"
+      set short [expr { $short - $delay }]
+      incr moved
+    }
+  }
+  if { $moved == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::report [format "clock balance: %d delay cells, target %.3f ns at slow" $added $target]
+
+# Trunk kept as built, with its supplies tied first
+global_connect
+foreach inst [$block getInsts] {
+  if { [string match clk_* [$inst getName]] || [string match tx_clk_delay_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Holds that the flow's timing does not see
+# ----------------------------------------------------------------------------
+
+proc pad_of { port } {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } {
+      return [$iterm getInst]
+    }
+  }
+  error "no pad for port $port"
+}
+
+proc driver_cell { net } {
+  while { $net != "NULL" } {
+    set source "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source [$iterm getInst]
+      }
+    }
+    if { $source == "NULL" || ![string match sg13g2_buf_* [[$source getMaster] getName]] } {
+      return $source
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Delay line of delay cells ahead of some loads of a net, placed at the
+# first load's pin
+proc delay_line { net loads stages name } {
+  set block [ord::get_db_block]
+  set box [[lindex $loads 0] getBBox]
+  set previous $net
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] ${name}_$stage]
+    [$cell findITerm A] connect $previous
+    set previous [odb::dbNet_create $block ${name}_${stage}_net]
+    [$cell findITerm X] connect $previous
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+# TX register data inputs
+# The launch clock reaches the TX registers 1.4 ns at slow after the core
+# clock reaches the registers that feed them, through the launch register,
+# its test mux and a small tree, and up to nine of their data inputs missed
+# hold by 0.52 ns. In a session with both corners the timer gives the
+# generated launch clock a mix of the corners' latencies, and repair left
+# them alone, so each input short of hold at the slow corner gets delay
+# cells here. The margin of 0.25 ns covers routing, which took 0.16 ns
+# from the worst of them, and the fast corner, where the mixed figure is
+# far too pessimistic to use.
+set tx_delays 0
+set tx_hold_margin 0.25
+set tx_ports {tx_frame tx_flux[0] tx_flux[1]}
+for { set bit 0 } { $bit < 24 } { incr bit } {
+  lappend tx_ports "tx_tone\[$bit\]"
+}
+foreach port $tx_ports {
+  set register [driver_cell [[[pad_of $port] findITerm c2p] getNet]]
+  set data "[$register getName]/D"
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $data] -scenes slow] 0]
+  if { $path eq "" } {
+    continue
+  }
+  set short [expr { $tx_hold_margin - [get_property $path slack] }]
+  if { $short <= 0 } {
+    continue
+  }
+  set stages [expr { int(ceil($short / 0.65)) }]
+  delay_line [[$register findITerm D] getNet] [list [$register findITerm D]] $stages tx_hold_[incr tx_delays]
+  utl::report [format "%-28s hold %.3f ns at slow, %d delay cells" $data [get_property $path slack] $stages]
+}
+
+# Scan inputs
+# In shift mode the tester may change a scan input at the clock edge at the
+# pins, while the shift clock reaches the first registers some 3 ns later
+# at slow. The flow's constraints time the RX pins on rx_clk alone, so each
+# lane scan input and each top chain's first register gets a delay line
+# long enough to cover the shift clock's earliest arrival there, less the
+# pad's own delay, and at a lane its latest insertion.
+proc early_arrival { pin } {
+  sta::redirect_string_begin
+  report_arrival -scene slow [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if { [regexp {\(clk_a \^\) r (-?[0-9.]+):} $text -> early] } {
+    return $early
+  }
+  return ""
+}
+
+set pad_delay 0.4
+set lines 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set clock_pin "[$inst getName]/clk"
+    set extra $lane_insertion_max
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if { [string match scan_in* [[$iterm getMTerm] getName]] } {
+        lappend pins $iterm
+      }
+    }
+  } elseif { [$inst findITerm SCD] != "NULL" } {
+    set scd [$inst findITerm SCD]
+    if { [$scd getNet] == "NULL" } {
+      continue
+    }
+    set source [driver_cell [$scd getNet]]
+    if { $source == "NULL" || ![[$source getMaster] isPad] } {
+      continue
+    }
+    set clock_pin "[$inst getName]/CLK"
+    set extra 0.0
+    set pins [list $scd]
+  } else {
+    continue
+  }
+  set at [early_arrival $clock_pin]
+  if { $at eq "" } {
+    continue
+  }
+  set stages [expr { int(ceil(($at + $extra - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
+  foreach iterm $pins {
+    delay_line [$iterm getNet] [list $iterm] $stages scan_in_delay_[incr lines]
+  }
+  utl::report [format "%-40s %d scan inputs, shift clock from %.3f ns at slow, %d delay cells each" \
+    [$inst getName] [llength $pins] $at $stages]
+}
+global_connect
+
+detailed_placement
+estimate_parasitics -placement
+utl::report [format "after repair: setup %.3f ns at slow, hold %.3f ns at fast" \
+  [expr { [sta::worst_slack_scene [sta::find_scene slow] max] * 1e9 }] \
+  [expr { [sta::worst_slack_scene [sta::find_scene fast] min] * 1e9 }]]

@@ -1,0 +1,71 @@
+# ============================================================================
+# route_setup.tcl : lane diodes and channel layers for global routing
+# ============================================================================
+
+# The lane abstract carries no antenna figures, so the router and the
+# antenna check cannot see the gates behind a lane pin or the wire that a
+# lane output drives at the top. A diode goes beside every lane input pin
+# and beside every gate input that a lane output drives.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc add_diode { net x y } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::lane_diode "lane_diode_[incr ::lane_diodes]"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set ::lane_diode  $diode
+set ::lane_diodes 0
+set halo [expr { round(($::env(TOP_LANE_HALO) + 1) * [$block getDbUnitsPerMicron]) }]
+foreach lane [$block getInsts] {
+  if { ![[$lane getMaster] isBlock] } {
+    continue
+  }
+  set box [$lane getBBox]
+  set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      lassign [pin_centre $iterm] x y
+      set y [expr { $y > $middle ? $y + $halo : $y - $halo - [$diode getHeight] }]
+      add_diode $net $x $y
+    } else {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+          set cell [[$load getInst] getBBox]
+          add_diode $net [$cell xMin] [$cell yMin]
+        }
+      }
+    }
+  }
+}
+
+global_connect
+detailed_placement
+utl::report "lane antennas: $::lane_diodes diodes"
+
+# Channels between the lanes
+# A wire that climbs a channel on Metal2 is about 1 mm long, and on the MISO
+# net such a wire broke the Metal2 antenna ratio (925 against 200) beside
+# a buffer input, where no number of diodes helped. Metal2 is closed in the
+# channels, so their long wires go up on Metal4.
+set dbu [$block getDbUnitsPerMicron]
+foreach {west east} {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set west_box [[$block findInst $west] getBBox]
+  set east_box [[$block findInst $east] getBBox]
+  set_global_routing_region_adjustment [list \
+    [expr { double([$west_box xMax]) / $dbu }] [expr { double([$west_box yMin]) / $dbu }] \
+    [expr { double([$east_box xMin]) / $dbu }] [expr { double([$west_box yMax]) / $dbu }]] \
+    -layer Metal2 -adjustment 1.0
+}
