@@ -316,7 +316,7 @@ foreach port $tx_ports {
   if { $short <= 0 } {
     continue
   }
-  set stages [expr { int(ceil($short / 0.65)) }]
+  set stages [expr { int(ceil($short / 0.5)) }]
   delay_line [[$register findITerm D] getNet] [list [$register findITerm D]] $stages tx_hold_[incr tx_delays]
   utl::report [format "%-28s hold %.3f ns at slow, %d delay cells" $data [get_property $path slack] $stages]
 }

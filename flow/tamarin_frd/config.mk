@@ -113,8 +113,14 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-export SETUP_SLACK_MARGIN = 0.05
+# Sign-off extracts with 12% more capacitance at slow than the flow's
+# figures, and a long-wire path of the RX FIFO's read select came out
+# 0.44 ns worse there, so setup is repaired with a margin to match. The
+# lane diodes and antenna repair add load after the last repair.
+export SETUP_SLACK_MARGIN = 0.50
 export HOLD_SLACK_MARGIN  = 0.10
+export CAP_MARGIN         = 20
+export SLEW_MARGIN        = 30
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -131,18 +131,34 @@ foreach pad [$block getInsts] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 
-  # The repeater and its wire to the pad are kept until the flow's last
-  # timing repair, which otherwise hung parts of its buffer trees straight
-  # on the pad's wire, across the lane. Clock pads are left free for the
-  # clock feeds.
+  # The repeater's wire to the pad is kept until the flow's last timing
+  # repair, which otherwise hung parts of its buffer trees straight on the
+  # pad's wire, across the lane. Clock pads are left free for the clock
+  # feeds.
   set port ""
   set pad_pin [$pad findITerm pad]
   if { $pad_pin != "NULL" && [$pad_pin getNet] != "NULL" && [llength [[$pad_pin getNet] getBTerms]] > 0 } {
     set port [[lindex [[$pad_pin getNet] getBTerms] 0] getName]
   }
   if { $port ni {clk_a clk_b rx_clk spi_sck} } {
-    $inst setDoNotTouch 1
     [expr { [$pin isOutputSignal] ? $net : $other }] setDoNotTouch 1
+  }
+
+  # An output pad's driver may lie a millimetre from the opening, and a
+  # register's own output is weak, so a second buffer at the driver drives
+  # that wire. The MISO register missed its shift budget by 0.15 ns
+  # without it.
+  if { ![$pin isOutputSignal] && abs($far_x - $x) + abs($far_y - $y) > 400 * $dbu } {
+    set launch [odb::dbInst_create $block $buffer "${name}_launch"]
+    set long [odb::dbNet_create $block "${name}_launch_net"]
+    set repeater_input [$inst findITerm A]
+    $repeater_input disconnect
+    $repeater_input connect $long
+    [$launch findITerm A] connect $net
+    [$launch findITerm X] connect $long
+    $launch setLocation $far_x $far_y
+    $launch setPlacementStatus PLACED
+    $long setDoNotTouch 1
   }
   utl::report [format "%-16s %-28s at (%.0f, %.0f)" $name [$net getName] \
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]

@@ -121,6 +121,31 @@ proc pad_bus { iterm layer side } {
   return [lindex $best 1]
 }
 
+# TopMetal1 to TopMetal2 vias already in the grid, which a strap's own
+# vias must not overlap. Two arrays laid over each other merged their cuts
+# into oversized ones (TV2.a) and brought others too close (TV2.b).
+set ::strap_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$::strap_block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] && [[[expr { [$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia] }] getTopLayer] getName] eq "TopMetal2" } {
+        lappend ::strap_vias [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+
+proc via_free { x0 y0 x1 y1 } {
+  set clear [expr { 2 * $::strap_dbu }]
+  foreach box $::strap_vias {
+    lassign $box bx0 by0 bx1 by1
+    if { $x1 + $clear > $bx0 && $x0 - $clear < $bx1 && $y1 + $clear > $by0 && $y0 - $clear < $by1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Vias along the overlap of two boxes
 proc drop_vias { swire box_a box_b } {
   lassign $box_a ax0 ay0 ax1 ay1
@@ -133,7 +158,12 @@ proc drop_vias { swire box_a box_b } {
   set count 0
   for { set x [expr { $x0 + $half }] } { $x + $half <= $x1 } { incr x $::strap_via_pitch } {
     for { set y [expr { $y0 + $half }] } { $y + $half <= $y1 } { incr y $::strap_via_pitch } {
+      set box [list [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] [expr { $y + $half }]]
+      if { ![via_free {*}$box] } {
+        continue
+      }
       odb::dbSBox_create $swire $::strap_via $x $y STRIPE
+      lappend ::strap_vias $box
       incr count
     }
   }
@@ -190,6 +220,21 @@ proc free_spans { net layer strap along } {
   }]
 }
 
+# A TopMetal plate wider than 30 um needs slits (Slt.c), so a strap that
+# wide is laid as equal stripes of at most 28 um, 3 um apart.
+proc stripes { low high } {
+  set widest [expr { 28 * $::strap_dbu }]
+  set gap    [expr { 3 * $::strap_dbu }]
+  set count  [expr { int(ceil(double($high - $low + $gap) / ($widest + $gap))) }]
+  set width  [expr { ($high - $low - ($count - 1) * $gap) / $count }]
+  set result {}
+  for { set k 0 } { $k < $count } { incr k } {
+    set from [expr { $low + $k * ($width + $gap) }]
+    lappend result [list $from [expr { $from + $width }]]
+  }
+  return $result
+}
+
 # Straps
 set margin [expr { 5 * $dbu }]
 set joined 0
@@ -237,19 +282,21 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create $net ROUTED]
   set pieces 0
   set vias 0
-  foreach span [free_spans $net $layer [list $x0 $y0 $x1 $y1] $along] {
-    if { $along eq "x" } {
-      set strap [list [lindex $span 0] $y0 [lindex $span 1] $y1]
-    } else {
-      set strap [list $x0 [lindex $span 0] $x1 [lindex $span 1]]
-    }
-    odb::dbSBox_create $swire $layer {*}$strap STRIPE
-    incr pieces
-    if { [$ring getTechLayer] ne $layer } {
-      incr vias [drop_vias $swire $strap [box_of $ring]]
-    }
-    if { $bus_layer ne $layer } {
-      incr vias [drop_vias $swire $strap $bus]
+  foreach free [free_spans $net $layer [list $x0 $y0 $x1 $y1] $along] {
+    foreach span [stripes {*}$free] {
+      if { $along eq "x" } {
+        set strap [list [lindex $span 0] $y0 [lindex $span 1] $y1]
+      } else {
+        set strap [list $x0 [lindex $span 0] $x1 [lindex $span 1]]
+      }
+      odb::dbSBox_create $swire $layer {*}$strap STRIPE
+      incr pieces
+      if { [$ring getTechLayer] ne $layer } {
+        incr vias [drop_vias $swire $strap [box_of $ring]]
+      }
+      if { $bus_layer ne $layer } {
+        incr vias [drop_vias $swire $strap $bus]
+      }
     }
   }
   incr joined
