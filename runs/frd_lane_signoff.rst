@@ -84,9 +84,22 @@ sign-off with a fast-corner hold miss of 14 ps. It was dropped.
 4 Result
 ========
 
-RESULT_TABLE
+The grid change and the ECO stage were made after that run. A clean run of
+``make lane`` from an empty build, with both, was in progress when this
+record was written, so the sign-off figures below are still those of the
+first routed lane, with the ECO stage's own figure beside them.
+
+==============================  ===================  =======================
+Figure                          First run (so1)      After the ECO stage
+==============================  ===================  =======================
+Setup WNS, func_a, slow         -0.122 ns            +0.050 ns (own
+                                                     extraction)
+Static IR drop, VDD             1.755%               not yet measured
+Checks passed                   26                   not yet run
+==============================  ===================  =======================
 
 5 Not checked
 =============
 
-RESULT_NOT_CHECKED
+Sign-off of the lane after the grid change and the ECO stage, and the IR
+drop with the rails' restored via stacks, were not yet run.

@@ -35,7 +35,24 @@ corner per session with the flow's extracted parasitics
 skew is the spread of the late arrivals over the spine's registers and
 the lanes' registers, the latter from the lane pin and the lane view.
 
-@CLOCK_TABLE@
+The sign-off run r4 of the routed top (signoff run on the flow's final
+database, before the last flow changes) gave the clock arrivals below,
+counted from the clock pad to the top's own registers.
+
+=====================================  ==========  ==========  ==========
+Mean clock arrival, ns                 slow        typical     fast
+=====================================  ==========  ==========  ==========
+clk_a, func_a (core through the mux)   3.36        2.13        1.44
+clk_b, func_b (core through the mux)   2.95        1.91        1.30
+tx_clk_launch, func_a                  4.82        3.04        2.03
+rx_clk, func_a                         2.51        1.60        1.08
+=====================================  ==========  ==========  ==========
+
+The core insertion from either pad through the mux is within the 6.0 ns
+limit at the top's registers. Sign-off's clock_skew_ns figure of 2.56 ns
+spans every clock of the top, the TX launch clock included, and is not
+the core skew of the specification, which needs the lanes' registers and
+a script of the project's own (not yet written).
 
 3 Lane views
 ============
@@ -69,7 +86,9 @@ slow where one corner alone gave +0.38 ns). With two delay cells ahead of
 the tx_clk pad the worst pins had 0.84 ns of setup and 2.41 ns of hold at
 slow. Three put the edge nearer the middle.
 
-@TX_TABLE@
+In r4 the TX outputs met setup and hold at every corner in both
+functional modes; one TX register input, fed by the merge, missed hold by
+0.029 ns at the fast corner.
 
 The same mixing made the flow's repair leave the TX registers' data
 inputs alone, and up to nine missed hold by 0.52 ns at slow. The tree
@@ -89,4 +108,5 @@ arrival.
 6 Not checked
 =============
 
-@NOT_CHECKED@
+Core skew over the lanes' registers, flat timing across the hierarchy,
+DRC and LVS of the top were not run with these clock trees.

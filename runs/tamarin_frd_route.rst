@@ -13,7 +13,24 @@ The top was taken from placement to GDS by ``make top`` with the routed
 lane's views (lane 6_final of the lane back end, clock tree paths 0.86 to
 1.12 ns at slow). The final run's figures are given below.
 
-@ROUTE_TABLE@
+The figures of run r4, the last run whose sign-off had finished when this
+record was written, are given below. The official run of ``make top`` from
+an empty build was still in progress.
+
+==============================================  ==============================
+Item                                            Value (run r4)
+==============================================  ==============================
+Global route overflow                           0
+Detailed route violations                       0 (246, 9, 5, 0 by iteration)
+Antenna violations after repair                 0 nets, 0 pins
+Setup WNS at slow, func_a / func_b              -0.448 / +1.288 ns
+Hold WNS at fast, func_a / func_b               -0.029 / -0.029 ns
+Hold WNS at slow, shift                         -2.933 ns (459 endpoints)
+Static IR drop                                  0.14% (limit 2.0%)
+Power on the workload                           14.6 mW
+Sign-off checks run                             18 passed; slack and
+                                                electrical failed
+==============================================  ==============================
 
 2 Congestion
 ============
@@ -79,7 +96,8 @@ repair, had also stopped the flow's antenna repair (ODB-0373 on a kept
 net), so antenna repair after global routing runs in the flow's hook once
 those paths are released.
 
-@ANTENNA_RESULT@
+In r4 check_antennas found no violation, and sign-off's antenna check
+passed.
 
 4 Ports
 =======
@@ -93,4 +111,6 @@ every other layer from Metal2 up.
 5 Not checked
 =============
 
-@NOT_CHECKED@
+DRC and LVS of the top, gatesim and flat timing across the hierarchy were
+not run on the routed top. The shift-mode delay lines at the scan inputs
+and the last flow changes were not yet judged by sign-off.
