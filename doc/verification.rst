@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. verification.rst : testbench runs, figures and known weaknesses
+.. ===========================================================================
+
+==========================
+tamarin-frd verification
+==========================
+
+1 Testbench
+===========
+
+The self-checking testbench (tb/tamarin_frd_tb.sv) drives the chip's pads
+as the converter card and the host would, and compares the TX and flux
+streams with the reference model's cases (tests/cases, written by
+model/frd_model.py). Its runs are listed below, each passing at both
+levels (signoff --only lock,design,bench).
+
+============  ===============================================================
+Run           Checks
+============  ===============================================================
+workload      30 frames at full rate, two flux records, STATUS, read-back of
+              the checked channels' words, saturating channels
+gaps (A, B)   gaps of 1, 2, 3, 5 and 17 transfers, rx_clk phase steps,
+              latency of every sample, no hole inside a TX frame
+ramps         ramp periods of 2, 8, 13 and 32 frames, every header and
+              overrun bit, weakly coupled channels for the arctangent
+plan_switch   RX closed with the card already at plan B, 20 armed switches
+              with card clock pauses of 0 to 50 ns, unarmed markers
+reset_chip    rst_n at channels 0, 255 and 511, first SPI transaction after
+              reset, unused addresses, a forced FIFO overflow
+reset_parts   rx_reset, core_reset and aborted SPI writes at channels 0, 255
+              and 511
+host_race     tone-phase writes at every cycle from 24 before to 24 after a
+              visit, reads around another visit, other words read back
+============  ===============================================================
+
+The workload run measured 70.01 MS/s and a worst loop latency of 26.39
+core cycles (commit c851f3e).
+
+2 Mutants
+=========
+
+Both mutant bars are met at both levels. The survivors below were
+answered by reasoning, not by a test, because no difference reaches the
+pins within the specification.
+
+==========================================  =================================
+Survivor                                    Reason
+==========================================  =================================
+u_rx_fifo wr_seen[0] stuck at 0             every frame writes 256 entries,
+                                            so only even entries show one
+                                            write late, 4 cycles, within 36
+u_lane3 df_new[7] output inverted           the bit toggles while held and
+                                            its only reader samples it an odd
+                                            number of cycles after the load
+u_rx_fifo u_sync_live loses its reset       the read side always leaves reset
+                                            before the writer
+u_rx_cap b_valid stuck at 1                 gap transfers enter the FIFO as
+                                            empty entries, which the dealer
+                                            drops
+u_rst_a bypass stuck in test mode           shows only with test_mode high,
+                                            which the testbench holds low
+==========================================  =================================
+
+3 Known weaknesses
+==================
+
+Only 16 channels (local channels 0, 1, 64 and 127 of each lane) are
+compared exactly, because a channel's state must first be written over
+SPI; every other tone is checked for order, for holes and for lying on
+the CORDIC's output circle. Review finding R1 ("all 512 flux words
+update") is therefore shown for the checked words and for the record
+length only. The testbench holds test_mode low, so scan paths are left to
+the scan shift simulation (make sim-scan-lane, sim-scan-chip). Review
+findings R9 to R13 are timing and layout results and are covered by the
+constraint checks and sign-off, not by the testbench.
