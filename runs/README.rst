@@ -2,25 +2,35 @@
 .. README.rst : table of layout runs
 .. ===========================================================================
 
-==========
+===========
 Layout runs
-==========
+===========
 
-Each run that decided something is listed below, with its record. Figures
-are at the slow corner (1.08 V, 125 C) with the flow SDC, before the clock
-tree (ideal clocks, placement parasitics). Hold, routing and DRC were not
-reached in these runs.
+Each run that decided something is listed below, with its record. Setup
+figures are at the slow corner (1.08 V, 125 C). The placement rows use the
+flow SDC with ideal clocks and placement parasitics; the sign-off rows are
+whole ``signoff`` runs on the routed level (worst setup of func_a, worst
+hold of the functional modes at the fast corner, DRC faults of the kit's
+deck).
 
-=====================  ==========  =========  ========  ===========  ====  ========  ===  ============  =========================
-Run                    Commit      Stage      WNS (ns)  TNS (ns)     Hold  Overflow  DRC  Area (um2)    Record
-=====================  ==========  =========  ========  ===========  ====  ========  ===  ============  =========================
-frd_lane first RTL     bd322e4     global pl  -3.42     -332.2       n/a   n/a       n/a  506,620       frd_lane_timing.rst
-frd_lane               9f2b892     global pl  -0.016    -0.016       n/a   0         n/a  523,160       frd_lane_place.rst
-frd_lane               9f2b892     detail pl  -0.115    -0.211       n/a   0         n/a  523,160       frd_lane_place.rst
-tamarin_frd            9f2b892     global pl  -0.207    -3.694       n/a   n/a       n/a  3,786,419     tamarin_frd_place.rst
-tamarin_frd            9f2b892     detail pl  -0.562    -4.879       n/a   n/a       n/a  3,786,419     tamarin_frd_place.rst
-=====================  ==========  =========  ========  ===========  ====  ========  ===  ============  =========================
+==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
+Run                 Commit    Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Area (um2)  Record
+==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
+frd_lane first RTL  bd322e4   global pl  -3.42     -332.2    n/a        n/a       n/a     506,620     frd_lane_timing.rst
+frd_lane            9f2b892   global pl  -0.016    -0.016    n/a        0         n/a     523,160     frd_lane_place.rst
+frd_lane            9f2b892   detail pl  -0.115    -0.211    n/a        0         n/a     523,160     frd_lane_place.rst
+tamarin_frd         9f2b892   global pl  -0.207    -3.694    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
+tamarin_frd         9f2b892   detail pl  -0.562    -4.879    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
+frd_lane routed     5c8ac97*  signoff    -0.122    -0.215    +0.046     0         0       911,660     frd_lane_signoff.rst
+frd_lane ECO stage  5c8ac97*  signoff    -0.0015   -0.0015   +0.080     0         18,386  911,660     frd_lane_signoff.rst
+tamarin_frd r4      c851f3e*  signoff    -0.448    -0.786    -0.029     0         n/a     8,022,147   tamarin_frd_route.rst
+tamarin_frd whole   c851f3e*  signoff    +0.176    0         +0.005     0         n/a     8,022,147   tamarin_frd_clock.rst
+==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
 outside the flow; the floorplan variants that led to the SRAM column's
 channels are in frd_lane_place.rst. The cell counts by SHARE are in share.rst.
+Rows marked * ran on the flow scripts of that commit with changes that
+were still being tried; the sign-off areas are die areas. The top's
+shift-mode hold (-2.82 ns at the RX scan inputs) is not in the hold
+column, which gives the functional modes.
