@@ -27,7 +27,7 @@ LANE_RTL   := $(call json_files,designs/frd_lane.json)
 TOP_RTL    := $(filter-out rtl/lane/%,$(call json_files,design.json))
 LANE_CTS   := $(addprefix flow/frd_lane/,cts_prepare.tcl cts_repair.tcl lane_report.tcl)
 LANE_ROUTE := $(addprefix flow/frd_lane/,global_route.tcl grt_repair.tcl)
-LANE_ECO   := $(addprefix flow/frd_lane/,eco.tcl lane_report.tcl)
+LANE_ECO   := $(addprefix flow/frd_lane/,eco_parasitics.tcl eco.tcl lane_report.tcl)
 LANE_FINAL := $(addprefix flow/frd_lane/,final_report.tcl)
 LANE_VIEW  := $(addprefix flow/frd_lane/,views.tcl)
 LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_ECO) $(LANE_FINAL) $(LANE_VIEW), \
@@ -35,7 +35,7 @@ LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_ECO) $(LANE_FINAL) $
 TOP_CTS    := $(addprefix flow/tamarin_frd/,clock_tree.tcl clock_balance.tcl)
 TOP_ROUTE  := $(addprefix flow/tamarin_frd/,route_setup.tcl antennas.tcl)
 TOP_GDS    := flow/tamarin_frd/gds_fill.py $(LANE_RESULTS)/6_final.gds
-TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE), \
+TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE) flow/tamarin_frd/clock_report.tcl, \
               $(sort $(wildcard flow/tamarin_frd/*.tcl))) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk
 
 # ----------------------------------------------------------------------------

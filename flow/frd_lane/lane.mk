@@ -49,12 +49,26 @@ lane-grt: | $(LANE_RESULTS)/4_cts.odb
 lane-route: | $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Setup repair at sign-off's parasitics. It starts from the filled route
-# each time, so it can run again, and its result becomes 5_route.odb.
+# Timing repair at sign-off's parasitics, in rounds until nothing changes.
+# Each round extracts in one session and repairs in the next, and the stage
+# starts from the filled route each time, so it can run again. Its result
+# becomes 5_route.odb.
+LANE_ECO_ODB = $(LANE_RESULTS)/5_4_eco.odb
+LANE_ECO_ENV = LANE_ECO_ODB=$(notdir $(LANE_ECO_ODB))
+
 lane-eco: | $(LANE_RESULTS)/5_3_fillcell.odb
-	rm -f $(LANE_RESULTS)/5_4_eco.odb
-	$(LANE_RUN) run RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_ECO_ODB)
+	for round in 1 2 3; do \
+	    rm -f $(LANE_ECO_ODB).changed; \
+	    $(LANE_ECO_ENV) LANE_ECO_STEM=5_4_eco_round$$round $(LANE_RUN) run \
+	        RUN_SCRIPT=$(LANE_DIR)/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_$$round || exit 1; \
+	    $(LANE_ECO_ENV) LANE_ECO_STEM=5_4_eco_round$$round $(LANE_RUN) run \
+	        RUN_SCRIPT=$(LANE_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+	    test -f $(LANE_ECO_ODB).changed || break; \
+	done
+	$(LANE_ECO_ENV) LANE_ECO_STEM=5_4_eco_after $(LANE_RUN) run \
+	    RUN_SCRIPT=$(LANE_DIR)/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	cp $(LANE_ECO_ODB) $(LANE_RESULTS)/5_route.odb
 
 # Extraction, final reports and the GDS
 lane-final: | $(LANE_RESULTS)/5_route.odb
