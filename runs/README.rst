@@ -21,8 +21,9 @@ frd_lane            9f2b892   global pl  -0.016    -0.016    n/a        0       
 frd_lane            9f2b892   detail pl  -0.115    -0.211    n/a        0         n/a     523,160     frd_lane_place.rst
 tamarin_frd         9f2b892   global pl  -0.207    -3.694    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
 tamarin_frd         9f2b892   detail pl  -0.562    -4.879    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
-frd_lane routed     5c8ac97*  signoff    -0.122    -0.215    +0.046     0         0       911,660     frd_lane_signoff.rst
-frd_lane ECO stage  5c8ac97*  signoff    -0.0015   -0.0015   +0.080     0         18,386  911,660     frd_lane_signoff.rst
+frd_lane routed     5c8ac97*  signoff    -0.122    -0.215    +0.037     0         0       911,660     frd_lane_signoff.rst
+frd_lane reroute    5c8ac97*  signoff    -0.0015   -0.0015   +0.080     0         18,386  911,660     frd_lane_signoff.rst
+frd_lane final      f09d1c5*  signoff    +0.048    0         +0.077     0         0       911,660     frd_lane_signoff.rst
 tamarin_frd r4      c851f3e*  signoff    -0.448    -0.786    -0.029     0         n/a     8,022,147   tamarin_frd_route.rst
 tamarin_frd whole   c851f3e*  signoff    +0.176    0         +0.005     0         n/a     8,022,147   tamarin_frd_clock.rst
 ==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================

@@ -46,8 +46,9 @@ each macro back behind any rail whose stacks would touch them, and
 pdn_halos.tcl restores the planned halos afterwards. Both margins move
 together, because pdngen does not swap them on a mirrored macro (a trim of
 the track SRAM's placed north margin alone left the band's rail as it
-was). Both rails now have all nineteen stacks. The placement, the
-keep-outs and the checks of the floorplan still see the planned halos.
+was). Both rails now have all nineteen stacks, and the flow's own analysis
+reads 0.61% on VDD and 0.71% on VSS. The placement, the keep-outs and the
+floorplan checks still see the planned halos.
 
 3 Setup at the slow corner
 ==========================
@@ -61,45 +62,116 @@ register through weak drivers into the mixer::
     6  270.8346    0.8600    0.8642    2.8854 ^ place8014/X (sg13g2_buf_2)
     4   89.5693    0.6185    0.8910    3.7765 v _18525_/Y (sg13g2_inv_1)
 
-A new stage, ``make lane-eco`` (eco.tcl), mends such paths on the routed
-lane. It extracts each corner with sign-off's scaling (1.12 and 0.88 of the
-capacitance), repairs setup with sizes and pin swaps to a margin of
-0.05 ns and hold with delay cells to 0.02 ns, legalizes the changed cells
-with all others locked, and routes the lane again. Its extraction matched
-sign-off to the picosecond on the first routed lane (-0.122 ns, -0.215 ns
-in all), and one resize and eight pin swaps took it to +0.050 ns.
-
-Two shortcuts failed on the way. Routing only the touched nets stopped
-with DRT-1010 (a non-orthogonal wire) on 21 nets that the ECO had not
-touched, which the router read back from its own earlier result. The
-resizer crashed (signal 11) when no global route was loaded. The stage
-therefore makes a global route before the repair and routes every signal
-and clock net again when anything changed.
-
-A setup margin of 0.2 ns on the flow's own repairs was tried as well. At
+A setup margin of 0.2 ns on the flow's own repairs was tried first. At
 global routing it added 574 buffers and 454 resizes, ended at -0.389 ns
-against -0.365 ns without it, and the routed lane read -0.190 ns at
-sign-off with a fast-corner hold miss of 14 ps. It was dropped.
+against -0.365 ns without it, and the routed lane read -0.190 ns in the
+sign-off extraction, with a fast-corner hold miss of 14 ps. It was
+dropped.
 
-4 Result
+4 ECO stage
+===========
+
+``make lane-eco`` repairs the routed lane at sign-off's parasitics, in
+rounds of two sessions. The first (eco_parasitics.tcl) extracts each
+corner and scales its capacitance by 1.12 (slow) or 0.88 (fast), writes
+the SPEF and the timing reports, and never writes the database. The second
+(eco.tcl) reads the routed database and those SPEF files, repairs setup
+with sizes and pin swaps to a margin of 0.05 ns and hold with delay cells
+to 0.02 ns, legalizes the changed cells with all others locked, and routes
+only their nets again. Rounds repeat, at most three, until nothing
+changes. The stage starts from the filled route each time.
+
+The first extraction of this kind matched sign-off on the first routed
+lane to the picosecond (-0.122 ns, -0.215 ns in all). Four faults shaped
+the stage:
+
+============================================  ===============================
+Seen                                          Cause and answer
+============================================  ===============================
+Resizer crashed (signal 11)                   no global route loaded; one is
+                                              made before the repair
+DRT-1010, a non-orthogonal wire on 21 nets    extraction in the same session
+that the ECO had not touched                  had rewritten the router's
+                                              patches; extraction moved to a
+                                              session of its own
+8,659 Metal2 minimum-area markers after a     the same patches, lost when
+full second route                             the database was written after
+                                              an extraction
+A second extraction read 1.27 times the       adjust_rc scales by its factor
+capacitance                                   over the last one applied; it
+                                              is set back to 1 first
+============================================  ===============================
+
+Routing every net again after the repair, tried before the session split,
+moved the worst slack by up to 0.4 ns and left the lane at -0.0015 ns in
+sign-off, so only the changed nets are routed again now.
+
+On the final lane the rounds went as follows (sign-off's scaling, the
+stage's own reports).
+
+=========  ==================  =================  ==========================
+Round      Setup WNS, slow     Hold WNS, fast     Changes
+=========  ==================  =================  ==========================
+1          +0.013 ns           +0.012 ns          2 pin swaps, 1 delay cell
+2          +0.046 ns           +0.077 ns          1 pin swap
+3          +0.035 ns           +0.077 ns          1 pin swap
+after      +0.048 ns           +0.077 ns          none
+=========  ==================  =================  ==========================
+
+5 Result
 ========
 
-The grid change and the ECO stage were made after that run. A clean run of
-``make lane`` from an empty build, with both, was in progress when this
-record was written, so the sign-off figures below are still those of the
-first routed lane, with the ECO stage's own figure beside them.
+The lane was then built from an empty folder with ``make lane``, up to
+the routing stage, and the ECO stage was run again on it after the session
+split, with the final stage and the views after it. The figures of each
+stage of that lane are given below (slow corner for setup, hold at the
+corner named; tree and global route with the flow's estimates, the rest
+with sign-off's scaling of the extraction).
 
-==============================  ===================  =======================
-Figure                          First run (so1)      After the ECO stage
-==============================  ===================  =======================
-Setup WNS, func_a, slow         -0.122 ns            +0.050 ns (own
-                                                     extraction)
-Static IR drop, VDD             1.755%               not yet measured
-Checks passed                   26                   not yet run
-==============================  ===================  =======================
+==========================  ==========  ==========  ==========  ==========
+Stage (ns)                  Setup WNS   Setup TNS   Hold, slow  Hold, fast
+==========================  ==========  ==========  ==========  ==========
+Clock tree                  +0.015      0           +0.271      +0.089
+Global route                -0.284      -2.223      +0.316      +0.101
+Detailed route              +0.013      0           +0.208      +0.012
+ECO stage                   +0.048      0           +0.278      +0.077
+Sign-off                    +0.048      0           +0.278      +0.077
+==========================  ==========  ==========  ==========  ==========
 
-5 Not checked
+Global routing had no overflow and detailed routing (31 min on 4 cores) no
+violation. The lane then passed every check of sign-off on its items.
+slack, routing and drc still fail, on one item each, because their rows in
+signoff/pending have nothing left under them and must be removed. record
+waits for runs/signoff.csv. The main figures of both runs are compared
+below.
+
+==================================  ===================  ===================
+Figure                              First routed lane    Final lane
+==================================  ===================  ===================
+Setup WNS, func_a, slow             -0.122 ns            +0.048 ns
+Setup WNS, func_b, slow             +1.175 ns            +1.269 ns
+Hold WNS, fast                      +0.037 ns            +0.077 ns
+Static IR drop, worst rail          1.755% (VDD)         0.054%
+DRC markers, router violations      0, 0                 0, 0
+Clock latency, mean, slow           1.283 ns             1.279 ns
+Clock skew, slow                    0.269 ns             0.263 ns
+Skew of port registers              0.149 ns             0.142 ns
+Clock pin slew, typical             53 ps                51 ps
+Power, workload                     12.55 mW             12.54 mW
+Cell area (macros 263,383 um2)      283,348 um2          283,268 um2
+Checks passed                       26                   25, and 3 that
+                                                         pass on every item
+==================================  ===================  ===================
+
+The clock latency above counts the spine repeater that the SDC puts on the
+clock port. The lane's views leave it out and give 0.83 to 1.17 ns at the
+slow corner and 0.38 to 0.58 ns at the fast one.
+
+6 Not checked
 =============
 
-Sign-off of the lane after the grid change and the ECO stage, and the IR
-drop with the rails' restored via stacks, were not yet run.
+The IR check fed each rail over the whole length of its TopMetal1 straps.
+The top feeds them only where its TopMetal2 straps cross (every 75.6 um),
+which was not modelled, because the check passed by a factor of 18. The
+kit's density rules, the stricter antenna deck for the lane's pins seen
+from the top, and timing of the lane flat inside the top were not run.

@@ -19,9 +19,10 @@ between buffers. Each clock pad drives a buffer on the nearest core row,
 and a second buffer at the middle of the clock's loads starts its tree.
 
 After the tree is built, the SDC is read again with propagated clocks and
-every branch is measured at the slow corner: a tap by the mean arrival at
-its registers, a lane pair by the arrival at the lane pins plus the mean
-of the lane view's earliest and latest clock tree paths. Delay cells go
+every branch is measured at the slow corner. A lane pair is measured by
+the arrival at its lane pins plus the mean of the lane view's earliest
+and latest clock tree paths, a clock gate by the registers below it, and
+a tap by the latest of its own registers and its gates. Delay cells go
 ahead of every branch until it is within 0.1 ns of the latest. The TX
 launch test mux is balanced the same way on its clk_a input, so that in
 shift mode the TX registers arrive with the other pin registers.
@@ -31,70 +32,99 @@ shift mode the TX registers arrive with the other pin registers.
 
 The figures below come from the final run of tamarin_frd_route.rst, one
 corner per session with the flow's extracted parasitics
-(``make top-clock-report``). Insertion is counted from the clock pin, and
+(``make top-clock-report``). Insertion is counted from the clock pad, and
 skew is the spread of the late arrivals over the spine's registers and
-the lanes' registers, the latter from the lane pin and the lane view.
+the lanes' registers. A lane's registers span the lane view's earliest
+and latest clock tree paths after the arrival at its pin.
 
-The sign-off run r4 of the routed top (signoff run on the flow's final
-database, before the last flow changes) gave the clock arrivals below,
-counted from the clock pad to the top's own registers.
+=========  ======  ============  ============  ==========  ==========
+Mode       Corner  Spine (ns)    Lanes (ns)    Core skew   Insertion
+=========  ======  ============  ============  ==========  ==========
+func_a     slow    3.52 - 3.60   3.48 - 3.77   0.288 ns    3.77 ns
+func_a     fast    1.53 - 1.60   1.56 - 1.72   0.185 ns    1.72 ns
+func_b     slow    3.25 - 3.33   3.21 - 3.50   0.288 ns    3.50 ns
+func_b     fast    1.44 - 1.50   1.46 - 1.63   0.185 ns    1.63 ns
+=========  ======  ============  ============  ==========  ==========
 
-=====================================  ==========  ==========  ==========
-Mean clock arrival, ns                 slow        typical     fast
-=====================================  ==========  ==========  ==========
-clk_a, func_a (core through the mux)   3.36        2.13        1.44
-clk_b, func_b (core through the mux)   2.95        1.91        1.30
-tx_clk_launch, func_a                  4.82        3.04        2.03
-rx_clk, func_a                         2.51        1.60        1.08
-=====================================  ==========  ==========  ==========
+The limits are 6.0 ns of insertion and 0.6 ns of skew. The spread left
+is mostly the lane's own, 0.25 ns at slow between its earliest and latest
+registers. The tree holds 28 delay cells of balance.
 
-The core insertion from either pad through the mux is within the 6.0 ns
-limit at the top's registers. Sign-off's clock_skew_ns figure of 2.56 ns
-spans every clock of the top, the TX launch clock included, and is not
-the core skew of the specification, which needs the lanes' registers and
-a script of the project's own (not yet written).
+3 Skew after routing
+====================
 
-3 Lane views
+The first run from an empty build balanced the taps on their mean
+arrival with the platform's clock wire figure, and after routing the core
+skew was 0.61 ns at slow in both modes. The earliest register was
+``u_framer.next_word_q[0]`` at 3.17 ns and the latest the dealer's sample
+bus at 3.78 ns::
+
+    3.170 u_framer.next_word_q\[0\]$_DFFE_PN0P_   clkbuf_3_5_0_clk_core_east_net
+    3.280 u_framer.delay_q\[1\]$_DFFE_PN0P_       clkbuf_leaf_12_clk_core_east_net
+    3.780 u_dealer.smp_data\[23\]$_DFF_PN0_       clkbuf_3_7_1_u_dealer.bus_clk
+
+There were two causes. The estimate gave every clock wire the platform's
+clock resistance, about four times that of Metal4, where the router took
+the long clock wires. The branches came out 0.3 to 0.45 ns later than
+extracted, by amounts that grew with their length, so the east tap was
+balanced 0.12 ns short of the centre. The clock gates' tap was measured by
+its mean, while the dealer's bus clock below it arrived 0.4 ns after the
+host register gates beside it.
+
+The balance now estimates clock wires with Metal4's figure, which kept the
+branches within 20 ps of their extracted differences on the same
+database, and measures each clock gate as a branch of its own. A gate is
+moved only in a round in which no tap moved, so that no delay is added
+twice.
+
+================================  ==============  ==============
+Figure at slow, func_a            Before          After
+================================  ==============  ==============
+Spine registers                   3.17 - 3.78 ns  3.52 - 3.60 ns
+Core skew                         0.610 ns        0.288 ns
+Core insertion                    3.78 ns         3.77 ns
+Balance delay cells               8               28
+================================  ==============  ==============
+
+4 Lane views
 ============
 
 The first tree was built on the placed lane's views, whose clock runs
 unbuffered through the lane (clock tree paths 3.42 to 6.66 ns at slow,
 3.1 pF on the pin). The balance then put 85 delay cells ahead of the taps
 and clocked the spine at 8.9 ns, and the flow's hold repair stopped with
-RSZ-0060 (buffer limit). With the routed lane's views (0.86 to 1.12 ns,
-0.13 pF) the balance needs 8 to 13 cells, and every branch lies at 3.7 to
-3.9 ns at slow.
+RSZ-0060 (buffer limit). With the routed lane's views (0.87 to 1.12 ns,
+0.13 pF) every branch lies at 3.9 ns at slow before routing.
 
-=======================================  ==============  ==============
-Figure at slow, clk_a                    Placed views    Routed views
-=======================================  ==============  ==============
-Lane insertion taken (mean)              5.04 ns         0.99 ns
-Balance delay cells                      85              8
-Balance target                           8.85 ns         3.80 ns
-=======================================  ==============  ==============
-
-4 TX window
+5 TX window
 ===========
 
 tx_clk leaves ``txclk_q`` straight for its pad, while the TX data leave
 their registers on the launch clock, which reaches them through the
 launch register, its test mux and a small tree. Both divider registers
-share one tap. The window was measured one corner at a time, because in
-a session with both corners the generated TX clocks take a mix of the
-corners' latencies (the two-corner session showed -4.10 ns of setup at
-slow where one corner alone gave +0.38 ns). With two delay cells ahead of
-the tx_clk pad the worst pins had 0.84 ns of setup and 2.41 ns of hold at
-slow. Three put the edge nearer the middle.
+share one tap. Three delay cells and a buffer ahead of the tx_clk pad put
+its edge near the middle of the data window. The worst TX pins of the
+final run are listed below.
 
-In r4 the TX outputs met setup and hold at every corner in both
-functional modes; one TX register input, fed by the merge, missed hold by
-0.029 ns at the fast corner.
+=========  ======  ==================  ==================
+Mode       Corner  Setup slack         Hold slack
+=========  ======  ==================  ==================
+func_a     slow    1.955 ns (tone 18)  1.398 ns (tone 5)
+func_a     fast    2.199 ns (tone 18)  2.094 ns (tone 5)
+func_b     slow    3.691 ns (tone 18)  3.184 ns (tone 5)
+func_b     fast    3.935 ns (tone 18)  3.880 ns (tone 5)
+=========  ======  ==================  ==================
 
-The same mixing made the flow's repair leave the TX registers' data
-inputs alone, and up to nine missed hold by 0.52 ns at slow. The tree
-script now adds delay cells where the slow figure is short of 0.25 ns.
+The window is measured one corner at a time, because in a session with
+both corners the generated TX clocks take a mix of the corners' latencies
+(-4.10 ns of setup at slow where one corner alone gave +0.38 ns). The
+flow's repair runs in such a session, so it reports TX setup misses of
+about 5 ns that do not exist, and it left the TX registers' data inputs
+alone while up to nine of them missed hold by 0.52 ns at slow. The tree
+script adds delay cells ahead of every TX data input whose slow figure is
+short of 0.25 ns (54 cells in the final run).
 
-5 Shift mode
+6 Shift mode
 ============
 
 The shift constraints give every pin 0 ns of minimum delay against clk_a,
@@ -103,10 +133,10 @@ slow. The flow's constraints time the RX pins on rx_clk alone, so the
 flow never saw the scan inputs' hold, which missed by up to 2.60 ns at
 slow. Every lane scan input and each top chain's first register now has
 a delay line of five or six delay cells, sized from the shift clock's
-arrival.
+arrival (117 cells).
 
-6 Not checked
+7 Not checked
 =============
 
-Core skew over the lanes' registers, flat timing across the hierarchy,
-DRC and LVS of the top were not run with these clock trees.
+The skew figures rest on the lane view's clock tree paths, not on flat
+timing across the hierarchy.

@@ -7,6 +7,13 @@ set block [ord::get_db_block]
 # Propagated clocks from here on
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+
+# Clock wires are estimated with the RC of Metal4, where the router takes
+# the long ones. With the platform's clock figure the branches came out
+# 0.3 to 0.45 ns later than extracted, by different amounts, and the
+# branches balanced on it spread 0.61 ns after routing. Metal4's figure
+# keeps the branches within 20 ps of their extracted differences.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -50,8 +57,13 @@ proc loads_of { net } {
   return $loads
 }
 
-# Clock pins of the registers, latches and lanes below a clock net
-proc branch_sinks { net } {
+# Clock pins of the registers, latches and lanes below a clock net. With a
+# variable name, the walk stops at clock gates and lists them there.
+proc branch_sinks { net { gates_name "" } } {
+  if { $gates_name ne "" } {
+    upvar $gates_name gates
+    set gates {}
+  }
   set sinks {}
   set pending [list $net]
   while { $pending ne {} } {
@@ -67,6 +79,8 @@ proc branch_sinks { net } {
         lappend pending [[$cell findITerm X] getNet]
       } elseif { [string match sg13g2_inv_* $master] } {
         lappend pending [[$cell findITerm Y] getNet]
+      } elseif { [string match sg13g2_*lgcp_* $master] && $gates_name ne "" } {
+        lappend gates $cell
       } elseif { [string match sg13g2_*lgcp_* $master] } {
         lappend pending [[$cell findITerm GCLK] getNet]
       } else {
@@ -93,8 +107,12 @@ proc arrival { pin { clock clk_a } } {
 # arrival at the mux input, the mux's own delay and the generated clock's
 # delay from the mux output stand in for it.
 proc branch_latency { net lane_insertion { clock clk_a } { offset 0.0 } } {
+  return [sink_latency [branch_sinks $net] $lane_insertion $clock $offset]
+}
+
+proc sink_latency { sinks lane_insertion { clock clk_a } { offset 0.0 } } {
   set values {}
-  foreach iterm [branch_sinks $net] {
+  foreach iterm $sinks {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set value [arrival $pin $clock]
     if { $value eq "" } {
@@ -129,26 +147,55 @@ proc arc_delay { from to } {
 # Balance
 # ----------------------------------------------------------------------------
 
-# Branches are the trunk's loads, the lane pairs and the spine taps, and
-# the clk_a input of the TX launch test mux. The latest trunk branch sets
-# the target, and every other branch gets delay cells ahead of its input
-# until its mean is within 0.1 ns of it. The TX registers sit on the chip's
-# pins, and in shift mode they must arrive with the other pin registers, so
-# their test branch is balanced too. Delay there moves only the test clock.
-# The other test branches carry clk_a in the flow's constraints, so timing
-# repair sees their shift paths and mends their holds. The delays are those
-# of the cells at the slow corner with a light load.
+# Branches are the trunk's loads, the lane pairs and the spine taps, the
+# clock gates below the taps, and the clk_a input of the TX launch test mux.
+# A tap is measured by the latest of its groups (its own registers, and the
+# registers of each clock gate) and a gate by its own registers. The latest
+# branch sets the target, and every other branch gets delay cells ahead of
+# its input until its mean is within 0.1 ns of it. Gates are moved only in
+# a round where no tap moved, so that they are not moved twice. The dealer's
+# bus clock had arrived 0.4 ns after the host gates of the same tap.
+# The TX registers sit on the chip's pins, and in shift mode they must
+# arrive with the other pin registers, so their test branch is balanced
+# too. Delay there moves only the test clock. The other test branches carry
+# clk_a in the flow's constraints, so timing repair sees their shift paths
+# and mends their holds. The delays are those of the cells at the slow
+# corner with a light load.
 set root  [$block findInst clk_core_root]
 set trunk [[$root findITerm X] getNet]
 set branches {}
+set gate_branches {}
 foreach iterm [loads_of $trunk] {
   set inst [$iterm getInst]
-  lappend branches [list $inst A [[$inst findITerm X] getNet]]
+  set net [[$inst findITerm X] getNet]
+  lappend branches [list $inst A $net]
+  branch_sinks $net gates
+  foreach gate $gates {
+    lappend gate_branches [list $gate CLK [[$gate findITerm GCLK] getNet]]
+  }
 }
 set launch_mux [$block findInst u_test_clocks.u_mux_txl.u_cell]
 lappend branches [list $launch_mux A1 [[$launch_mux findITerm X] getNet]]
+set branches [concat $branches $gate_branches]
 
 proc measure { inst pin net lane_insertion } {
+  if { $pin eq "A" } {
+    set groups {}
+    set own [branch_sinks $net gates]
+    if { $own ne {} } {
+      lappend groups [sink_latency $own $lane_insertion]
+    }
+    foreach gate $gates {
+      lappend groups [branch_latency [[$gate findITerm GCLK] getNet] $lane_insertion]
+    }
+    set latest {}
+    foreach group $groups {
+      if { $group ne {} && ($latest eq {} || [lindex $group 0] > [lindex $latest 0]) } {
+        set latest $group
+      }
+    }
+    return $latest
+  }
   set figures [branch_latency $net $lane_insertion]
   if { $figures ne {} || $pin ne "A1" } {
     return $figures
@@ -188,7 +235,7 @@ proc add_delay { inst pin cell name } {
 }
 
 set added 0
-for { set round 0 } { $round < 3 } { incr round } {
+for { set round 0 } { $round < 5 } { incr round } {
   set latency {}
   foreach branch $branches {
     lassign $branch inst pin net
@@ -198,14 +245,21 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
   }
   set target [tcl::mathfunc::max {*}[lmap entry $latency {
-    expr { [lindex $entry 1] eq "A" ? [lindex $entry 2] : 0.0 }
+    expr { [lindex $entry 1] ne "A1" ? [lindex $entry 2] : 0.0 }
   }]]
   set moved 0
+  set taps_moved 0
   foreach entry $latency {
     lassign $entry inst pin mean low high count
     set short [expr { $target - $mean }]
-    utl::report [format "round %d %-32s mean %.3f ns (%.3f to %.3f, %d sinks), %.3f ns short" \
+    utl::report [format "round %d %-40s mean %.3f ns (%.3f to %.3f, %d sinks), %.3f ns short" \
       $round "[$inst getName]/$pin" $mean $low $high $count $short]
+    if { $pin eq "CLK" && $taps_moved > 0 } {
+      continue
+    }
+    if { $pin ne "CLK" && $short >= 0.1 } {
+      incr taps_moved
+    }
     while { $short >= 0.1 } {
       foreach {cell delay} $steps {
         if { $delay <= $short + 0.05 } {

@@ -15,11 +15,12 @@ EDGE_SEAL = (39, 0)
 # it, repeat every 5 um. Fill shapes of the two layers have no spacing rule
 # to each other, and the bars lie in the gaps between the squares, so no
 # filler Activ is crossed by filler poly. The bars keep 0.8 um from each
-# other within a tile and across its edges. With the bar above alone, the
-# chip's GatPoly came to 13.9% against the kit's 15%.
+# other within a tile and across its edges. The chip's GatPoly came to
+# 13.9% with the bar above alone and to 14.8% with both bars 0.8 um wide,
+# against the kit's 15%, so the bars are now 1.1 and 1.0 um wide.
 PITCH = 5.0
 ACTIV_BOXES = [(0.0, 0.0, 3.4, 3.4)]
-GATPOLY_BOXES = [(0.0, 3.9, 4.2, 4.7), (3.9, 0.5, 4.7, 3.1)]
+GATPOLY_BOXES = [(0.0, 3.6, 4.2, 4.7), (3.7, 0.5, 4.7, 2.8)]
 
 # Cell outlines are kept clear by more than the fillers' spacing to drawn
 # Activ, GatPoly, Cont and NWell (1.1 um), and the seal ring by the same.
