@@ -74,13 +74,17 @@ They now arrive within 25 ps of the register mean.
 4 Hold at the SRAM inputs
 =========================
 
-Hold was repaired at both corners with a margin of 0.1 ns. The repair
-added 26 delay cells, not the two for each used SRAM input that the plan
-budgeted, because most inputs are driven through a mux or gate in the band
-that already holds them. The band's density was not measured again after
-the repair. The worst SRAM input hold is at the fast corner::
+Hold was repaired at both corners with a margin of 0.1 ns. The tree's
+repair added 26 delay cells, far fewer than the two for each used SRAM
+input that the plan budgeted, because most inputs are driven through a mux
+or gate in the band that already holds them. The worst SRAM input hold is
+at the fast corner::
 
     Worst SRAM input hold: 0.089 ns at u_sram_track.u_macro/B_DIN[24]
+
+The finished lane (frd_lane_signoff.rst) holds 328 delay cells, 70 of them
+in the band, and the band's density after routing is 33.0% against its
+ceiling of 50%.
 
 5 Not checked
 =============

@@ -139,10 +139,10 @@ Sign-off                    +0.048      0           +0.278      +0.077
 ==========================  ==========  ==========  ==========  ==========
 
 Global routing had no overflow and detailed routing (31 min on 4 cores) no
-violation. The lane then passed every check of sign-off on its items.
-slack, routing and drc still fail, on one item each, because their rows in
-signoff/pending have nothing left under them and must be removed. record
-waits for runs/signoff.csv. The main figures of both runs are compared
+violation. A whole sign-off run with ``--record`` then passed 28 checks and
+wrote the lane's 15 figures to runs/signoff.csv. Its only failure is the
+pending row for record, which has nothing left under it once that file is
+committed. The main figures of the first and the final run are compared
 below.
 
 ==================================  ===================  ===================
@@ -159,8 +159,7 @@ Skew of port registers              0.149 ns             0.142 ns
 Clock pin slew, typical             53 ps                51 ps
 Power, workload                     12.55 mW             12.54 mW
 Cell area (macros 263,383 um2)      283,348 um2          283,268 um2
-Checks passed                       26                   25, and 3 that
-                                                         pass on every item
+Checks passed                       26                   28
 ==================================  ===================  ===================
 
 The clock latency above counts the spine repeater that the SDC puts on the
