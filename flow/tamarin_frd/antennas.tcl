@@ -7,6 +7,8 @@
 # but antenna repair must reach them, and detailed routing repairs antennas
 # again. They are released here, after the last timing repair of the flow,
 # and the global routes' antennas are repaired as the flow would have.
+unset_path_exceptions -to [get_ports {tx_clk tx_frame tx_flux[*] tx_tone[*]}]
+
 set block [ord::get_db_block]
 set released 0
 foreach net [$block getNets] {

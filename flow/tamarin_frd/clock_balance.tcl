@@ -292,7 +292,41 @@ estimate_parasitics -placement
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Output pad drivers
+# The shift constraints give spi_miso 10 ns of its 40 ns period, and a
+# placement buffer of size 2 drove the 1.3 mm wire from the spine to its
+# pad, which then saw a 1.06 ns slew. The budget was missed by 0.085 ns at
+# slow. The flow's constraints time that pin on spi_sck with room to spare,
+# so repair never sees it, and every output pad driver that repair may
+# change is made a buf_8 here. The TX pin paths are kept as built.
+foreach pad [$block getInsts] {
+  if { ![[$pad getMaster] isPad] || [$pad findITerm c2p] == "NULL" || [[$pad findITerm c2p] getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if { [$iterm isOutputSignal] && ![$driver isDoNotTouch]
+         && [regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]] } {
+      replace_cell [get_cells [$driver getName]] sg13g2_buf_8
+      utl::report "[$driver getName] drives [$pad getName], now sg13g2_buf_8"
+    }
+  }
+}
+estimate_parasitics -placement
+
+# TX pins out of the repair
+# In a session with both corners the generated TX clocks take a mix of the
+# corners' latencies, and the TX pins show setup misses of about 5 ns that
+# do not exist. With them in view the repair ran 1,250 passes without
+# gain, and one of its moves was a chain of 40 buffers ahead of
+# u_merge.held_data_q[12], which then missed setup by 1.08 ns at sign-off.
+# The TX pins are timed one corner at a time below and by sign-off, so they
+# are left out of this repair and put back after it. route_setup.tcl does
+# the same around the repair after global routing.
+set tx_pins [get_ports {tx_clk tx_frame tx_flux[*] tx_tone[*]}]
+set_false_path -to $tx_pins
 repair_timing_helper
+unset_path_exceptions -to $tx_pins
 
 # ----------------------------------------------------------------------------
 # Holds that the flow's timing does not see
@@ -324,7 +358,9 @@ proc driver_cell { net } {
 }
 
 # Delay line of delay cells ahead of some loads of a net, placed at the
-# first load's pin
+# first load's pin. The cells are kept from the flow's repair, whose
+# unbuffering took 29 of 69 TX hold cells after global routing and left a
+# weak gate driving the wire to tx_tone[0]. antennas.tcl releases them.
 proc delay_line { net loads stages name } {
   set block [ord::get_db_block]
   set box [[lindex $loads 0] getBBox]
@@ -336,6 +372,7 @@ proc delay_line { net loads stages name } {
     [$cell findITerm X] connect $previous
     $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
   }
   foreach iterm $loads {
     $iterm disconnect
@@ -350,11 +387,11 @@ proc delay_line { net loads stages name } {
 # hold by 0.52 ns. In a session with both corners the timer gives the
 # generated launch clock a mix of the corners' latencies, and repair left
 # them alone, so each input short of hold at the slow corner gets delay
-# cells here. The margin of 0.25 ns covers routing, which took 0.16 ns
-# from the worst of them, and the fast corner, where the mixed figure is
-# far too pessimistic to use.
+# cells here. The margin of 0.6 ns covers routing and the fast corner,
+# where the mixed figure is far too pessimistic to use. With 0.25 ns, the
+# routed tx_tone[4] missed hold by 0.03 ns at slow and 0.07 ns at fast.
 set tx_delays 0
-set tx_hold_margin 0.25
+set tx_hold_margin 0.6
 set tx_ports {tx_frame tx_flux[0] tx_flux[1]}
 for { set bit 0 } { $bit < 24 } { incr bit } {
   lappend tx_ports "tx_tone\[$bit\]"
@@ -375,61 +412,6 @@ foreach port $tx_ports {
   utl::report [format "%-28s hold %.3f ns at slow, %d delay cells" $data [get_property $path slack] $stages]
 }
 
-# Scan inputs
-# In shift mode the tester may change a scan input at the clock edge at the
-# pins, while the shift clock reaches the first registers some 3 ns later
-# at slow. The flow's constraints time the RX pins on rx_clk alone, so each
-# lane scan input and each top chain's first register gets a delay line
-# long enough to cover the shift clock's earliest arrival there, less the
-# pad's own delay, and at a lane its latest insertion.
-proc early_arrival { pin } {
-  sta::redirect_string_begin
-  report_arrival -scene slow [get_pins $pin]
-  set text [sta::redirect_string_end]
-  if { [regexp {\(clk_a \^\) r (-?[0-9.]+):} $text -> early] } {
-    return $early
-  }
-  return ""
-}
-
-set pad_delay 0.4
-set lines 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set clock_pin "[$inst getName]/clk"
-    set extra $lane_insertion_max
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      if { [string match scan_in* [[$iterm getMTerm] getName]] } {
-        lappend pins $iterm
-      }
-    }
-  } elseif { [$inst findITerm SCD] != "NULL" } {
-    set scd [$inst findITerm SCD]
-    if { [$scd getNet] == "NULL" } {
-      continue
-    }
-    set source [driver_cell [$scd getNet]]
-    if { $source == "NULL" || ![[$source getMaster] isPad] } {
-      continue
-    }
-    set clock_pin "[$inst getName]/CLK"
-    set extra 0.0
-    set pins [list $scd]
-  } else {
-    continue
-  }
-  set at [early_arrival $clock_pin]
-  if { $at eq "" } {
-    continue
-  }
-  set stages [expr { int(ceil(($at + $extra - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
-  foreach iterm $pins {
-    delay_line [$iterm getNet] [list $iterm] $stages scan_in_delay_[incr lines]
-  }
-  utl::report [format "%-40s %d scan inputs, shift clock from %.3f ns at slow, %d delay cells each" \
-    [$inst getName] [llength $pins] $at $stages]
-}
 global_connect
 
 detailed_placement

@@ -131,6 +131,7 @@ puts [format "%-7s %-5s %-5s core           insertion at most %.3f ns, skew %.3f
 # ----------------------------------------------------------------------------
 
 set tx_ports [get_ports {tx_tone[*] tx_frame tx_flux[*]}]
+set tx_worst {}
 foreach {check name} {max setup min hold} {
   set worst ""
   set where ""
@@ -142,4 +143,23 @@ foreach {check name} {max setup min hold} {
     }
   }
   puts [format "%-7s %-5s %-5s TX pins %-5s worst slack %.3f ns at %s" $mode $corner $clock $name $worst $where]
+  lappend tx_worst $worst
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# Core insertion and skew limits of the specification, in ns
+set insertion_limit 6.0
+set skew_limit      0.6
+
+set skew [expr { $all_max - $all_min }]
+set failed [expr { $all_max > $insertion_limit || $skew > $skew_limit || [llength $lane_late] == 0
+                   || [tcl::mathfunc::min {*}$tx_worst] < 0.0 }]
+puts [format "%-7s %-5s %-5s verdict        insertion %.3f of %.1f ns, skew %.3f of %.1f ns, TX slack %.3f ns: %s" \
+  $mode $corner $clock $all_max $insertion_limit $skew $skew_limit [tcl::mathfunc::min {*}$tx_worst] \
+  [expr { $failed ? "FAIL" : "PASS" }]]
+if { $failed } {
+  exit 1
 }

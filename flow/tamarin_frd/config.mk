@@ -116,10 +116,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off extracts with 12% more capacitance at slow than the flow's
 # figures, and a long-wire path of the RX FIFO's read select came out
 # 0.44 ns worse there, so setup is repaired with a margin to match. The
-# lane diodes and antenna repair add load after the last repair.
+# lane diodes and antenna repair add load after the last repair, and with
+# a capacitance margin of 20% the dealer's sample bus still reached 307 fF
+# against 300 fF at sign-off.
 export SETUP_SLACK_MARGIN = 0.50
 export HOLD_SLACK_MARGIN  = 0.10
-export CAP_MARGIN         = 20
+export CAP_MARGIN         = 30
 export SLEW_MARGIN        = 30
 
 # ----------------------------------------------------------------------------

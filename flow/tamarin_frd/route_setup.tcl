@@ -69,3 +69,7 @@ foreach {west east} {u_lane0 u_lane1 u_lane2 u_lane3} {
     [expr { double([$east_box xMin]) / $dbu }] [expr { double([$west_box yMax]) / $dbu }]] \
     -layer Metal2 -adjustment 1.0
 }
+
+# TX pins out of the repair after global routing, as in clock_balance.tcl,
+# and put back by antennas.tcl before the stage's constraints are written
+set_false_path -to [get_ports {tx_clk tx_frame tx_flux[*] tx_tone[*]}]

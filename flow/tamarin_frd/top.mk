@@ -62,13 +62,15 @@ top-gds:
 	    -rd output=$(TOP_RESULTS)/6_final.gds 2>&1 | tee $(TOP_LOGS)/6_4_fill.log
 
 # Core insertion and skew, lanes included, and the TX window, one corner
-# per session
+# per session. Every mode and corner is reported before the target fails.
 top-clock-report:
 	@test -f $(TOP_RESULTS)/6_final.spef || { echo "top-clock-report: run top-finish first"; exit 1; }
+	set -o pipefail; status=0; \
 	for mode in func_a func_b; do for corner in slow fast; do \
-	    cd $(TOP_REPO) && MODE=$$mode CORNER=$$corner ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
-	    LANE_VIEWS=$(LANE_VIEWS) openroad -no_init -exit flow/tamarin_frd/clock_report.tcl | grep -E "^func_" || exit 1; \
-	done; done | tee $(TOP_REPORTS)/clock_report.txt
+	    (cd $(TOP_REPO) && MODE=$$mode CORNER=$$corner ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	    LANE_VIEWS=$(LANE_VIEWS) openroad -no_init -exit flow/tamarin_frd/clock_report.tcl) | grep -E "^func_" || status=1; \
+	done; done > $(TOP_REPORTS)/clock_report.txt; \
+	cat $(TOP_REPORTS)/clock_report.txt; exit $$status
 
 top-floorplan-check:
 	@test -f $(TOP_RESULTS)/3_place.odb || { echo "top-floorplan-check: run top-place first"; exit 1; }
