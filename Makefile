@@ -218,6 +218,73 @@ sim-negative: lane-placed
 	    env LANE_ODB=$(SIM_NEGATIVE)/lane_link.odb sim/scan.sh $(SIM_NEGATIVE)/scan_link lane
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# signoff judges each level in its three modes, the lane first, since the
+# top's levels check needs the lane's run to say PASS. The project's own
+# scripts then run on the final databases and on sign-off's netlists and
+# parasitics. Every part runs, and the target fails if any part failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+LANE_SO     := $(SIGNOFF_OUT)/frd_lane
+TOP_SO      := $(SIGNOFF_OUT)/tamarin_frd
+FLAT_OUT    := $(BUILD)/flat_timing
+FINAL_SIMS  := SIM_LANE_ODB=$(LANE_RESULTS)/6_final.odb SIM_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+               SIM_OUT=$(BUILD)/sim_final
+
+.PHONY: signoff signoff-lane signoff-top own-checks flat-timing flat-timing-negative
+
+signoff: top
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-lane:
+	signoff run signoff/frd_lane.toml -j $(SIGNOFF_J) --out $(LANE_SO)
+
+signoff-top:
+	signoff run signoff/tamarin_frd.toml -j $(SIGNOFF_J) --out $(TOP_SO)
+
+# The project's own checks of the final levels, each run to its end
+own-checks:
+	status=0; \
+	$(MAKE) -o lane -o top flat-timing || status=1; \
+	$(MAKE) -o lane -o top top-clock-report || status=1; \
+	$(MAKE) -o lane -o top check-floorplan || status=1; \
+	$(MAKE) -o lane -o top -o lane-placed sim-scan-chip sim-fourstate-netlist sim-switch $(FINAL_SIMS) || status=1; \
+	exit $$status
+
+# Flat timing in sta: both levels' sign-off netlists and parasitics, every
+# mode at slow and fast, one session each
+FLAT_CASES  := func_a:slow func_a:fast func_b:slow func_b:fast shift:slow shift:fast
+FLAT_CORNER  = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+flat_run     = MODE=$(1) CORNER=$(2) \
+               TOP_NETLIST=$(TOP_SO)/layout/final.v TOP_SPEF=$(TOP_SO)/parasitics/$(call FLAT_CORNER,$(2)).spef \
+               LANE_NETLIST=$(LANE_SO)/layout/final.v LANE_SPEF=$(LANE_SO)/parasitics/$(call FLAT_CORNER,$(2)).spef \
+               sta -no_init -exit flow/common/flat_timing.tcl
+
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	$(foreach case,$(FLAT_CASES),$(call flat_run,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case)))) \
+	    > $(FLAT_OUT)/$(subst :,_,$(case)).log 2>&1 & ) \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h -E "^(func_a|func_b|shift) " $(FLAT_OUT)/*.log | tee $(FLAT_OUT)/summary.txt; \
+	for case in $(subst :,_,$(FLAT_CASES)); do \
+	    grep -q "verdict PASS" $(FLAT_OUT)/$$case.log || { echo "flat-timing: $$case did not pass"; status=1; }; \
+	done; \
+	exit $$status
+
+# The flat check is seen to fail: lane 1's clock made 1 ns late
+flat-timing-negative:
+	mkdir -p $(NEGATIVE)
+	$(EXPECT) $(NEGATIVE)/flat_skew.log "verdict FAIL" \
+	    env EXTRA=tests/cases/bad_flat_skew.tcl $(call flat_run,func_a,slow)
+	grep -q "core  insertion .* skew" $(NEGATIVE)/flat_skew.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -580,6 +580,19 @@ rest of the lane logic lies between the SRAM column and the pin edge and
 beside the column. The outline is fixed at RTL freeze from the lane's
 synthesized size.
 
+The outline fixed at RTL freeze is given below. The lane holds 17,519
+cells after synthesis at SHARE 8, and with scan, taps and the three
+macros its utilization at the start of placement is 55.79%.
+
+=================================================  =====================
+Item                                               Size
+=================================================  =====================
+Lane (``frd_lane``)                                953.28 x 956.34 um
+Die (``tamarin_frd``)                              2,737 x 2,931 um
+Die aspect                                         1.071
+Channel between neighbouring lanes                 29.28 um
+=================================================  =====================
+
 9 Power
 =======
 

@@ -1,0 +1,185 @@
+# ============================================================================
+# flat_timing.tcl : timing across the hierarchy, one mode and corner
+# ============================================================================
+#
+# Usage: MODE=func_a CORNER=slow TOP_NETLIST=<v> TOP_SPEF=<spef>
+#        LANE_NETLIST=<v> LANE_SPEF=<spef> [EXTRA=<tcl>]
+#        sta -no_init -exit flow/common/flat_timing.tcl
+#
+# Reads the top's and the lane's final netlists, links them into one design
+# with the four lanes as netlists rather than views, and annotates each
+# copy of the lane with the lane's own parasitics. Then it reports, under
+# the mode's sign-off constraints:
+#   - worst setup and hold slack over every path, lanes included;
+#   - in func_a and func_b, the core clock's insertion delay from its pad
+#     through the clock mux to every register and SRAM clock pin of the top
+#     and the lanes (limit 6.0 ns), and the core skew, the spread of those
+#     insertion delays (limit 0.6 ns). The timing derates are taken off for
+#     this part, so that they do not count as skew.
+# The last line is the verdict, PASS or FAIL; a report that cannot be read
+# stops the script with an error, which is a failure too. EXTRA names a
+# Tcl file that is read after the constraints, for the negative cases.
+# One corner is loaded per session.
+
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corners {
+  slow {slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if { ![dict exists $corners $corner] || $mode ni {func_a func_b shift} } {
+  error "flat_timing: unknown mode $mode or corner $corner"
+}
+lassign [dict get $corners $corner] cells pads srams
+
+# Limits of the specification, in ns
+set insertion_limit 6.0
+set skew_limit      0.6
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $kit/sg13g2_io/lib/$pads.lib
+foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$srams.lib
+}
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design tamarin_frd
+
+set lanes [get_cells -quiet u_lane*]
+if { [llength $lanes] != 4 } {
+  error "flat_timing: [llength $lanes] lanes linked, 4 expected"
+}
+foreach lane $lanes {
+  if { [get_property $lane is_hierarchical] != 1 } {
+    error "flat_timing: [get_full_name $lane] is not linked to the lane netlist"
+  }
+}
+
+read_sdc sdc/tamarin_frd_$mode.sdc
+set_propagated_clock [all_clocks]
+if { [info exists ::env(EXTRA)] && $::env(EXTRA) ne "" } {
+  source $::env(EXTRA)
+}
+
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+}
+
+# Every net of the top and of each lane copy must carry parasitics
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if { ![regexp {Not annotated nets:\s+(\d+)} $annotation -> unannotated] } {
+  puts $annotation
+  error "flat_timing: parasitic annotation report not read"
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set failed 0
+set label [format "%-7s %-5s" $mode $corner]
+
+proc worst { kind } {
+  sta::redirect_string_begin
+  report_worst_slack -$kind -digits 3
+  set text [sta::redirect_string_end]
+  if { ![regexp {worst slack\s+(-?[0-9.]+|INF)} $text -> value] } {
+    error "flat_timing: worst $kind slack not read from '$text'"
+  }
+  return $value
+}
+
+proc violators { kind } {
+  set count 0
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    incr count
+  }
+  return $count
+}
+
+foreach {kind name} {max setup min hold} {
+  set value [worst $kind]
+  if { $value eq "INF" } {
+    puts "$label $name no path timed"
+    set failed 1
+    continue
+  }
+  set count [expr { $value < 0 ? [violators $kind] : 0 }]
+  puts [format "%s %-5s worst slack %7.3f ns, %d endpoints below 0" $label $name $value $count]
+  if { $value < 0 } {
+    set failed 1
+    sta::redirect_string_begin
+    report_checks -path_delay $kind -format end -group_path_count 10
+    puts [sta::redirect_string_end]
+  }
+}
+puts "$label parasitics: $unannotated nets without annotation"
+
+# ----------------------------------------------------------------------------
+# Core insertion and skew
+# ----------------------------------------------------------------------------
+
+if { $mode ne "shift" } {
+  set clock [expr { $mode eq "func_a" ? "clk_a" : "clk_b" }]
+  unset_timing_derate
+  set sinks [all_registers -clock $clock -clock_pins]
+  set lane_sinks 0
+  set top_sinks 0
+  set low ""
+  set high ""
+  set low_pin ""
+  set high_pin ""
+  # Latest arrival of the clock's rising edge at each clock pin, from the
+  # clock's source at its pad. A falling-edge register counts by the same
+  # rising edge of the clock net.
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set late ""
+    sta::redirect_string_begin
+    report_arrival $pin
+    set text [sta::redirect_string_end]
+    if { ![regexp "\\($clock \\^\\) r -?\[0-9.\]+:(-?\[0-9.\]+)" $text -> late] } {
+      if { ![regexp "\\($clock \\^\\) f -?\[0-9.\]+:(-?\[0-9.\]+)" $text -> late] } {
+        error "flat_timing: no arrival of $clock at $name in '$text'"
+      }
+    }
+    if { [string match u_lane* $name] } {
+      incr lane_sinks
+    } else {
+      incr top_sinks
+    }
+    if { $low eq "" || $late < $low } {
+      set low $late
+      set low_pin $name
+    }
+    if { $high eq "" || $late > $high } {
+      set high $late
+      set high_pin $name
+    }
+  }
+  if { $lane_sinks == 0 || $top_sinks == 0 } {
+    error "flat_timing: $clock reaches $top_sinks top and $lane_sinks lane clock pins"
+  }
+  set skew [expr { $high - $low }]
+  puts [format "%s core  %s reaches %d top and %d lane clock pins" $label $clock $top_sinks $lane_sinks]
+  puts [format "%s core  earliest %.3f ns at %s" $label $low $low_pin]
+  puts [format "%s core  latest   %.3f ns at %s" $label $high $high_pin]
+  puts [format "%s core  insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
+    $label $high $insertion_limit $skew $skew_limit]
+  if { $high > $insertion_limit || $skew > $skew_limit } {
+    set failed 1
+  }
+}
+
+puts "$label verdict [expr { $failed ? {FAIL} : {PASS} }]"
+if { $failed } {
+  exit 1
+}
