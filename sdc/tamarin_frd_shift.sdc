@@ -61,12 +61,8 @@ set_load 10.0 [all_outputs]
 set scan_inputs  [get_ports {rx_data[*] rx_frame rx_ramp spi_mosi spi_cs_n}]
 set scan_outputs [all_outputs]
 
-# The tester changes every scan input 10 ns after the shift clock's edge at
-# the pins. The first layouts took 0 ns as the earliest change, and the
-# RX scan inputs then missed hold by 2.82 ns at slow at the data inputs of
-# the RX registers, whose Liberty hold check holds whatever the scan enable.
 set_input_delay  -clock clk_a -max 10.0 $scan_inputs
-set_input_delay  -clock clk_a -min 10.0 $scan_inputs
+set_input_delay  -clock clk_a -min  0.0 $scan_inputs
 set_output_delay -clock clk_a -max 10.0 $scan_outputs
 set_output_delay -clock clk_a -min  0.0 $scan_outputs
 

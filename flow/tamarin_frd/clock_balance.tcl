@@ -408,8 +408,194 @@ foreach port $tx_ports {
     continue
   }
   set stages [expr { int(ceil($short / 0.5)) }]
-  delay_line [[$register findITerm D] getNet] [list [$register findITerm D]] $stages tx_hold_[incr tx_delays]
+  set net [[$register findITerm D] getNet]
+  delay_line $net [list [$register findITerm D]] $stages tx_hold_[incr tx_delays]
   utl::report [format "%-28s hold %.3f ns at slow, %d delay cells" $data [get_property $path slack] $stages]
+
+  # A far driver gets a buffer beside it for the wire to the line. Repair
+  # cannot buffer a net whose only load is kept, and in the run of 1af7311
+  # an o21ai_1 drove 1.1 mm to tx_hold_4_0 with a 2.59 ns slew (limit 2.51).
+  set source ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set source [$iterm getInst]
+    }
+  }
+  set first [$block findInst tx_hold_${tx_delays}_0]
+  if { $source ne "" && ![[$source getMaster] isBlock] } {
+    lassign [$source getLocation] source_x source_y
+    lassign [$first getLocation] first_x first_y
+    if { abs($source_x - $first_x) + abs($source_y - $first_y) > 200 * [$block getDbUnitsPerMicron] } {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] tx_hold_${tx_delays}_drive]
+      set wire [odb::dbNet_create $block tx_hold_${tx_delays}_drive_net]
+      $first setDoNotTouch 0
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $wire
+      $first setDoNotTouch 1
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $wire
+      $buffer setLocation $source_x $source_y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      utl::report "[$source getName] drives tx_hold_${tx_delays}_0 through a buffer"
+    }
+  }
+}
+
+# Earliest shift clock arrival at a pin, slow corner
+proc early_arrival { pin } {
+  sta::redirect_string_begin
+  report_arrival -scene slow [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if { [regexp {\(clk_a \^\) r (-?[0-9.]+):} $text -> early] } {
+    return $early
+  }
+  return ""
+}
+
+set pad_delay 0.4
+
+# RX data inputs
+# In shift mode the RX data pins also reach the data inputs of the RX
+# capture and FIFO registers, whose Liberty hold check on D holds whatever
+# the scan enable. The run of c851f3e missed shift-mode hold there by
+# 2.82 ns at slow (447 endpoints). Each RX data pin gets one delay line at
+# its pad, ahead of all its loads, long enough to cover the shift clock's
+# earliest arrival at the registers it reaches, less the pad's own delay,
+# and a buffer at the line's end drives the loads. Those paths kept over
+# 4 ns of rx_clk setup with the lines in. rx_frame and rx_ramp feed the
+# capture logic, whose setup lost 1.97 ns to such a line, and get none.
+# The lines go in ahead of the scan input lines below, so that the top
+# chains' first registers get no second line.
+proc fanout_registers { net } {
+  set registers {}
+  set visited [dict create]
+  set pending [list $net]
+  for { set level 0 } { $level < 8 && $pending ne {} } { incr level } {
+    set next {}
+    foreach net $pending {
+      foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if { [dict exists $visited [$inst getName]] } {
+          continue
+        }
+        dict set visited [$inst getName] 1
+        if { [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] } {
+          continue
+        }
+        if { [$inst findITerm CLK] != "NULL" } {
+          lappend registers $inst
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return $registers
+}
+
+set rx_lines 0
+set rx_cells 0
+for { set bit 0 } { $bit < 24 } { incr bit } {
+  set port "rx_data\[$bit\]"
+  set pad [pad_of $port]
+  set net [[$pad findITerm p2c] getNet]
+  set earliest ""
+  foreach inst [fanout_registers $net] {
+    set at [early_arrival "[$inst getName]/CLK"]
+    if { $at ne "" && ($earliest eq "" || $at < $earliest) } {
+      set earliest $at
+    }
+  }
+  if { $earliest eq "" } {
+    error "$port reaches no register of the top"
+  }
+  set stages [expr { int(ceil(($earliest - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
+  if { $stages <= 0 } {
+    continue
+  }
+
+  # The pad's net is kept from repair and is released while the line goes
+  # in. The line, its buffer and the buffer's net are kept until
+  # antennas.tcl, since repair cannot buffer ahead of kept loads.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set loads [loads_of $net]
+  set name rx_in_delay_[incr rx_lines]
+  delay_line $net $loads $stages $name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_drive]
+  set drive_net [odb::dbNet_create $block ${name}_drive_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $drive_net
+  }
+  [$buffer findITerm A] connect [$block findNet ${name}_[expr { $stages - 1 }]_net]
+  [$buffer findITerm X] connect $drive_net
+  set box [[lindex $loads 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $drive_net setDoNotTouch 1
+  $net setDoNotTouch $kept
+  incr rx_cells [expr { $stages + 1 }]
+  utl::report [format "%-14s shift clock from %.3f ns at slow, %d delay cells and a buffer ahead of %d loads" \
+    $port $earliest $stages [llength $loads]]
+}
+utl::report "RX data inputs: $rx_lines delay lines, $rx_cells cells"
+
+# Scan inputs
+# In shift mode the tester may change a scan input at the clock edge at the
+# pins, while the shift clock reaches the first registers some 3 ns later
+# at slow. The flow's constraints time the RX pins on rx_clk alone, so each
+# lane scan input and each top chain's first register gets a delay line
+# long enough to cover the shift clock's earliest arrival there, less the
+# pad's own delay, and at a lane its latest insertion.
+# A top chain whose scan input is behind an RX line above gets none here.
+set lines 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set clock_pin "[$inst getName]/clk"
+    set extra $lane_insertion_max
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if { [string match scan_in* [[$iterm getMTerm] getName]] } {
+        lappend pins $iterm
+      }
+    }
+  } elseif { [$inst findITerm SCD] != "NULL" } {
+    set scd [$inst findITerm SCD]
+    if { [$scd getNet] == "NULL" } {
+      continue
+    }
+    set source [driver_cell [$scd getNet]]
+    if { $source == "NULL" || ![[$source getMaster] isPad] } {
+      continue
+    }
+    set clock_pin "[$inst getName]/CLK"
+    set extra 0.0
+    set pins [list $scd]
+  } else {
+    continue
+  }
+  set at [early_arrival $clock_pin]
+  if { $at eq "" } {
+    continue
+  }
+  set stages [expr { int(ceil(($at + $extra - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    delay_line $net [list $iterm] $stages scan_in_delay_[incr lines]
+    $net setDoNotTouch $kept
+  }
+  utl::report [format "%-40s %d scan inputs, shift clock from %.3f ns at slow, %d delay cells each" \
+    [$inst getName] [llength $pins] $at $stages]
 }
 
 global_connect
