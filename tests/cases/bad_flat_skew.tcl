@@ -1,22 +1,17 @@
 # ============================================================================
 # bad_flat_skew.tcl : negative case of flow/common/flat_timing.tcl
 # ============================================================================
-# The first cell that lane 1's clock pin drives is given 1 ns more delay,
-# so that every register of that lane is clocked 1 ns after those of the
-# other lanes and the top. The flat check must report the core skew over
-# its limit and fail.
+# Every clock buffer inside lane 1 is swapped for the weakest buffer, so
+# that the lane's registers are clocked well after those of the other lanes
+# and the top. The flat check must report the core skew over its limit and
+# fail.
 
-set victim ""
-foreach pin [get_pins -of_objects [get_nets u_lane1/clk]] {
-  if { [get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical] } {
-    set victim $pin
-    break
-  }
+set swapped 0
+foreach cell [get_cells -quiet u_lane1/clkbuf_*] {
+  replace_cell $cell sg13g2_buf_1
+  incr swapped
 }
-if { $victim eq "" } {
-  error "bad_flat_skew: no cell on u_lane1/clk"
+if { $swapped == 0 } {
+  error "bad_flat_skew: no clock buffer found in u_lane1"
 }
-set cell [get_cells -of_objects $victim]
-set output [get_pins -of_objects $cell -filter "direction == output"]
-set_annotated_delay -cell -from $victim -to $output 1.0
-puts "bad_flat_skew: 1 ns on [get_full_name $cell]"
+puts "bad_flat_skew: $swapped clock buffers of u_lane1 swapped for sg13g2_buf_1"
