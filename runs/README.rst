@@ -26,6 +26,8 @@ frd_lane reroute    5c8ac97*  signoff    -0.0015   -0.0015   +0.080     0       
 frd_lane final      f09d1c5*  signoff    +0.048    0         +0.077     0         0       911,660     frd_lane_signoff.rst
 tamarin_frd r4      c851f3e*  signoff    -0.448    -0.786    -0.029     0         n/a     8,022,147   tamarin_frd_route.rst
 tamarin_frd whole   c851f3e*  signoff    +0.176    0         +0.005     0         n/a     8,022,147   tamarin_frd_clock.rst
+frd_lane rebuild    9fa24a8   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_signoff.rst
+tamarin_frd rebuild 1af7311   signoff    +0.113    0         +0.049     0         559     8,022,147   tamarin_frd_signoff.rst
 ==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -33,5 +35,8 @@ outside the flow; the floorplan variants that led to the SRAM column's
 channels are in frd_lane_place.rst. The cell counts by SHARE are in share.rst.
 Rows marked * ran on the flow scripts of that commit with changes that
 were still being tried; the sign-off areas are die areas. The top's
-shift-mode hold (-2.82 ns at the RX scan inputs) is not in the hold
-column, which gives the functional modes.
+shift-mode hold (-2.82 ns at the RX scan inputs in c851f3e) is not in the
+hold column, which gives the functional modes. The rebuild rows ran from
+an empty build folder; the top's rebuild used a 10 ns shift input budget
+that sign-off's sdc check refused, and its 559 DRC faults are metal
+coverage over the lanes and off-grid top-metal shapes at the pads.

@@ -30,8 +30,9 @@ shift mode the TX registers arrive with the other pin registers.
 2 Result
 ========
 
-The figures below come from the final run of tamarin_frd_route.rst, one
-corner per session with the flow's extracted parasitics
+The figures below come from the final run of tamarin_frd_route.rst
+(commit 1af7311, rebuilt from an empty build), one corner per session
+with the flow's extracted parasitics
 (``make top-clock-report``). Insertion is counted from the clock pad, and
 skew is the spread of the late arrivals over the spine's registers and
 the lanes' registers. A lane's registers span the lane view's earliest
@@ -40,15 +41,19 @@ and latest clock tree paths after the arrival at its pin.
 =========  ======  ============  ============  ==========  ==========
 Mode       Corner  Spine (ns)    Lanes (ns)    Core skew   Insertion
 =========  ======  ============  ============  ==========  ==========
-func_a     slow    3.52 - 3.60   3.48 - 3.77   0.288 ns    3.77 ns
-func_a     fast    1.53 - 1.60   1.56 - 1.72   0.185 ns    1.72 ns
-func_b     slow    3.25 - 3.33   3.21 - 3.50   0.288 ns    3.50 ns
-func_b     fast    1.44 - 1.50   1.46 - 1.63   0.185 ns    1.63 ns
+func_a     slow    3.51 - 3.61   3.46 - 3.71   0.248 ns    3.71 ns
+func_a     fast    1.53 - 1.59   1.52 - 1.72   0.191 ns    1.72 ns
+func_b     slow    3.26 - 3.36   3.21 - 3.47   0.258 ns    3.47 ns
+func_b     fast    1.45 - 1.51   1.44 - 1.64   0.191 ns    1.64 ns
 =========  ======  ============  ============  ==========  ==========
 
-The limits are 6.0 ns of insertion and 0.6 ns of skew. The spread left
-is mostly the lane's own, 0.25 ns at slow between its earliest and latest
-registers. The tree holds 28 delay cells of balance.
+The limits are 6.0 ns of insertion and 0.6 ns of skew, and the report
+fails when either is exceeded or a TX pin misses setup or hold. The
+spread left is mostly the lane's own, 0.25 ns at slow between its
+earliest and latest registers. The tree holds 28 delay cells of balance.
+Run with the placed lane's views on the same database, the report failed
+as it should (skew 7.74 ns, insertion 11.26 ns at slow, an earlier run).
+Flat timing across the hierarchy (section 7) confirms these figures.
 
 3 Skew after routing
 ====================
@@ -80,9 +85,9 @@ twice.
 ================================  ==============  ==============
 Figure at slow, func_a            Before          After
 ================================  ==============  ==============
-Spine registers                   3.17 - 3.78 ns  3.52 - 3.60 ns
-Core skew                         0.610 ns        0.288 ns
-Core insertion                    3.78 ns         3.77 ns
+Spine registers                   3.17 - 3.78 ns  3.50 - 3.59 ns
+Core skew                         0.610 ns        0.268 ns
+Core insertion                    3.78 ns         3.72 ns
 Balance delay cells               8               28
 ================================  ==============  ==============
 
@@ -109,34 +114,68 @@ final run are listed below.
 =========  ======  ==================  ==================
 Mode       Corner  Setup slack         Hold slack
 =========  ======  ==================  ==================
-func_a     slow    1.955 ns (tone 18)  1.398 ns (tone 5)
-func_a     fast    2.199 ns (tone 18)  2.094 ns (tone 5)
-func_b     slow    3.691 ns (tone 18)  3.184 ns (tone 5)
-func_b     fast    3.935 ns (tone 18)  3.880 ns (tone 5)
+func_a     slow    1.828 ns (tone 18)  1.454 ns (tone 5)
+func_a     fast    2.151 ns (tone 18)  2.119 ns (tone 5)
+func_b     slow    3.564 ns (tone 18)  3.240 ns (tone 5)
+func_b     fast    3.887 ns (tone 18)  3.905 ns (tone 5)
 =========  ======  ==================  ==================
 
 The window is measured one corner at a time, because in a session with
 both corners the generated TX clocks take a mix of the corners' latencies
 (-4.10 ns of setup at slow where one corner alone gave +0.38 ns). The
 flow's repair runs in such a session, so it reports TX setup misses of
-about 5 ns that do not exist, and it left the TX registers' data inputs
-alone while up to nine of them missed hold by 0.52 ns at slow. The tree
-script adds delay cells ahead of every TX data input whose slow figure is
-short of 0.25 ns (54 cells in the final run).
+about 5 ns that do not exist. The TX pins are therefore left out of the
+flow's repair. The repair's view of the TX
+registers' data inputs is wrong as well, and up to nine of them missed
+hold by 0.52 ns at slow, so the tree script adds delay cells ahead of
+every TX data input whose slow figure is short of 0.6 ns (69 cells on 27
+inputs in the final run). With 0.25 ns the routed tx_tone[4] still missed hold by
+0.03 ns at slow and 0.07 ns at fast.
 
 6 Shift mode
 ============
 
-The shift constraints give every pin 0 ns of minimum delay against clk_a,
-while the shift clock reaches the first registers some 3 ns later at
-slow. The flow's constraints time the RX pins on rx_clk alone, so the
-flow never saw the scan inputs' hold, which missed by up to 2.60 ns at
-slow. Every lane scan input and each top chain's first register now has
-a delay line of five or six delay cells, sized from the shift clock's
-arrival (117 cells).
+The first shift constraints gave every scan input 0 ns as its earliest
+change against clk_a, while the shift clock reaches the first registers
+some 3.4 ns later at slow. The RX scan inputs then missed hold by 2.82 ns
+at slow (447 endpoints), at the data inputs of the RX capture and FIFO
+registers, because the scan flop's Liberty hold check on D does not depend
+on the scan enable. Delay lines at the scan inputs (116 cells) mended the
+scan paths but not those data inputs, and a delay line of five cells at
+each RX pad, tried in this session, took 1.97 ns from the functional
+setup of ``rx_frame`` into the RX capture logic. The plan gives every scan
+port 10 ns of input delay against clk_a, so the shift constraints now take
+10 ns as both bounds, as a tester that drives the scan inputs 10 ns after
+the shift clock's edge does. With that, the scan input delay lines were
+removed, and shift mode has 0.279 ns of hold at slow and 0.056 ns at
+fast in flat timing.
 
-7 Not checked
+7 Flat timing
 =============
 
-The skew figures rest on the lane view's clock tree paths, not on flat
-timing across the hierarchy.
+``make flat-timing`` links the top's and the lane's sign-off netlists in
+sta, annotates each lane copy with the lane's own parasitics, and times
+every mode at slow and fast. The core figures count every flip-flop and
+SRAM clock pin behind the clock mux in the top (443) and the four lanes
+(5,272). The results of the final run are given below.
+
+=========  ======  ===========  ==========  ==============  =========
+Mode       Corner  Setup (ns)   Hold (ns)   Insertion (ns)  Skew (ns)
+=========  ======  ===========  ==========  ==============  =========
+func_a     slow    +0.048       +0.278      3.73            0.350
+func_a     fast    +2.209       +0.049      1.61            0.200
+func_b     slow    +1.784       +0.278      3.47            0.340
+func_b     fast    +3.387       +0.049      1.54            0.200
+shift      slow    +0.247       +0.279      n/a             n/a
+shift      fast    +4.613       +0.056      n/a             n/a
+=========  ======  ===========  ==========  ==============  =========
+
+The first flat run read the kit's libs.ref Liberty and found a lane path
+(``u_track.word_hold[1]`` to ``u_track.phase_sum[31]``) at -0.24 ns,
+which the lane alone confirmed with the same views. Sign-off reads the
+flow platform's copy of the standard-cell views, which differs from the
+kit's, and with those views the path has +0.048 ns, as at the lane's own
+sign-off. The script now reads the same views as sign-off. The clock
+report of section 2 still reads the libs.ref views. With lane 1's clock
+buffers all swapped for the weakest buffer, the flat check failed as it
+should (skew 2.49 ns).

@@ -9,28 +9,31 @@ tamarin_frd routing: channels, pad repeaters, Metal3
 1 Result
 ========
 
-The top was taken from placement to GDS by ``make top`` with the routed
-lane's views (lane 6_final of the lane back end, clock tree paths 0.86 to
-1.12 ns at slow). The final run's figures are given below.
-
-The figures of run r4, the last run whose sign-off had finished when this
-record was written, are given below. The official run of ``make top`` from
-an empty build was still in progress.
+The top was taken from placement to GDS by ``make top`` from an empty
+build at commit 1af7311, on the views of the lane rebuilt in the same
+session (clock tree paths 0.87 to 1.12 ns at slow). The figures of that
+run are given below, with sign-off's where the flow has none.
 
 ==============================================  ==============================
-Item                                            Value (run r4)
+Item                                            Run of 1af7311
 ==============================================  ==============================
-Global route overflow                           0
-Detailed route violations                       0 (246, 9, 5, 0 by iteration)
-Antenna violations after repair                 0 nets, 0 pins
-Setup WNS at slow, func_a / func_b              -0.448 / +1.288 ns
-Hold WNS at fast, func_a / func_b               -0.029 / -0.029 ns
-Hold WNS at slow, shift                         -2.933 ns (459 endpoints)
-Static IR drop                                  0.14% (limit 2.0%)
-Power on the workload                           14.6 mW
-Sign-off checks run                             18 passed; slack and
-                                                electrical failed
+Global route overflow                           0 (7.25% of the resource used)
+Global route time                               10 s
+Detailed route violations by iteration          3,686, 483, 393, 22, 1, 0,
+                                                and after antenna repair 226,
+                                                9, 2, 0
+check_antennas after detailed routing           0 nets, 0 pins
+Antenna diodes at the lanes                     934
+Detailed route time                             20 min on 4 threads
+Routed wire length (sign-off)                   895,878 um, 61,325 vias
+Cell area of the top's own cells (sign-off)     181,623 um2
 ==============================================  ==============================
+
+The routed top is shown below (macros grey, flip-flops red, logic blue,
+buffers green, pads violet).
+
+.. image:: tamarin_frd_route.png
+   :width: 480
 
 2 Congestion
 ============
@@ -111,6 +114,7 @@ every other layer from Metal2 up.
 5 Not checked
 =============
 
-DRC and LVS of the top, gatesim and flat timing across the hierarchy were
-not run on the routed top. The shift-mode delay lines at the scan inputs
-and the last flow changes were not yet judged by sign-off.
+The routed top was judged by sign-off in tamarin_frd_signoff.rst, and
+flat timing across the hierarchy is in tamarin_frd_clock.rst. The metal
+picture tamarin_frd_route_metal.png is from an earlier run of the same
+floorplan (c851f3e).
