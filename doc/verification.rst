@@ -37,6 +37,18 @@ host_race     tone-phase writes at every cycle from 24 before to 24 after a
 The workload run measured 70.01 MS/s and a worst loop latency of 26.39
 core cycles (commit c851f3e).
 
+Gate simulation starts every register and memory from random values. In
+the top's rebuild at 1af7311 the final-netlist runs from seeds 1 and 2
+stopped at the port-conflict assertion of a lane's tone SRAM at the first
+core clock edge. When the core reset synchronizer starts at 0, the lanes'
+reset is low from time 0 without a falling edge, so the lane registers
+take their reset only at that edge, while the assertion already judged
+their power-up values. The bench also judged TX before ``rst_n`` had been
+applied. The assertion now waits for the lane's reset, and the bench
+judges TX only after the first falling edge of ``rst_n``. With both, the
+bench, mutants and coverage pass, and gatesim passed 16 of 16 on the
+final, clock-tree and placed netlists of 1af7311.
+
 2 Mutants
 =========
 

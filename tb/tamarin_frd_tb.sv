@@ -473,15 +473,21 @@ module tamarin_frd_tb;
         end
     endtask
 
+    // TX is judged only once rst_n has been applied, because the pads carry
+    // power-up values until then, and tx_clk may already have an edge.
+    bit reset_applied = 1'b0;
+
     always @(tx_tone or tx_frame or tx_flux) begin
-        if (rst_n && last_tx_edge > 0.0 && $realtime - last_tx_edge < TX_WINDOW && !in_window($realtime))
+        if (reset_applied && rst_n && last_tx_edge > 0.0 && $realtime - last_tx_edge < TX_WINDOW && !in_window($realtime))
             fail($sformatf("TX data changed %.3f ns after a tx_clk edge", $realtime - last_tx_edge));
         last_tx_change = $realtime;
     end
 
     // A reset drops the TX frame in flight; tx_clk may stop meanwhile
-    always @(negedge rst_n)
+    always @(negedge rst_n) begin
+        reset_applied = 1'b1;
         tx_in_frame = 0;
+    end
 
     task automatic tx_start_frame();
         int frame;
@@ -558,7 +564,7 @@ module tamarin_frd_tb;
 
     always @(posedge tx_clk or negedge tx_clk) begin
         tx_interval = $realtime - last_tx_edge;
-        if (last_tx_edge > 0.0 && rst_n) begin
+        if (last_tx_edge > 0.0 && reset_applied && rst_n) begin
             if (tx_interval < 2.0 * period_a - 0.01)
                 fail($sformatf("tx_clk phase of %.3f ns", tx_interval));
             if (tx_in_frame && tx_slot > 0 && !frame_untimed(tx_rx_frame)
@@ -570,7 +576,7 @@ module tamarin_frd_tb;
         end
         last_tx_edge = $realtime;
 
-        if (rst_n) begin
+        if (reset_applied && rst_n) begin
             flux_queue.push_back(tx_flux);
             flux_pending++;
 

@@ -4,6 +4,7 @@
 
 module frd_sram_2p (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        rd_en,
     input  logic [7:0]  rd_addr,
     output logic [31:0] rd_data,
@@ -14,10 +15,14 @@ module frd_sram_2p (
 
     // Port conflict check
     // The macro has no collision handling, so a read and a write of one
-    // word in one cycle is a design error.
+    // word in one cycle is a design error. The check skips cycles in reset,
+    // because a reset held from power-up acts only at the first clock edge
+    // and the ports carry power-up values until then.
     always_ff @(posedge clk) begin
-        assert (!(rd_en && wr_en && rd_addr == wr_addr))
-            else $error("frd_sram_2p: read and write of word %0d in one cycle", rd_addr);
+        if (rst_n) begin
+            assert (!(rd_en && wr_en && rd_addr == wr_addr))
+                else $error("frd_sram_2p: read and write of word %0d in one cycle", rd_addr);
+        end
     end
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (

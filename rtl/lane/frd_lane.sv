@@ -136,6 +136,7 @@ module frd_lane #(
 
     frd_sram_2p u_sram_tone (
         .clk     (clk),
+        .rst_n   (rst_n),
         .rd_en   (tone_rd_en),
         .rd_addr (tone_rd_addr),
         .rd_data (tone_rd_data),
@@ -146,6 +147,7 @@ module frd_lane #(
 
     frd_sram_2p u_sram_track (
         .clk     (clk),
+        .rst_n   (rst_n),
         .rd_en   (track_rd_en),
         .rd_addr (track_rd_addr),
         .rd_data (track_rd_data),
