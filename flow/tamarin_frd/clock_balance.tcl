@@ -465,9 +465,14 @@ set pad_delay 0.4
 # and a buffer at the line's end drives the loads. Those paths kept over
 # 4 ns of rx_clk setup with the lines in. rx_frame and rx_ramp feed the
 # capture logic, whose setup lost 1.97 ns to such a line, and get none.
-# The lines go in ahead of the scan input lines below, so that the top
-# chains' first registers get no second line.
-proc fanout_registers { net } {
+# A line also covers the lanes' scan inputs behind it, counting the lane's
+# latest insertion, and goes in ahead of the scan input lines below, so
+# that no scan input gets a second line.
+proc fanout_registers { net { lanes_name "" } } {
+  if { $lanes_name ne "" } {
+    upvar $lanes_name lanes
+    set lanes {}
+  }
   set registers {}
   set visited [dict create]
   set pending [list $net]
@@ -480,7 +485,11 @@ proc fanout_registers { net } {
           continue
         }
         dict set visited [$inst getName] 1
-        if { [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] } {
+        if { [[$inst getMaster] isBlock] } {
+          lappend lanes $inst
+          continue
+        }
+        if { [[$inst getMaster] isPad] } {
           continue
         }
         if { [$inst findITerm CLK] != "NULL" } {
@@ -506,7 +515,7 @@ for { set bit 0 } { $bit < 24 } { incr bit } {
   set pad [pad_of $port]
   set net [[$pad findITerm p2c] getNet]
   set earliest ""
-  foreach inst [fanout_registers $net] {
+  foreach inst [fanout_registers $net lanes] {
     set at [early_arrival "[$inst getName]/CLK"]
     if { $at ne "" && ($earliest eq "" || $at < $earliest) } {
       set earliest $at
@@ -515,14 +524,20 @@ for { set bit 0 } { $bit < 24 } { incr bit } {
   if { $earliest eq "" } {
     error "$port reaches no register of the top"
   }
+  foreach lane $lanes {
+    set at [early_arrival "[$lane getName]/clk"]
+    if { $at ne "" && $at + $lane_insertion_max > $earliest } {
+      set earliest [expr { $at + $lane_insertion_max }]
+    }
+  }
   set stages [expr { int(ceil(($earliest - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
   if { $stages <= 0 } {
     continue
   }
 
   # The pad's net is kept from repair and is released while the line goes
-  # in. The line, its buffer and the buffer's net are kept until
-  # antennas.tcl, since repair cannot buffer ahead of kept loads.
+  # in. The line is kept until antennas.tcl, and its buffer and the loads'
+  # net are left to repair, which stopped with ODB-0373 on a kept one.
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   set loads [loads_of $net]
@@ -539,8 +554,6 @@ for { set bit 0 } { $bit < 24 } { incr bit } {
   set box [[lindex $loads 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  $drive_net setDoNotTouch 1
   $net setDoNotTouch $kept
   incr rx_cells [expr { $stages + 1 }]
   utl::report [format "%-14s shift clock from %.3f ns at slow, %d delay cells and a buffer ahead of %d loads" \
@@ -555,7 +568,7 @@ utl::report "RX data inputs: $rx_lines delay lines, $rx_cells cells"
 # lane scan input and each top chain's first register gets a delay line
 # long enough to cover the shift clock's earliest arrival there, less the
 # pad's own delay, and at a lane its latest insertion.
-# A top chain whose scan input is behind an RX line above gets none here.
+# A scan input behind an RX line above gets none here.
 set lines 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -563,9 +576,15 @@ foreach inst [$block getInsts] {
     set extra $lane_insertion_max
     set pins {}
     foreach iterm [$inst getITerms] {
-      if { [string match scan_in* [[$iterm getMTerm] getName]] } {
-        lappend pins $iterm
+      if { [string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+        set source [driver_cell [$iterm getNet]]
+        if { $source ne "NULL" && [[$source getMaster] isPad] } {
+          lappend pins $iterm
+        }
       }
+    }
+    if { $pins eq {} } {
+      continue
     }
   } elseif { [$inst findITerm SCD] != "NULL" } {
     set scd [$inst findITerm SCD]
