@@ -28,6 +28,7 @@ tamarin_frd r4      c851f3e*  signoff    -0.448    -0.786    -0.029     0       
 tamarin_frd whole   c851f3e*  signoff    +0.176    0         +0.005     0         n/a     8,022,147   tamarin_frd_clock.rst
 frd_lane rebuild    9fa24a8   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_signoff.rst
 tamarin_frd rebuild 1af7311   signoff    +0.113    0         +0.049     0         559     8,022,147   tamarin_frd_signoff.rst
+tamarin_frd run B   d191b17   signoff    -0.292    -5.782    +0.032     0         n/a     8,022,147   tamarin_frd_signoff.rst
 ==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -40,3 +41,5 @@ hold column, which gives the functional modes. The rebuild rows ran from
 an empty build folder; the top's rebuild used a 10 ns shift input budget
 that sign-off's sdc check refused, and its 559 DRC faults are metal
 coverage over the lanes and off-grid top-metal shapes at the pads.
+Run B took the rebuild's placed top through the later flow changes in a
+scratch folder and was judged for slack, electrical and sdc only.

@@ -88,14 +88,45 @@ Four-state netlist           0 control outputs unknown after reset
 Plan switch, 20 switches     shortest core phase 3.571 ns, none lost
 ===========================  ================================================
 
-4 Not checked
+4 Run B: RX pad lines and buffered TX hold lines
+================================================
+
+The flow changes made after the rebuild were tried on its placed top in a
+scratch folder, from the tree stage to the final database, at commit
+d191b17 with 8 threads (the flow's own runs use 4). Sign-off was run on
+that database for slack, electrical and sdc only. Its results are given
+below against the rebuild.
+
+===============================  =====================  =====================
+Item                             Rebuild (1af7311)      Run B (d191b17)
+===============================  =====================  =====================
+Shift input budget (min)         10 ns                  0 ns
+sdc                              fail                   pass
+Slew misses at slow              2                      0
+Shift-mode hold, slow            met (10 ns budget)     -2.468 ns, 71 ends
+Setup, func_a slow               +0.113 ns              -0.292 ns, 51 ends
+Detailed route violations        0                      0
+===============================  =====================  =====================
+
+The TX hold lines' far drivers now have buffers, and the slew misses are
+gone. The shift-mode hold misses left are the paths from rx_frame and
+rx_ramp, which have no line, into the RX FIFO entries (worst
+``rx_ramp`` to ``u_rx_fifo.g_entry[11].word_q[51]``). The setup misses
+are new: run B gave rx_data[0] to [15] lines of six cells to cover the
+lanes' scan inputs too, and rx_data[8] then reached
+``u_rx_fifo.g_entry[12].word_q[35]`` 0.29 ns late, since an RX pair is
+captured half an rx_clk period after it is launched. The flow now keeps
+the RX lines at five cells and gives the lanes lines of their own from
+the pads, with each RX pad net kept from repair, since repair stopped
+with RSZ-3006 on a pad net whose two loads were both kept lines. That
+version ran through the tree stage and global routing on the same placed
+top (24 RX lines of 144 cells, four lane lines of six cells per lane,
+overflow 0, no antenna violation), and not further.
+
+5 Not checked
 =============
 
-The flow changes made after this run (delay lines at the RX data pads
-sized for the lanes' scan inputs too, buffers beside far TX hold-line
-drivers) were run through the tree stage and global routing on the
-placed top of this run, in a scratch folder, but not through detailed
-routing or sign-off. A first version that kept the lines' buffers and
-their nets from repair stopped global routing with ODB-0373. The drivers
-of rx_frame and rx_ramp get no line, and their shift-mode hold is
-expected to miss.
+The flow at the last commit has not been through detailed routing or
+sign-off. The rx_frame and rx_ramp shift-mode holds need the flow's hold
+repair to see the shift clock's 0 ns input delay on the RX pins, within
+the functional setup of the RX capture logic.

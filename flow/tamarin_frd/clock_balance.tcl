@@ -462,12 +462,15 @@ set pad_delay 0.4
 # 2.82 ns at slow (447 endpoints). Each RX data pin gets one delay line at
 # its pad, ahead of all its loads, long enough to cover the shift clock's
 # earliest arrival at the registers it reaches, less the pad's own delay,
-# and a buffer at the line's end drives the loads. Those paths kept over
-# 4 ns of rx_clk setup with the lines in. rx_frame and rx_ramp feed the
-# capture logic, whose setup lost 1.97 ns to such a line, and get none.
-# A line also covers the lanes' scan inputs behind it, counting the lane's
-# latest insertion, and goes in ahead of the scan input lines below, so
-# that no scan input gets a second line.
+# and a buffer at the line's end drives the loads. An RX pair is captured
+# half an rx_clk period after launch, which leaves room for five cells.
+# rx_frame and rx_ramp feed the capture logic, whose setup lost 1.97 ns
+# to such a line, and get none.
+# The lines go in ahead of the scan input lines below, so that the top
+# chains' first registers get no second line. A line of six cells, which
+# the lanes' scan inputs would need, took rx_data[8] to the RX FIFO 0.29 ns
+# past its rx_clk setup at sign-off, so the lanes keep lines of their own,
+# fed from the pad ahead of the RX line.
 proc fanout_registers { net { lanes_name "" } } {
   if { $lanes_name ne "" } {
     upvar $lanes_name lanes
@@ -524,21 +527,16 @@ for { set bit 0 } { $bit < 24 } { incr bit } {
   if { $earliest eq "" } {
     error "$port reaches no register of the top"
   }
-  foreach lane $lanes {
-    set at [early_arrival "[$lane getName]/clk"]
-    if { $at ne "" && $at + $lane_insertion_max > $earliest } {
-      set earliest [expr { $at + $lane_insertion_max }]
-    }
-  }
   set stages [expr { int(ceil(($earliest - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
   if { $stages <= 0 } {
     continue
   }
 
-  # The pad's net is kept from repair and is released while the line goes
-  # in. The line is kept until antennas.tcl, and its buffer and the loads'
-  # net are left to repair, which stopped with ODB-0373 on a kept one.
-  set kept [$net isDoNotTouch]
+  # The pad's net is released while the line goes in. It is kept from
+  # repair afterwards, with the line, until antennas.tcl, since repair
+  # stops with RSZ-3006 on a net whose loads are all kept. The line's
+  # buffer and the loads' net are left to repair, which stopped with
+  # ODB-0373 on a kept one.
   $net setDoNotTouch 0
   set loads [loads_of $net]
   set name rx_in_delay_[incr rx_lines]
@@ -554,12 +552,32 @@ for { set bit 0 } { $bit < 24 } { incr bit } {
   set box [[lindex $loads 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  $net setDoNotTouch $kept
+  $net setDoNotTouch 1
   incr rx_cells [expr { $stages + 1 }]
   utl::report [format "%-14s shift clock from %.3f ns at slow, %d delay cells and a buffer ahead of %d loads" \
     $port $earliest $stages [llength $loads]]
 }
 utl::report "RX data inputs: $rx_lines delay lines, $rx_cells cells"
+
+# Net of the pad behind a net, through buffers and the RX lines
+proc pad_net { net } {
+  while { $net != "NULL" } {
+    set source "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source [$iterm getInst]
+      }
+    }
+    if { $source == "NULL" || [[$source getMaster] isPad] } {
+      return $net
+    }
+    if { ![regexp {^sg13g2_(buf_|dlygate)} [[$source getMaster] getName]] } {
+      return $net
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return $net
+}
 
 # Scan inputs
 # In shift mode the tester may change a scan input at the clock edge at the
@@ -567,8 +585,9 @@ utl::report "RX data inputs: $rx_lines delay lines, $rx_cells cells"
 # at slow. The flow's constraints time the RX pins on rx_clk alone, so each
 # lane scan input and each top chain's first register gets a delay line
 # long enough to cover the shift clock's earliest arrival there, less the
-# pad's own delay, and at a lane its latest insertion.
-# A scan input behind an RX line above gets none here.
+# pad's own delay, and at a lane its latest insertion. A lane's line starts
+# at its pad, ahead of any RX line. A top chain whose scan input is behind
+# an RX line gets none here.
 set lines 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -577,14 +596,8 @@ foreach inst [$block getInsts] {
     set pins {}
     foreach iterm [$inst getITerms] {
       if { [string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
-        set source [driver_cell [$iterm getNet]]
-        if { $source ne "NULL" && [[$source getMaster] isPad] } {
-          lappend pins $iterm
-        }
+        lappend pins $iterm
       }
-    }
-    if { $pins eq {} } {
-      continue
     }
   } elseif { [$inst findITerm SCD] != "NULL" } {
     set scd [$inst findITerm SCD]
@@ -607,7 +620,7 @@ foreach inst [$block getInsts] {
   }
   set stages [expr { int(ceil(($at + $extra - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
   foreach iterm $pins {
-    set net [$iterm getNet]
+    set net [pad_net [$iterm getNet]]
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
     delay_line $net [list $iterm] $stages scan_in_delay_[incr lines]
