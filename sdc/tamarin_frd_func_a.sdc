@@ -47,8 +47,7 @@ create_clock -name spi_sck -period 100.0  [get_ports spi_sck]
 # Uncertainty and variation
 # ----------------------------------------------------------------------------
 
-set_clock_uncertainty -setup 0.20 [get_clocks {clk_a clk_b rx_clk tx_clk tx_clk_launch}]
-set_clock_uncertainty -setup 0.25 [get_clocks spi_sck]
+set_clock_uncertainty -setup 0.20 [get_clocks {clk_a clk_b rx_clk tx_clk tx_clk_launch spi_sck}]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -48,3 +48,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline fixed at RTL freeze: 953.28 x 956.34 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 911660

@@ -100,7 +100,13 @@ uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name           = "spi_sck"
-modes          = ["func_a", "func_b"]
+modes          = ["func_a"]
+period_ns      = 100.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name           = "spi_sck"
+modes          = ["func_b"]
 period_ns      = 100.0
 uncertainty_ns = [0.05, 0.25]
 
@@ -212,3 +218,11 @@ min    = 70.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 36
+
+# ---------------------------------------------------------------------------
+# Outline fixed at RTL freeze: die 2,737 x 2,931 um from 56% lane utilization
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8022147
