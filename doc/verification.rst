@@ -86,3 +86,53 @@ length only. The testbench holds test_mode low, so scan paths are left to
 the scan shift simulation (make sim-scan-lane, sim-scan-chip). Review
 findings R9 to R13 are timing and layout results and are covered by the
 constraint checks and sign-off, not by the testbench.
+
+4 RTL runs from random starts
+=============================
+
+``make rtl-random`` (sim/random_start.sh) builds the top testbench on the
+RTL with Verilator, starts every register and memory from a random value,
+and runs each of the eight bench runs from seeds 1, 17, 19 and 28 with
+every assertion live. A run passes only when it prints BENCH PASS and ends
+at the bench's own ``$finish``, with no assertion or other error on the
+way. CI runs this target, which took 166 s on two cores (78 s of it the
+build). ``make rtl-random-negative`` shows the runs failing on an RTL copy
+whose frd_merge checks also judge cycles in reset
+(tests/cases/rtl_random_merge_reset.sed).
+
+Three assertions of the top fired from random starts at 68c09f6. The
+datapath reset is low from time zero whenever the core reset synchronizer
+starts at 0 or CTRL.core_reset starts at 1, and it then has no falling
+edge. The asynchronous reset branches of the top and lane registers behind
+it first act at the first core clock edge, and the checks sampled the
+registers' power-up values at that same edge. In silicon the low reset
+holds those registers, so none of the three is a fault of the design. The
+table gives each assertion and what the first edge showed in the
+reset_chip run from seeds 1 to 60.
+
+===============================  ===============  ===========  ================================
+Assertion                        Module           Seeds of 60  Power-up state at the first edge
+===============================  ===============  ===========  ================================
+two lanes offer a tone           frd_merge        11           tone_valid of two or three lanes
+                                                               set
+hole in frame at channel N       frd_dealer       6            running_q set with no entry
+                                                               visible
+flux word N not read in time     frd_flux_framer  1            active_q set and slots_q 0 with
+                                                               next_ready_q clear
+===============================  ===============  ===========  ================================
+
+A trace of the first three core clock edges of all eight bench runs from
+seeds 1 to 60 put each of the 144 firings on the first edge (4 to 16 ns)
+with the datapath reset low, and showed the registers at their reset
+values from the second edge on. Each check now skips the cycles in which
+its rst_n is low, as the SRAM wrapper's check does, and the merge's second
+check (tone without a sample in flight) is qualified in the same way. The
+flow reads the RTL with assertions ignored, and a Yosys synthesis of each
+module before and after gives the same cell counts (369, 240 and 526
+generic cells), proved equivalent with equiv_induct, so the synthesized
+logic is unchanged. With the fix the reset_chip run passes from seeds 1 to
+60, the workload run passes from the all-zero and all-one starts,
+``make rtl-random`` passes all 32 runs, and the bench and coverage checks of
+sign-off pass (99.07% of lines, 97.25% of branches). The final netlists
+are not run from random starts here, because gate simulation in sign-off
+covers them and a netlist carries no assertions.

@@ -246,8 +246,11 @@ module frd_dealer (
     assign idle       = ~running_q;
 
     // Frame continuity
+    // The check skips cycles in reset, because a reset held from power-up
+    // acts only at the first clock edge and the frame state carries
+    // power-up values until then.
     always_ff @(posedge clk) begin
-        if (slot && running_q && !flush && !overflow) begin
+        if (rst_n && slot && running_q && !flush && !overflow) begin
             assert (head_ready && !is_start)
                 else $error("frd_dealer: hole in frame at channel %0d", channel_q);
         end

@@ -164,8 +164,11 @@ module frd_flux_framer (
     assign record_cut     = cut_q;
 
     // Prefetch in time
+    // The check skips cycles in reset, because a reset held from power-up
+    // acts only at the first clock edge and the record state carries
+    // power-up values until then.
     always_ff @(posedge clk) begin
-        if (load_word) begin
+        if (rst_n && load_word) begin
             assert (next_ready_q)
                 else $error("frd_flux_framer: flux word %0d not read in time", word_q);
         end

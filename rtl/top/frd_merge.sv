@@ -80,11 +80,16 @@ module frd_merge (
     assign empty      = (write_q == read_q) & ~held_valid_q;
 
     // Lane order
+    // The checks skip cycles in reset, because a reset held from power-up
+    // acts only at the first clock edge and the lanes' tone strobes and the
+    // pointers carry power-up values until then.
     always_ff @(posedge clk) begin
-        assert ((tone_valid & (tone_valid - 4'd1)) == 4'd0)
-            else $error("frd_merge: two lanes offer a tone in one cycle");
-        assert (!tone || write_q != read_q)
-            else $error("frd_merge: tone without a sample in flight");
+        if (rst_n) begin
+            assert ((tone_valid & (tone_valid - 4'd1)) == 4'd0)
+                else $error("frd_merge: two lanes offer a tone in one cycle");
+            assert (!tone || write_q != read_q)
+                else $error("frd_merge: tone without a sample in flight");
+        end
     end
 
 endmodule
