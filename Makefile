@@ -16,6 +16,7 @@ all: ci
 # Flow fragments
 include flow/frd_lane/lane.mk
 include flow/tamarin_frd/top.mk
+include $(sort $(wildcard mk/*.mk))
 
 # ----------------------------------------------------------------------------
 # Inputs of each level
@@ -32,7 +33,7 @@ LANE_FINAL := $(addprefix flow/frd_lane/,final_report.tcl)
 LANE_VIEW  := $(addprefix flow/frd_lane/,views.tcl)
 LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_ECO) $(LANE_FINAL) $(LANE_VIEW), \
               $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh))) flow/frd_lane/config.mk flow/frd_lane/lane.mk
-TOP_CTS    := $(addprefix flow/tamarin_frd/,clock_tree.tcl clock_balance.tcl)
+TOP_CTS    := $(addprefix flow/tamarin_frd/,clock_tree.tcl clock_balance.tcl lines.tcl shift_hold.tcl) sdc/tamarin_frd_shift.sdc
 TOP_ROUTE  := $(addprefix flow/tamarin_frd/,route_setup.tcl antennas.tcl)
 TOP_GDS    := flow/tamarin_frd/gds_fill.py $(LANE_RESULTS)/6_final.gds
 TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE) flow/tamarin_frd/clock_report.tcl, \

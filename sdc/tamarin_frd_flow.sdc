@@ -140,31 +140,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                                -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
-# Test clocking
+# Mode
 # ----------------------------------------------------------------------------
 
-# test_mode and scan_en are left free here, so that the scan paths get hold
-# repair along with the functional ones. The test clock muxes then also put
-# clk_a on the RX, SPI and clk_b registers.
-
-# Both test inputs change only between test steps and are held by case
-# analysis in every sign-off mode. Each is bounded only to the pins it
-# steers: the registers' scan enables and reset pins, clock gate enables,
-# and the lanes' test, scan and reset pins. Their paths through the scan
-# output select to the TX pads and bond pads, and into the test clock muxes,
-# are static and stay untimed. Registers and gates are named as cells, so
-# that the bound still covers the scan enables that the flow adds after
-# synthesis, when it rewrites this file with the objects resolved.
-set test_ends [concat \
-    [all_registers] \
-    [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"] \
-    [get_pins {u_lane*/test_mode u_lane*/scan_en u_lane*/rst_n}]]
-
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to $test_ends
-set_false_path -hold                                -from [get_ports {test_mode scan_en}]
-
-# The RX and SPI pin budgets belong to their own clocks. Paired with clk_a on
-# the test clock path they bind only in shift mode, which times the same pins
-# with its own delays.
-set_false_path -from [get_ports {rx_data[*] rx_frame rx_ramp spi_mosi spi_cs_n}] -to [get_clocks clk_a]
-set_false_path -from [get_clocks clk_a] -to [get_ports spi_miso]
+# The test inputs are held as in func_a, at the port and at the pad's
+# core-side pin. Left free, they put clk_a through the test clock muxes
+# onto the RX, SPI and clk_b registers at the core period, and repair spent
+# over 1,000 passes per stage on those paths, which no sign-off mode has.
+# Shift-mode holds are repaired by shift_hold.tcl against the shift
+# constraints.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins u_io.u_pad_scan_en/p2c]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_pins u_io.u_pad_test_mode/p2c]
+set_case_analysis 0 [get_pins u_lane*/scan_in*]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] lines.tcl]
 
 # Propagated clocks from here on
 set ::clock_tree_built 1
@@ -46,16 +47,6 @@ utl::report [format "lane insertion at slow %.3f to %.3f ns, %.3f taken" {*}$ins
 # ----------------------------------------------------------------------------
 # Branch latencies
 # ----------------------------------------------------------------------------
-
-proc loads_of { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
 
 # Clock pins of the registers, latches and lanes below a clock net. With a
 # variable name, the walk stops at clock gates and lists them there.
@@ -332,15 +323,6 @@ unset_path_exceptions -to $tx_pins
 # Holds that the flow's timing does not see
 # ----------------------------------------------------------------------------
 
-proc pad_of { port } {
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    if { [[[$iterm getInst] getMaster] isPad] } {
-      return [$iterm getInst]
-    }
-  }
-  error "no pad for port $port"
-}
-
 proc driver_cell { net } {
   while { $net != "NULL" } {
     set source "NULL"
@@ -355,29 +337,6 @@ proc driver_cell { net } {
     set net [[$source findITerm A] getNet]
   }
   return "NULL"
-}
-
-# Delay line of delay cells ahead of some loads of a net, placed at the
-# first load's pin. The cells are kept from the flow's repair, whose
-# unbuffering took 29 of 69 TX hold cells after global routing and left a
-# weak gate driving the wire to tx_tone[0]. antennas.tcl releases them.
-proc delay_line { net loads stages name } {
-  set block [ord::get_db_block]
-  set box [[lindex $loads 0] getBBox]
-  set previous $net
-  for { set stage 0 } { $stage < $stages } { incr stage } {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] ${name}_$stage]
-    [$cell findITerm A] connect $previous
-    set previous [odb::dbNet_create $block ${name}_${stage}_net]
-    [$cell findITerm X] connect $previous
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    $cell setDoNotTouch 1
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $previous
-  }
 }
 
 # TX register data inputs
@@ -455,111 +414,7 @@ proc early_arrival { pin } {
 
 set pad_delay 0.4
 
-# RX data inputs
-# In shift mode the RX data pins also reach the data inputs of the RX
-# capture and FIFO registers, whose Liberty hold check on D holds whatever
-# the scan enable. The run of c851f3e missed shift-mode hold there by
-# 2.82 ns at slow (447 endpoints). Each RX data pin gets one delay line at
-# its pad, ahead of all its loads, long enough to cover the shift clock's
-# earliest arrival at the registers it reaches, less the pad's own delay,
-# and a buffer at the line's end drives the loads. An RX pair is captured
-# half an rx_clk period after launch, which leaves room for five cells.
-# rx_frame and rx_ramp feed the capture logic, whose setup lost 1.97 ns
-# to such a line, and get none.
-# The lines go in ahead of the scan input lines below, so that the top
-# chains' first registers get no second line. A line of six cells, which
-# the lanes' scan inputs would need, took rx_data[8] to the RX FIFO 0.29 ns
-# past its rx_clk setup at sign-off, so the lanes keep lines of their own,
-# fed from the pad ahead of the RX line.
-proc fanout_registers { net { lanes_name "" } } {
-  if { $lanes_name ne "" } {
-    upvar $lanes_name lanes
-    set lanes {}
-  }
-  set registers {}
-  set visited [dict create]
-  set pending [list $net]
-  for { set level 0 } { $level < 8 && $pending ne {} } { incr level } {
-    set next {}
-    foreach net $pending {
-      foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        if { [dict exists $visited [$inst getName]] } {
-          continue
-        }
-        dict set visited [$inst getName] 1
-        if { [[$inst getMaster] isBlock] } {
-          lappend lanes $inst
-          continue
-        }
-        if { [[$inst getMaster] isPad] } {
-          continue
-        }
-        if { [$inst findITerm CLK] != "NULL" } {
-          lappend registers $inst
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set pending $next
-  }
-  return $registers
-}
-
-set rx_lines 0
-set rx_cells 0
-for { set bit 0 } { $bit < 24 } { incr bit } {
-  set port "rx_data\[$bit\]"
-  set pad [pad_of $port]
-  set net [[$pad findITerm p2c] getNet]
-  set earliest ""
-  foreach inst [fanout_registers $net lanes] {
-    set at [early_arrival "[$inst getName]/CLK"]
-    if { $at ne "" && ($earliest eq "" || $at < $earliest) } {
-      set earliest $at
-    }
-  }
-  if { $earliest eq "" } {
-    error "$port reaches no register of the top"
-  }
-  set stages [expr { int(ceil(($earliest - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
-  if { $stages <= 0 } {
-    continue
-  }
-
-  # The pad's net is released while the line goes in. It is kept from
-  # repair afterwards, with the line, until antennas.tcl, since repair
-  # stops with RSZ-3006 on a net whose loads are all kept. The line's
-  # buffer and the loads' net are left to repair, which stopped with
-  # ODB-0373 on a kept one.
-  $net setDoNotTouch 0
-  set loads [loads_of $net]
-  set name rx_in_delay_[incr rx_lines]
-  delay_line $net $loads $stages $name
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_drive]
-  set drive_net [odb::dbNet_create $block ${name}_drive_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $drive_net
-  }
-  [$buffer findITerm A] connect [$block findNet ${name}_[expr { $stages - 1 }]_net]
-  [$buffer findITerm X] connect $drive_net
-  set box [[lindex $loads 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  $net setDoNotTouch 1
-  incr rx_cells [expr { $stages + 1 }]
-  utl::report [format "%-14s shift clock from %.3f ns at slow, %d delay cells and a buffer ahead of %d loads" \
-    $port $earliest $stages [llength $loads]]
-}
-utl::report "RX data inputs: $rx_lines delay lines, $rx_cells cells"
-
-# Net of the pad behind a net, through buffers and the RX lines
+# Net of the pad behind a net, through buffers and delay cells
 proc pad_net { net } {
   while { $net != "NULL" } {
     set source "NULL"
@@ -579,46 +434,30 @@ proc pad_net { net } {
   return $net
 }
 
-# Scan inputs
+# Lane scan inputs
 # In shift mode the tester may change a scan input at the clock edge at the
-# pins, while the shift clock reaches the first registers some 3 ns later
-# at slow. The flow's constraints time the RX pins on rx_clk alone, so each
-# lane scan input and each top chain's first register gets a delay line
-# long enough to cover the shift clock's earliest arrival there, less the
-# pad's own delay, and at a lane its latest insertion. A lane's line starts
-# at its pad, ahead of any RX line. A top chain whose scan input is behind
-# an RX line gets none here.
+# pins, while the shift clock reaches a lane's first registers some 3 ns
+# later at slow, after the lane's own tree, which the lane's view leaves
+# out of its scan_in hold figure. Each lane scan input gets a delay line
+# from its pad, long enough to cover the shift clock's earliest arrival at
+# the lane pin and the lane's latest insertion, less the pad's own delay.
+# shift_hold.tcl puts the RX lines on the same pads behind these.
 set lines 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set clock_pin "[$inst getName]/clk"
-    set extra $lane_insertion_max
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      if { [string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
-        lappend pins $iterm
-      }
-    }
-  } elseif { [$inst findITerm SCD] != "NULL" } {
-    set scd [$inst findITerm SCD]
-    if { [$scd getNet] == "NULL" } {
-      continue
-    }
-    set source [driver_cell [$scd getNet]]
-    if { $source == "NULL" || ![[$source getMaster] isPad] } {
-      continue
-    }
-    set clock_pin "[$inst getName]/CLK"
-    set extra 0.0
-    set pins [list $scd]
-  } else {
+  if { ![[$inst getMaster] isBlock] } {
     continue
   }
-  set at [early_arrival $clock_pin]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+      lappend pins $iterm
+    }
+  }
+  set at [early_arrival "[$inst getName]/clk"]
   if { $at eq "" } {
-    continue
+    error "no clk_a arrival at [$inst getName]/clk"
   }
-  set stages [expr { int(ceil(($at + $extra - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
+  set stages [expr { int(ceil(($at + $lane_insertion_max - $pad_delay + $::env(HOLD_SLACK_MARGIN)) / 0.65)) }]
   foreach iterm $pins {
     set net [pad_net [$iterm getNet]]
     set kept [$net isDoNotTouch]

@@ -113,6 +113,11 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Shift-mode holds are repaired after the tree in a session of their own,
+# on the shift constraints, with a margin for routing
+export TOP_SHIFT_SDC         = $(TOP_ROOT)/sdc/tamarin_frd_shift.sdc
+export TOP_SHIFT_HOLD_MARGIN = 0.30
+
 # Sign-off extracts with 12% more capacitance at slow than the flow's
 # figures, and a long-wire path of the RX FIFO's read select came out
 # 0.44 ns worse there, so setup is repaired with a margin to match. The

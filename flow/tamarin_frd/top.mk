@@ -32,6 +32,7 @@ top-place:
 top-cts:
 	@test -f $(TOP_RESULTS)/3_place.odb || { echo "top-cts: run top-place first"; exit 1; }
 	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 top-route:
 	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "top-route: run top-cts first"; exit 1; }
