@@ -603,7 +603,153 @@ and a core ring fed by VDD and VSS pads on all four sides. Signal routing
 stops at Metal5 on both levels. The 3% static IR drop per rail is split
 as 1.0% inside the lane and 2.0% from the pads to the lane pins. The pad
 ring has eight pads each of VDD, VSS, IOVDD and IOVSS, one IO supply pair
-for every four of the 30 mA output drivers.
+for every four of the 30 mA output drivers. The IO supply pads belong
+beside the TX drivers, and section 9.1 gives the package inductance that
+this ratio needs.
+
+9.1 IO supply and simultaneous switching
+----------------------------------------
+
+The 27 TX data outputs (``tx_tone``, ``tx_frame`` and ``tx_flux``) are
+launched together once per TX slot, every 14.28 ns in plan A and every
+17.86 ns in plan B. Each drives 10 pF through a 30 mA pad from IOVDD
+(3.3 V, 3.0 to 3.6 V over the corners of the IO library). When the outputs
+fall together their load current returns through the IOVSS pads, and when
+they rise it is drawn through the IOVDD pads. The inductance L of the bond
+wire and package lead of each supply pad then moves the IO ground of the
+chip by V = N x L x dI/dt, where N is the number of drivers that share the
+pad and dI/dt is the current slope of one driver. Every quiet output of
+that pair carries this voltage to the card.
+
+The pin most at risk is ``tx_clk``. It holds its level at every launch
+edge, and the card samples TX on both of its edges, so a glitch past the
+input threshold of the card is taken as a clock edge. The inputs of the
+card are taken as 3.3 V LVCMOS, whose low-level input limit is 0.8 V. Half
+of that is kept for crosstalk between the 27 board traces, reflections and
+ground offset between the boards, which leaves 0.4 V for ground bounce at
+the chip. The high side has more margin (a 2.0 V input limit against an
+IOVDD of at least 3.0 V), so the ground side sets the ratio.
+
+The documentation of the IO library gives the drive currents of the pads
+from a drive-strength simulation, and the Liberty timing tables, but no
+current rating or placement rule for the supply pads. The current slope is
+therefore estimated from the Liberty fall time t (10% to 90%) into 10 pF.
+The edge is taken as linear over 1.25 t, with a triangular current pulse
+that carries the charge C x V of the load, so the peak current is
+2CV / 1.25t and the slope is 4CV / (1.25t)^2. The peak current agrees with
+the sink current of that simulation at the matching corner (Drive), which
+supports the model. The last two columns give the bounce per driver for L
+of 2 nH and 5 nH.
+
+====================  =====  =========  ============  =====  ========  ======  ======
+IO library corner     IOVDD  Fall time  Peak current  Drive  dI/dt     2 nH    5 nH
+====================  =====  =========  ============  =====  ========  ======  ======
+fast, 1.32 V, -40 C   3.6 V  1.22 ns    47 mA         46 mA  62 mA/ns  0.12 V  0.31 V
+typical, 1.2 V, 25 C  3.3 V  1.67 ns    32 mA         30 mA  30 mA/ns  0.06 V  0.15 V
+slow, 1.08 V, 125 C   3.0 V  2.54 ns    19 mA         17 mA  12 mA/ns  0.02 V  0.06 V
+====================  =====  =========  ============  =====  ========  ======  ======
+
+No package has been chosen. A die of 2.7 x 2.9 mm with 96 pads normally
+goes into a 100 to 128 lead QFP, where a bond wire of about 2 mm (about
+2 nH) and the lead (about 3 nH) add up to about 5 nH. The estimate takes
+5 nH as the assumed inductance, because it is the usual figure for such a
+package, and also shows 2 nH, the figure for a leadless package with short
+bond wires.
+
+The ratio that the budget allows is N = 0.4 V / (L x dI/dt). At 5 nH that
+is one driver per IO supply pair at the fast corner (1.3) and two at the
+typical corner (2.6). The 27 TX data outputs would then need 27 IO supply
+pairs, and the ring has 10 free slots (section 9.2), so no number of
+supply pads meets the budget with a 5 nH package. At 2 nH the budget
+allows three drivers per pair at the fast corner (3.2). One pair for every
+four drivers meets the budget at the fast corner only if each IO supply
+pad is connected with at most 1.6 nH. The bounce at the worst IOVSS pad of
+each ring is given below at the fast corner, with the typical corner in
+parentheses.
+
+============================  =================  =============  =============
+Worst IOVSS pad               TX data outputs    5 nH           2 nH
+                              per pad
+============================  =================  =============  =============
+As built, south edge          10                 3.10 (1.52) V  1.24 (0.61) V
+As built, east edge           5.7 (17 for 3)     1.75 (0.86) V  0.70 (0.34) V
+Proposed ring, east edge      4.75 (19 for 4)    1.47 (0.72) V  0.59 (0.29) V
+As built, shared by the ring  3.4 (27 for 8)     1.05 (0.51) V  0.42 (0.20) V
+============================  =================  =============  =============
+
+The IO supply rails run round the whole ring, so the true bounce lies
+between the shared figure and that of the nearest pad. The estimate is an
+upper bound, because it leaves out the drivers' own slowing as their
+ground rises and any decoupling between IOVDD and IOVSS on the die. No
+transistor-level simulation of a pad group with a package model has been
+run. The TX rate does not change the peak. Each bounce lasts about one
+edge (1.5 to 3.2 ns) and is over long before the next launch, and the
+average IOVDD current of all 27 outputs is at most 34 mA (10 pF, 3.6 V,
+35 MHz of rising edges each), which does not bind the supply pads.
+
+The recommendation is the following:
+
+- Keep one IO supply pair for every four 30 mA drivers at the TX edges, as
+  the ring of section 9.2 allows.
+- Hold the bond wire and lead of each IOVDD and IOVSS pad to at most
+  1.3 nH, which keeps the worst pad of the proposed ring (4.75 drivers)
+  within 0.4 V at the fast corner. A QFP of about 5 nH must not be used
+  unless the TX inputs of the card are shown to tolerate about 1.5 V of
+  ground bounce.
+- Confirm the figure by a transistor-level simulation of the worst group
+  of the east edge, with a model of the chosen package, before the package
+  is ordered.
+
+9.2 IO supply pads in the ring
+------------------------------
+
+The ring as built (pin list, rebuild of the top at 1af7311) holds three IO
+supply pairs on the east edge for 18 output drivers and one pair on the
+south edge for 11, so the TX edges have one pair for every 7.25 drivers.
+The other four pairs sit on the north and west edges, which carry only
+inputs. The south edge has no VDD pad.
+
+The frozen die (2,737 x 2,931 um) leaves no room for more pads beside the
+TX drivers. Its rows hold 28 pad slots on the east and west edges at an
+81 um pitch and 25 on the south and north edges at 83 um, 106 in all, of
+which 96 are used. The free slots are three at the west end of the south
+edge and seven on the north edge. The east and west rows have 24 um to
+spare at their two ends together and the corner cells fill the corners, so
+no slot can be added there, and even abutting pads, which the kit's supply
+pads do not allow, would give 28 slots on those edges. The TX runs (the
+east edge and the south edge east of ``clk_b``) have 40 slots for the 28
+TX drivers, so at most six IO supply pairs can stand among the TX drivers,
+and only when the four core pads of the east edge and the VSS pad of the
+south edge move to the north edge. A seventh pair fits on the south edge
+west of the clock pads, near ``spi_miso``.
+
+The proposed ring places the eight pairs as listed below. It gives the TX
+edges seven pairs for 28 TX drivers, one for every four, with five drivers
+per pair on the east edge and four among the TX drivers of the south edge.
+
+=====  ===================================  ===  ===  =====  =====
+Edge   Signal pads                          VDD  VSS  IOVDD  IOVSS
+=====  ===================================  ===  ===  =====  =====
+east   20 TX (tx_tone[15:0], tx_clk,        0    0    4      4
+       tx_flux, tx_frame)
+south  8 TX (tx_tone[23:16]), SPI, test,    0    0    3      3
+       clock and reset pads
+north  5 RX                                 6    6    0      0
+west   22 RX                                2    2    1      1
+=====  ===================================  ===  ===  =====  =====
+
+The change is made in the ring script (flow/tamarin_frd/pad_ring.tcl)
+alone, and the RTL keeps its pads. The supply shares become
+``{W 2 N 6 E 0 S 0}`` for VDD and VSS and ``{W 1 N 0 E 4 S 3}`` for IOVDD
+and IOVSS. The south clock pads take an IOVSS pad as their east neighbour
+and an IOVDD pad as their west neighbour. Of the other four IO pads of the
+south edge, three are spread over the free slots east of ``clk_b`` and one
+over those west of the clock pads, so that the TX run keeps its eight
+slots east of the centre. The core ring is then fed from the north and
+west edges only, unlike the feed from all four sides that section 9
+plans, so the top's static IR drop (0.27% against its 2.0% share in the
+rebuild of 1af7311) must be run again with the new ring. The pin list and
+the placed-design check follow the ring.
 
 10 Test
 =======

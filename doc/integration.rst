@@ -1,0 +1,253 @@
+.. ===========================================================================
+.. integration.rst : chip integration notes
+.. ===========================================================================
+
+==============================
+tamarin-frd integration notes
+==============================
+
+1 Chip
+======
+
+tamarin-frd is a 512-channel flux-ramp demodulator on a 2,737 x 2,931 um
+die in IHP SG13G2, with a ring of 96 pads: 35 inputs, 29 outputs on 30 mA
+drivers, and eight pads each of VDD, VSS, IOVDD and IOVSS. The core runs
+from VDD (1.2 V) and the pads from IOVDD (3.3 V). The function, clocking
+and power of the chip are given in the specification, its pins, registers
+and protocols in the interface document, and every pad's position, cell
+and timing in the pin list (doc/pinlist.rst, generated from the layout).
+These notes collect what a board and a chip integrator need from them.
+
+2 Clocks
+========
+
+The chip takes four clocks at its pads and forwards one. They are listed
+below with the edge of their pads.
+
+===========  =====  ==============  ====================================
+Clock        Edge   Frequency       Use
+===========  =====  ==============  ====================================
+``clk_a``    south  140 MHz         plan A core clock, and the scan
+                                    shift clock at 25 MHz
+``clk_b``    south  112 MHz         plan B core clock
+``rx_clk``   west   core clock / 4  RX clock from the card, one transfer
+                    (35 or 28 MHz)  on each edge, any phase to the core
+``spi_sck``  south  10 MHz at most  SPI, mode 0
+``tx_clk``   east   core clock / 4  output, each edge at the centre of a
+                                    TX slot
+===========  =====  ==============  ====================================
+
+The core clock is a glitch-free mux of ``clk_a`` and ``clk_b``, and
+``clk_a`` and ``clk_b`` are asynchronous to each other. Both must run
+whenever a plan switch can take place, because if the newly selected clock
+is stopped the core clock stops and only ``rst_n`` brings the core back to
+``clk_a``. The ``rx_clk`` domain leaves reset only on ``rx_clk`` edges, so
+``rx_clk`` must run for RX to leave any reset, and it must keep running
+while RX is open. ``tx_clk`` pauses only while the core clock changes
+plan, between frames.
+
+3 Reset
+=======
+
+``rst_n`` is active low and asynchronous. It is released synchronously,
+after two cycles of the clock of each domain, in the core, ``rx_clk``,
+``clk_a`` and ``clk_b`` domains. Two CTRL bits reset parts of the chip
+while they are 1, and ``spi_cs_n`` high resets the SPI bit logic. Their
+effects are summarized below, and the interface document (section 9,
+Resets) gives each in full.
+
+=================  ========================================  ============================
+Reset              Clears                                    Keeps
+=================  ========================================  ============================
+``rst_n``          every register, CTRL (plan A, RX closed,  SRAM contents
+                   flux records off), the clock mux (to
+                   ``clk_a``), TX pins and ``tx_clk``
+CTRL.rx_reset      RX capture, both halves of the RX FIFO,   lanes, TX, flux records,
+                   the frame being dealt                     host access, SPI registers
+CTRL.core_reset    as rx_reset, and the dealer, the lanes'   SRAM contents, SPI registers
+                   pipelines, ramp phases and lane           and port, ``tx_clk``
+                   registers, TX, the flux framer, a host
+                   access in progress
+``spi_cs_n`` high  SPI bit counter, shift register and MISO  SPI registers
+                   register
+=================  ========================================  ============================
+
+After any reset the RX writer discards transfers up to the next
+``rx_frame``, and TX stays silent until the first whole frame. No port
+accepts a transfer while the logic behind it is in reset. The documents
+set no order between VDD and IOVDD at power-up.
+
+4 Bring-up
+==========
+
+A transaction on SPI is 32 bits while ``spi_cs_n`` is low: a read bit, a
+7-bit register address, 8 ignored bits and 16 data bits, most significant
+bit first. ``spi_miso`` is always driven, so the chip must be the only
+device on its MISO line. After power-up the host brings the chip up in
+these steps:
+
+#. Hold ``rst_n`` low with ``clk_a`` running, and ``clk_b`` too if plan B
+   will be used, then release it. ``tx_clk`` starts within five core
+   cycles.
+#. Read ID (0x00), which returns 0x7A3D. The first transaction after
+   ``rst_n`` needs no SCK edges before it.
+#. Load the six SRAM words of every channel in the four lanes through
+   HOST_ADDR, HOST_WDATA0 to HOST_WDATA2 and HOST_CMD (interface document,
+   section 7). No reset clears the SRAM words, so all of them must be
+   loaded before RX is opened.
+#. Write RAMP_STEP and GAIN in each lane (``host_sel`` 3).
+#. Write CTRL with the plan, ``rx_enable`` and ``flux_enable``. One write
+   of plan B with ``rx_enable`` set moves the mux first and then opens RX.
+#. Let the card start its frames. The chip takes the first ``rx_frame``
+   that comes four or more ``rx_clk`` periods after the write that opened
+   RX.
+
+A word access takes five transactions for a 32-bit or 24-bit word and six
+for a 48-bit word, including one read of HOST_CMD, so a channel takes 32
+transactions. The whole load is 16,384 transactions, which take at least
+52 ms at 10 MHz.
+
+5 Plan switch
+=============
+
+While RX is open the plan changes only at a marker from the card, so that
+the chip switches together with the rate change of the card. The protocol
+is given in full in the interface document (section 8, Plan switch), and
+its normal sequence is the following:
+
+#. The host writes CTRL with the new plan, ``arm`` set and ``rx_enable``
+   kept at 1, and then tells the card to switch.
+#. The card sends ``rx_ramp`` high on channel 511 of its last frame in the
+   old plan, changes its rate with ``rx_clk`` running, and leaves a gap of
+   at least 24 transfers of the new plan before the next ``rx_frame``.
+#. The chip deals no further frame, waits until the last tone of the
+   marker frame has left, moves the mux and clears ``arm``. The core clock
+   and ``tx_clk`` pause for at most four cycles of the new clock inside
+   the gap left by the card.
+#. The host reads STATUS until ``armed`` is 0, when STATUS[0] shows the
+   new plan.
+
+With RX closed, a write of CTRL.plan moves the mux without a marker once
+the pipeline is empty. A marker that arrives while ``arm`` is 0 is counted
+in STATUS[15:8] and has no other effect.
+
+6 IO supply and board loading
+=============================
+
+The supply pads are counted by edge below, from the pin list. All 29
+output drivers sit on the east and south edges, which carry the TX
+interface.
+
+=====  ============  ===  ===  =====  =====  ================
+Edge   Drivers       VDD  VSS  IOVDD  IOVSS  Drivers per pair
+=====  ============  ===  ===  =====  =====  ================
+east   18            2    2    3      3      6.0
+south  11            0    1    1      1      11.0
+north  0             4    3    3      3      -
+west   0             2    2    1      1      -
+=====  ============  ===  ===  =====  =====  ================
+
+The specification asks for one IO supply pair for every four 30 mA drivers
+at the TX edges, and the ring as built has one for every 7.25. The
+specification (section 9.1) estimates the ground bounce of the 27 TX data
+outputs switching together into 10 pF and proposes a ring with seven pairs
+at the TX edges. With that ring the bounce stays within its 0.4 V budget
+at the fast corner of the IO library only if the bond wire and lead of
+each IOVDD and IOVSS pad are 1.3 nH or less. A package of about 5 nH, as
+usual for a QFP, gives about 1.5 V at that corner. The package must be
+chosen with this in view.
+
+The board loads every output with 10 pF, which the constraints assume in
+all three modes. That load is above the Liberty limit of the 30 mA pad
+(2.63 pF at the slow corner) but inside its timing tables (up to 30 pF),
+and its edge into 10 pF is about 2.5 ns at the slow corner. The
+constraints take each input as driven by the kit's ``sg13g2_buf_4`` cell.
+The timing at every pin is listed in the pin list (section 3).
+
+7 Test mode
+===========
+
+Every register is a scan register. With ``test_mode`` at 1 the test clock
+muxes put every register on ``clk_a``, the clock mux is held on ``clk_a``,
+the reset synchronizers pass ``rst_n`` straight through, the CTRL reset
+bits reach no reset pin, and the SPI bit logic ignores ``spi_cs_n``.
+``scan_en`` at 1 shifts, and at 0 the scan registers take their functional
+inputs. Both pins are 0 in operation. The 20 chains are listed below with
+their lengths in the scan shift simulation of the final netlists of the
+rebuild at 1af7311 (make sim-scan-chip).
+
+==========  ===================  ====================  ===========
+Chains      Scan in              Scan out              Length
+==========  ===================  ====================  ===========
+0 to 15     ``rx_data[15:0]``    ``tx_tone[15:0]``     327 to 330
+16 to 19    ``rx_data[19:16]``   ``tx_tone[19:16]``    364 to 372
+==========  ===================  ====================  ===========
+
+Chain k runs from ``rx_data[k]`` to ``tx_tone[k]``. Chains 0 to 15 pass
+through the lanes, four each (``u_lane0`` holds chains 0 to 3), and chains
+16 to 19 hold the top's own registers. Shift runs at 25 MHz on ``clk_a``
+with 10 ns of input and output delay at the scan pins, so a load of the
+longest chain takes 14.9 us. Shift is the only test mode with constraints,
+so capture with ``test_mode`` at 1 is not timed. No test patterns are part
+of the hand-off.
+
+8 Hand-off views
+================
+
+``make handoff`` writes the views below from the final databases of both
+levels and from sign-off's netlists and parasitics into build/handoff/.
+Each view is read back in the tool that uses it. The results are taken
+from the release run and are not yet filled in.
+
+=======================  =========================  ================================  =================
+View                     Files                      Checked against                   Result
+=======================  =========================  ================================  =================
+GDS of the filled chip   gds/tamarin_frd.gds,       the GDS that sign-off's DRC and   to be filled from
+and of the lane          gds/frd_lane.gds           LVS read, and the die outline in  the release run
+                                                    KLayout
+LEF of the chip and the  lef/tamarin_frd.lef,       the outline and pin positions of  to be filled from
+lane                     lef/frd_lane.lef           the final DEF, and this pin list  the release run
+Liberty of the chip and  lib/LEVEL_MODE_CORNER.lib  the port timing of the level's    to be filled from
+the lane, slow, typical                             netlist with its parasitics and   the release run
+and fast, for each mode                             the mode's constraints, in sta
+Verilog netlists,        verilog/LEVEL.v,           sign-off's slack at every         to be filled from
+without and with supply  verilog/LEVEL.pg.v         endpoint, read in sta with the    the release run
+pins                                                SPEF and constraints
+SPEF of both levels at   spef/LEVEL_CORNER.spef     sign-off's slack at every         to be filled from
+each corner                                         endpoint, read in sta with the    the release run
+                                                    netlist and constraints
+SDC of the three modes   sdc/LEVEL_MODE.sdc         the signed-off mode files in      to be filled from
+for both levels                                     sdc/                              the release run
+Manifest                 MANIFEST.csv               every file present and not        to be filled from
+                                                    empty, with its generator, run,   the release run
+                                                    commit and size
+=======================  =========================  ================================  =================
+
+9 Open items
+============
+
+The design is not signed off. The lane passes every sign-off check on its
+own, and the chip top does not. The open items of the pending list and the
+README at 68c09f6 are listed below with their figures, together with the
+IO supply item of section 6.
+
+===================================  ========================================  ====================
+Item                                 Figure                                    Run
+===================================  ========================================  ====================
+Shift-mode hold at the RX FIFO       -2.468 ns, 71 endpoints from              run B of d191b17
+entries                              ``rx_frame`` and ``rx_ramp``
+Plan A setup at the RX FIFO entries  -0.292 ns, 51 endpoints, with longer RX   run B of d191b17
+                                     delay lines that were changed since
+                                     without sign-off
+Gate simulation of the final top     8 of 16 runs pass, and the final-netlist  rebuild of 1af7311
+netlist                              runs fail at the first core clock edge.
+                                     The fix is committed in 54b31a7, and the
+                                     rebuild has not been run
+DRC of the top                       559 faults in 8 rules, metal density      rebuild of 1af7311
+                                     over the lanes and TopMetal shapes off
+                                     the 5 nm grid at the pads
+Sign-off record of the top           waits for a passing top                   none
+IO supply pairs at the TX edges      one pair for 7.25 drivers against one     pin list, rebuild of
+                                     for four, package inductance not yet set  1af7311
+Testbench width                      16 of 512 channels compared exactly       verification notes
+===================================  ========================================  ====================
