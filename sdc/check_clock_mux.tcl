@@ -17,9 +17,10 @@ proc verdict { ok text } {
   }
 }
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+source [file join [file dirname [info script]] .. flow common views.tcl]
+foreach view [signoff_views slow] {
+  read_liberty $view
+}
 read_liberty $::env(LANE_LIB)
 read_verilog $::env(NETLIST)
 link_design tamarin_frd

@@ -23,15 +23,10 @@
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
-set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corners {
-  slow {slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-if { ![dict exists $corners $corner] || $mode ni {func_a func_b shift} } {
+source [file join [file dirname [info script]] views.tcl]
+if { $corner ni {slow fast} || $mode ni {func_a func_b shift} } {
   error "flat_timing: unknown mode $mode or corner $corner"
 }
-lassign [dict get $corners $corner] cells pads srams
 
 # Limits of the specification, in ns
 set insertion_limit 6.0
@@ -41,16 +36,7 @@ set skew_limit      0.6
 # Design
 # ----------------------------------------------------------------------------
 
-# Cells and SRAMs from the flow platform's views, which sign-off reads too.
-# The kit's libs.ref copies differ, and gave one lane path 0.29 ns less.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-read_liberty $platform/sg13g2_stdcell_$cells.lib
-read_liberty $kit/sg13g2_io/lib/$pads.lib
-foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  set view $platform/${sram}_$srams.lib
-  if { ![file exists $view] } {
-    set view $kit/sg13g2_sram/lib/${sram}_$srams.lib
-  }
+foreach view [signoff_views $corner] {
   read_liberty $view
 }
 read_verilog $::env(LANE_NETLIST)

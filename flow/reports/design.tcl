@@ -6,33 +6,11 @@
 # Views
 # ----------------------------------------------------------------------------
 
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set kit_lib      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] .. common views.tcl]
 
-# Cells, pads, SRAMs and lane view by corner
-set corner_views {
-  slow {slow_1p08V_125C  sg13g2_io_slow_1p08V_3p0V_125C  slow_1p08V_125C  slow}
-  typ  {typ_1p20V_25C    sg13g2_io_typ_1p2V_3p3V_25C     typ_1p20V_25C    typ}
-  fast {fast_1p32V_m40C  sg13g2_io_fast_1p32V_3p6V_m40C  fast_1p32V_m55C  fast}
-}
-lassign [dict get $corner_views $corner] cell_corner pad_corner sram_corner lane_corner
-
-set views [list $platform_lib/sg13g2_stdcell_$cell_corner.lib]
-if {$level ne "frd_lane"} {
-  lappend views $kit_lib/sg13g2_io/lib/$pad_corner.lib
-}
-
-# Sign-off reads the flow platform's SRAM view where the platform has one,
-# and the kit's otherwise
-foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  set view $platform_lib/${sram}_$sram_corner.lib
-  if {![file exists $view]} {
-    set view $kit_lib/sg13g2_sram/lib/${sram}_$sram_corner.lib
-  }
-  lappend views $view
-}
+set views [signoff_views $corner [expr {$level ne "frd_lane"}]]
 if {$level eq "tamarin_frd"} {
-  lappend views $::env(LANE_VIEWS)/frd_lane_$lane_corner.lib
+  lappend views $::env(LANE_VIEWS)/frd_lane_$corner.lib
 }
 
 foreach view $views {

@@ -9,24 +9,16 @@
 
 set corner $::env(CORNER)
 set mode   $::env(MODE)
-set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corners {
-  slow {slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-  typ  {typ_1p20V_25C   sg13g2_io_typ_1p2V_3p3V_25C    typ_1p20V_25C}
-}
-lassign [dict get $corners $corner] cells pads srams
+source [file join [file dirname [info script]] .. common views.tcl]
 
 # ----------------------------------------------------------------------------
 # Views and design
 # ----------------------------------------------------------------------------
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-read_liberty $kit/sg13g2_io/lib/$pads.lib
-read_liberty $::env(LANE_VIEWS)/frd_lane_$corner.lib
-foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$srams.lib
+foreach view [signoff_views $corner] {
+  read_liberty $view
 }
+read_liberty $::env(LANE_VIEWS)/frd_lane_$corner.lib
 read_db $::env(ODB)
 read_sdc sdc/tamarin_frd_$mode.sdc
 set_propagated_clock [all_clocks]

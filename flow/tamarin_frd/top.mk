@@ -64,11 +64,13 @@ top-gds:
 
 # Core insertion and skew, lanes included, and the TX window, one corner
 # per session. Every mode and corner is reported before the target fails.
+# Sign-off's parasitics of each corner, as sign-off and flat timing read them
 top-clock-report:
-	@test -f $(TOP_RESULTS)/6_final.spef || { echo "top-clock-report: run top-finish first"; exit 1; }
+	@test -f $(TOP_SO)/parasitics/slow_1p08V_125C.spef || { echo "top-clock-report: run signoff-top first"; exit 1; }
 	set -o pipefail; status=0; \
 	for mode in func_a func_b; do for corner in slow fast; do \
-	    (cd $(TOP_REPO) && MODE=$$mode CORNER=$$corner ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	    spef=$(TOP_SO)/parasitics/$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	    (cd $(TOP_REPO) && MODE=$$mode CORNER=$$corner ODB=$(TOP_RESULTS)/6_final.odb SPEF=$$spef \
 	    LANE_VIEWS=$(LANE_VIEWS) openroad -no_init -exit flow/tamarin_frd/clock_report.tcl) | grep -E "^func_" || status=1; \
 	done; done > $(TOP_REPORTS)/clock_report.txt; \
 	cat $(TOP_REPORTS)/clock_report.txt; exit $$status
