@@ -24,17 +24,15 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
   -corner_site IOLibCSite -offset $io_offset
 
 # Supply plan
-# Core pads feed the ring from every side. The south side holds the clock,
-# SPI and test pads and the end of the TX run, so it keeps only the two
-# quiet grounds beside the clock group and one IO supply pair, and the north
-# side, which carries only the end of the RX run, takes the rest. IO supply
-# pairs sit with the 30 mA TX drivers on the east and south edges where the
-# slots allow, about one pair for five drivers.
+# The IO supply pairs sit among the 30 mA TX drivers, one pair for every
+# four of them: four pairs on the east edge and three on the south edge.
+# The core pads then feed the ring from the north and west edges, which
+# carry only inputs.
 set supply_share {
-  sg13g2_IOPadVdd   {W 2 N 4 E 2 S 0}
-  sg13g2_IOPadVss   {W 2 N 3 E 2 S 1}
-  sg13g2_IOPadIOVdd {W 1 N 3 E 3 S 1}
-  sg13g2_IOPadIOVss {W 1 N 3 E 3 S 1}
+  sg13g2_IOPadVdd   {W 2 N 6 E 0 S 0}
+  sg13g2_IOPadVss   {W 2 N 6 E 0 S 0}
+  sg13g2_IOPadIOVdd {W 1 N 0 E 4 S 3}
+  sg13g2_IOPadIOVss {W 1 N 0 E 4 S 3}
 }
 
 # Pads by port
@@ -145,16 +143,27 @@ foreach {master share} $supply_share {
 }
 
 # Quiet neighbours for the clock pads
-# A ground pad on either side of the south clock group keeps the TX and SPI
-# output drivers away from the clock and reset inputs.
-foreach {master k} [list sg13g2_IOPadVss [expr { $centre_s + 1 }] \
-                         sg13g2_IOPadIOVss [expr { $centre_s - 3 }]] {
+# An IO supply pad on either side of the south clock group keeps the TX and
+# SPI output drivers away from the clock and reset inputs.
+foreach {master k} [list sg13g2_IOPadIOVss [expr { $centre_s + 1 }] \
+                         sg13g2_IOPadIOVdd [expr { $centre_s - 3 }]] {
   set names [dict get $side_supply S $master]
   take_slot S $k [lindex $names 0]
   dict set side_supply S $master [lrange $names 1 end]
 }
 
 # Kinds alternate along a side and are spread evenly over its free slots.
+# On the south edge all but the last go among the TX drivers east of the
+# clock group, and the last among the SPI and test pads west of it.
+proc spread { side slots names } {
+  set count [llength $names]
+  set k 0
+  foreach name $names {
+    take_slot $side [lindex $slots [expr { int(($k + 0.5) * [llength $slots] / $count) }]] $name
+    incr k
+  }
+}
+
 foreach side {W N E S} {
   set names {}
   set lists [dict values [dict get $side_supply $side]]
@@ -167,12 +176,17 @@ foreach side {W N E S} {
       }
     }
   }
+  if { $names eq {} } {
+    continue
+  }
   set free [free_slots $side up]
-  set count [llength $names]
-  set k 0
-  foreach name $names {
-    take_slot $side [lindex $free [expr { int(($k + 0.5) * [llength $free] / $count) }]] $name
-    incr k
+  if { $side eq "S" } {
+    set east [lmap k $free { expr { $k > $centre_s ? $k : [continue] } }]
+    set west [lmap k $free { expr { $k < $centre_s - 2 ? $k : [continue] } }]
+    spread S $east [lrange $names 0 end-1]
+    spread S $west [lrange $names end end]
+  } else {
+    spread $side $free $names
   }
 }
 
