@@ -40,9 +40,10 @@ that names a test still to be written says so.
      - ``rx_ramp`` counts only with ``rx_frame``. The dealer latches it
        and sends it with every sample of the frame, and each lane acts at
        its local channel 0.
-     - Top testbench, ramps run: every record carries 512 words and the
-       16 checked channels' words are exact. The other 496 words are not
-       compared.
+     - Top testbench, workload run: ``rx_ramp`` with the frame flag on
+       chip channel 0 only, every tone and all 512 flux words of both
+       records compared with the model (ramps run: every record carries
+       512 words). Passing.
    * - R2
      - A one-transfer frame gap moves each lane's next sample by 2 cycles
        against a fixed 8-cycle slot grid, so the loop latency reaches 38.

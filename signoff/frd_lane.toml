@@ -8,11 +8,15 @@ synth = "build/frd_lane/flow/results/ihp-sg13g2/frd_lane/base/1_2_yosys.v"
 odb   = "build/frd_lane/flow/results/ihp-sg13g2/frd_lane/base/6_final.odb"
 gds   = "build/frd_lane/flow/results/ihp-sg13g2/frd_lane/base/6_final.gds"
 
+# The lane SRAMs run on the kit's behavioural cores inside own models, which
+# let the testbench load and read whole arrays without reaching into the design
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
 
 # ---------------------------------------------------------------------------
 # Pad views at each corner, for the chip around the lane in its bench

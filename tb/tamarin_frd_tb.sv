@@ -106,14 +106,16 @@ module tamarin_frd_tb;
     logic [23:0] samples_mem [0:8*CHANNELS-1];
     logic [59:0] init_mem    [0:1023];
     logic [19:0] frames_mem  [0:1023];
-    logic [23:0] tones_mem   [0:8191];
-    logic [31:0] flux_mem    [0:1023];
+    logic [23:0] tones_mem   [0:16383];
+    logic [31:0] flux_mem    [0:2047];
     logic [63:0] race_mem    [0:2047];
-    logic [47:0] state_mem   [0:CHECKED*6-1];
+    logic [47:0] state_mem   [0:CHANNELS*6-1];
+    logic [47:0] image_mem   [0:tamarin_frd_tb_sram::MACROS*tamarin_frd_tb_sram::WORDS];
 
     int init_count;
     int frame_count;
     int tone_frames;
+    int width;
     int record_count;
 
     function automatic real core_period(input int plan);
@@ -146,6 +148,12 @@ module tamarin_frd_tb;
         if (channel >= 508)
             return channel - 496;
         return -1;
+    endfunction
+
+    // Position of a channel in the case's tone, flux and state lists, which
+    // hold either the checked channels or all of them
+    function automatic int compared_index(input int channel);
+        return (width == CHANNELS) ? channel : checked_index(channel);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -542,13 +550,13 @@ module tamarin_frd_tb;
         tone_i = tx_tone[23:12];
         tone_q = tx_tone[11:0];
         amplitude = int'(tone_i) * int'(tone_i) + int'(tone_q) * int'(tone_q);
-        index = checked_index(tx_slot);
+        index = compared_index(tx_slot);
         if (frame_case[frame] >= 0 && tx_slot == race_channel) begin
             check_raced_tone(frame_case[frame]);
             tones_compared++;
         end else if (index >= 0 && frame_case[frame] >= 0 && !skip[tx_slot]) begin
             row = frame_case[frame] % tone_frames;
-            want = tones_mem[1 + row * CHECKED + index];
+            want = tones_mem[2 + row * width + index];
             if (tx_tone !== want)
                 fail($sformatf("channel %0d of case frame %0d: tone %06h, expected %06h", tx_slot, frame_case[frame], tx_tone, want));
             tones_compared++;
@@ -614,7 +622,7 @@ module tamarin_frd_tb;
     int records_cut = 0;
 
     function automatic logic [31:0] expected_header(input int record);
-        return flux_mem[2 + record * (CHECKED + 1)];
+        return flux_mem[2 + record * (width + 1)];
     endfunction
 
     task automatic flux_take(input int slots, output logic [31:0] value);
@@ -687,9 +695,9 @@ module tamarin_frd_tb;
                     end
                     flux_take(12, word);
                     words++;
-                    index = checked_index(k);
+                    index = compared_index(k);
                     if (index >= 0) begin
-                        want = flux_mem[2 + records_parsed * (CHECKED + 1) + 1 + index];
+                        want = flux_mem[2 + records_parsed * (width + 1) + 1 + index];
                         if (word[23:0] != want[23:0])
                             fail($sformatf("flux word %0d of record %0d: %06h, expected %06h", k, records_parsed, word[23:0], want[23:0]));
                         flux_words_compared++;
@@ -836,7 +844,16 @@ module tamarin_frd_tb;
         init_count   = int'(init_mem[0]);
         frame_count  = int'(frames_mem[0]);
         tone_frames  = int'(tones_mem[0]);
+        width        = int'(tones_mem[1]);
         record_count = int'(flux_mem[0]);
+        if (width != CHECKED && width != CHANNELS)
+            fail($sformatf("case %s compares %0d channels", name, width));
+        if (width == CHANNELS) begin
+            image_mem[0] = '0;
+            $readmemh({"tests/cases/", name, "_preload.hex"}, image_mem);
+            if (image_mem[0] != 48'(tamarin_frd_tb_sram::MACROS * tamarin_frd_tb_sram::WORDS))
+                fail($sformatf("case %s has no SRAM image", name));
+        end
     endtask
 
     // Pins settle from the opposite level, so that every asynchronous reset
@@ -850,6 +867,23 @@ module tamarin_frd_tb;
         #(200.0 + $urandom_range(0, 10000) / 1000.0);
         rst_n = 1'b1;
         spi_reset_shadows();
+    endtask
+
+    // Every word of the 12 SRAM models from the case's image, before the
+    // host writes its own channels over SPI
+    task automatic load_image();
+        int earlier;
+        for (int n = 0; n < tamarin_frd_tb_sram::MACROS * tamarin_frd_tb_sram::WORDS; n++)
+            tamarin_frd_tb_sram::image[n] = image_mem[1 + n];
+        earlier = tamarin_frd_tb_sram::loaded;
+        tamarin_frd_tb_sram::loads++;
+        -> tamarin_frd_tb_sram::request;
+        #(1.0);
+        if (tamarin_frd_tb_sram::misplaced != 0 || !(&tamarin_frd_tb_sram::placed)
+            || tamarin_frd_tb_sram::loaded - earlier != tamarin_frd_tb_sram::MACROS)
+            fail($sformatf("SRAM image loaded into %0d models, %0d misplaced, slots %03h",
+                           tamarin_frd_tb_sram::loaded - earlier, tamarin_frd_tb_sram::misplaced,
+                           tamarin_frd_tb_sram::placed));
     endtask
 
     task automatic load_state();
@@ -884,6 +918,8 @@ module tamarin_frd_tb;
             reg_write(REG_CTRL, CTRL_PLAN);
             reg_expect(REG_STATUS, 16'h0003, 16'h0001, "plan B taken while RX is closed");
         end
+        if (width == CHANNELS)
+            load_image();
         load_state();
         check_state();
         reg_expect(REG_STATUS, 16'h000C, 16'h0000, "STATUS with RX closed");
@@ -936,17 +972,52 @@ module tamarin_frd_tb;
 
     // Every word of the checked channels against the model, once traffic
     // has stopped. This shows low state bits that no tone has shown yet.
+    // A full-width run reads all words through the backdoor, and over SPI
+    // only one channel of each lane, the saturating ones among them.
     task automatic check_final_state();
         logic [47:0] data;
         int channel;
+        int index;
         $readmemh({"tests/cases/", case_name, "_state.hex"}, state_mem);
         for (int i = 0; i < CHECKED; i++) begin
             channel = checked_channel(i);
+            index = compared_index(channel);
+            if (width == CHANNELS && channel != 3 && channel != 258 && channel != 508 && channel != 509)
+                continue;
             for (int j = 0; j < 6; j++) begin
                 host_read(channel % 4, j / 2, (j % 2) * 128 + channel / 4, data);
-                if (data != state_mem[i * 6 + j])
+                if (data != state_mem[index * 6 + j])
                     fail($sformatf("final state of channel %0d, sel %0d word %0d: %012h, expected %012h",
-                                   channel, j / 2, (j % 2) * 128 + channel / 4, data, state_mem[i * 6 + j]));
+                                   channel, j / 2, (j % 2) * 128 + channel / 4, data, state_mem[index * 6 + j]));
+            end
+        end
+        if (width == CHANNELS)
+            check_image();
+    endtask
+
+    // Every SRAM word of all 512 channels, read through the backdoor
+    int state_words_compared = 0;
+
+    task automatic check_image();
+        int earlier;
+        int slot;
+        logic [47:0] data;
+        earlier = tamarin_frd_tb_sram::dumped;
+        tamarin_frd_tb_sram::dumps++;
+        -> tamarin_frd_tb_sram::request;
+        #(1.0);
+        if (tamarin_frd_tb_sram::dumped - earlier != tamarin_frd_tb_sram::MACROS) begin
+            fail($sformatf("SRAM image read from %0d models", tamarin_frd_tb_sram::dumped - earlier));
+            return;
+        end
+        for (int k = 0; k < CHANNELS; k++) begin
+            for (int j = 0; j < 6; j++) begin
+                slot = (k % 4) * 3 + j / 2;
+                data = tamarin_frd_tb_sram::image[slot * tamarin_frd_tb_sram::WORDS + (j % 2) * 128 + k / 4];
+                if (data != state_mem[k * 6 + j])
+                    fail($sformatf("final SRAM word of channel %0d, sel %0d word %0d: %012h, expected %012h",
+                                   k, j / 2, (j % 2) * 128 + k / 4, data, state_mem[k * 6 + j]));
+                state_words_compared++;
             end
         end
     endtask
@@ -954,6 +1025,7 @@ module tamarin_frd_tb;
     task automatic finish_run();
         $display("tones seen %0d, compared %0d, flux records %0d (%0d cut), flux words compared %0d",
                  tones_seen, tones_compared, records_parsed, records_cut, flux_words_compared);
+        $display("channels compared %0d, final SRAM words compared %0d", width, state_words_compared);
         $display("worst loop latency %.2f core cycles", worst_latency);
         if (tones_seen == 0)
             fail("no tone came out");
@@ -991,6 +1063,11 @@ module tamarin_frd_tb;
         $display("FIGURE cycles %0d", int'($realtime / period_a));
         if (tones_seen != frame_count * CHANNELS)
             fail($sformatf("%0d tones out for %0d samples in", tones_seen, frame_count * CHANNELS));
+        if (width == CHANNELS && (tones_compared != tones_seen || flux_words_compared != record_count * CHANNELS
+                                  || state_words_compared != CHANNELS * 6))
+            fail($sformatf("full-width run compared %0d of %0d tones, %0d of %0d flux words, %0d SRAM words",
+                           tones_compared, tones_seen, flux_words_compared, record_count * CHANNELS,
+                           state_words_compared));
     endtask
 
     // Gaps move the rx_clk phase by a random part of a core period
