@@ -13,6 +13,7 @@
 set ::strap_block [ord::get_db_block]
 set ::strap_dbu   [$::strap_block getDbUnitsPerMicron]
 set ::strap_core  [$::strap_block getCoreArea]
+set ::strap_grid  [[[ord::get_db] getTech] getManufacturingGrid]
 set block $::strap_block
 set dbu   $::strap_dbu
 set core  $::strap_core
@@ -221,12 +222,18 @@ proc free_spans { net layer strap along } {
 }
 
 # A TopMetal plate wider than 30 um needs slits (Slt.c), so a strap that
-# wide is laid as equal stripes of at most 28 um, 3 um apart.
+# wide is laid as equal stripes of at most 28 um, 3 um apart. The span and
+# the stripe width are rounded inwards to the 5 nm manufacturing grid. An
+# exact share of the span in database units put the stripes of two VSS pads,
+# and the via arrays centred on them, off that grid.
 proc stripes { low high } {
+  set grid   $::strap_grid
+  set low    [expr { ($low + $grid - 1) / $grid * $grid }]
+  set high   [expr { $high / $grid * $grid }]
   set widest [expr { 28 * $::strap_dbu }]
   set gap    [expr { 3 * $::strap_dbu }]
   set count  [expr { int(ceil(double($high - $low + $gap) / ($widest + $gap))) }]
-  set width  [expr { ($high - $low - ($count - 1) * $gap) / $count }]
+  set width  [expr { ($high - $low - ($count - 1) * $gap) / $count / $grid * $grid }]
   set result {}
   for { set k 0 } { $k < $count } { incr k } {
     set from [expr { $low + $k * ($width + $gap) }]
