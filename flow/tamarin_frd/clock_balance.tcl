@@ -374,6 +374,8 @@ foreach port $tx_ports {
   # A far driver gets a buffer beside it for the wire to the line. Repair
   # cannot buffer a net whose only load is kept, and in the run of 1af7311
   # an o21ai_1 drove 1.1 mm to tx_hold_4_0 with a 2.59 ns slew (limit 2.51).
+  # The buffer's net is kept too, since repair after global routing stopped
+  # with RSZ-3006 on tx_hold_5_drive_net, all of whose loads are kept.
   set source ""
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -396,6 +398,7 @@ foreach port $tx_ports {
       $buffer setLocation $source_x $source_y
       $buffer setPlacementStatus PLACED
       $buffer setDoNotTouch 1
+      $wire setDoNotTouch 1
       utl::report "[$source getName] drives tx_hold_${tx_delays}_0 through a buffer"
     }
   }
