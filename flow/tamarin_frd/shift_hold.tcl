@@ -126,12 +126,28 @@ set rx_mux [$block findInst u_test_clocks.u_mux_rx.u_cell]
 set rx_pin [$rx_mux findITerm A0]
 set rx_net [$rx_pin getNet]
 delay_line $rx_net [list $rx_pin] $rx_clk_cells clk_rx_delay
-for { set stage 0 } { $stage < $rx_clk_cells } { incr stage } {
-  [$block findNet clk_rx_delay_${stage}_net] setSigType CLOCK
-}
 utl::report "rx_clk: $rx_clk_cells delay cells ahead of the test mux"
 
+# global_connect passes over kept cells, and the clock cells stay kept to
+# the end, so their supplies are tied while they are released. The run of
+# 7f97c86 left their supply pins on no net.
+set clock_cells {}
+for { set stage 0 } { $stage < $rx_clk_cells } { incr stage } {
+  [$block findNet clk_rx_delay_${stage}_net] setSigType CLOCK
+  lappend clock_cells [$block findInst clk_rx_delay_$stage]
+}
+foreach cell $clock_cells {
+  $cell setDoNotTouch 0
+}
 global_connect
+foreach cell $clock_cells {
+  $cell setDoNotTouch 1
+  foreach pin {VDD VSS} {
+    if { [[$cell findITerm $pin] getNet] == "NULL" } {
+      error "[$cell getName]/$pin is on no supply net"
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
