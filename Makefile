@@ -15,6 +15,7 @@ all: ci
 
 # Flow fragments
 include flow/frd_lane/lane.mk
+include flow/frd_lane/fill.mk
 include flow/tamarin_frd/top.mk
 include $(sort $(wildcard mk/*.mk))
 
@@ -35,7 +36,7 @@ LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_ECO) $(LANE_FINAL) $
               $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh))) flow/frd_lane/config.mk flow/frd_lane/lane.mk
 TOP_CTS    := $(addprefix flow/tamarin_frd/,clock_tree.tcl clock_balance.tcl lines.tcl shift_hold.tcl) sdc/tamarin_frd_shift.sdc
 TOP_ROUTE  := $(addprefix flow/tamarin_frd/,route_setup.tcl antennas.tcl)
-TOP_GDS    := flow/tamarin_frd/gds_fill.py $(LANE_RESULTS)/6_final.gds
+TOP_GDS    := flow/tamarin_frd/gds_fill.py $(STAMPS)/lane_fill $(LANE_RESULTS)/6_final.gds
 TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE) flow/tamarin_frd/clock_report.tcl, \
               $(sort $(wildcard flow/tamarin_frd/*.tcl))) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk
 
@@ -89,6 +90,8 @@ lane: lane-placed
 	    $(MAKE) lane-final
 	$(STAGE) $(STAMPS)/lane_views "$(STAMPS)/lane_final $(LANE_VIEW)" \
 	    $(MAKE) lane-views
+	$(STAGE) $(STAMPS)/lane_fill "$(STAMPS)/lane_views $(LANE_RESULTS)/6_1_merged.gds flow/tamarin_frd/gds_fill.py flow/frd_lane/fill.mk" \
+	    $(MAKE) lane-fill
 
 top: lane
 	$(STAGE) $(STAMPS)/top_synth "$(TOP_RTL) sdc/tamarin_frd_flow.sdc flow/tamarin_frd/config.mk $(STAMPS)/lane_views" \
