@@ -127,8 +127,8 @@ sign-off reads as black boxes.
 ============
 
 The checks below ran on the databases of the 1af7311 rebuild, with
-``gds_fill.py``, ``lane.mk`` and ``pad_straps.tcl`` as they stand in the
-commit of this record. The kit's KLayout deck ran at 2 threads.
+``gds_fill.py``, the lane-fill target and ``pad_straps.tcl`` as they
+stand in the commit of this record. The kit's KLayout deck ran at 2 threads.
 
 =====================================  ==========  ===========================
 Check                                  Time        Result
@@ -160,5 +160,6 @@ kit fill (MnFil.b) is held only by the kit fill's own 0.42 um keep-out.
 The fixed pad straps went through the pdn step alone, not routing or
 sign-off, and the chip copy of section 2 still carries the old straps.
 Fill is not in the extraction, so sign-off timing does not see its
-capacitance. Both levels must be rebuilt, since ``lane.mk`` is an input
-of the lane's floorplan stage.
+capacitance. The lane-fill target sits in flow/frd_lane/fill.mk, outside
+the lane's floorplan stamp, so a lane built before it gets only the new
+fill stage, and the top is rebuilt for the new pad straps.
