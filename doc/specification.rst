@@ -509,6 +509,52 @@ every register of the rx_clk, spi_sck, clk_b and tx_clk_launch domains to
 clk_a, and the core mux is held on clk_a, so the whole chip shifts on
 clk_a at 25 MHz.
 
+6.1 RX window and shift inputs
+------------------------------
+
+The card holds each RX transfer valid from 4.0 ns before to 4.0 ns after
+its rx_clk edge in plan A (5.0 ns in plan B). The pins feed the falling-edge
+capture registers and, for the transfer of a rising edge, the FIFO entries
+directly. With d the delay from a pin to such a register, c_r the rx_clk
+insertion to it, and the registers' setup and hold times t_su and t_h, the
+window holds at each corner when
+
+- d_max - c_r <= 4.0 - t_su - 0.2 ns (setup, slow corner binding), and
+- c_r - d_min <= 4.0 - t_h - 0.05 ns (hold, fast corner binding).
+
+In shift mode the same pins are scan inputs, which the tester may change
+at the clk_a edge at the pins (earliest change 0 ns). clk_a reaches the
+same registers through the RX test mux with insertion c_s, so hold needs
+
+- d_min >= c_s + t_h + 0.05 ns at both corners.
+
+c_s is the core insertion plus the test mux and the RX tree, about 3.5 ns
+at slow and 1.8 ns at fast, while rx_clk alone reaches the registers about
+1.2 ns earlier. A data path long enough for shift hold therefore leaves
+the functional window short on its setup side, as a trial with six-cell
+lines on rx_data showed (0.29 ns short at slow).
+
+The RX pins and rx_clk are therefore built as one interface:
+
+#. Each RX pin (``rx_data``, ``rx_frame`` and ``rx_ramp``) gets a line of
+   delay cells (sg13g2_dlygate4sd3_1) at its pad, ahead of all its loads
+   except the lanes' scan lines, with n = max(ceil((m - s_slow) / 0.55),
+   ceil((m - s_fast) / 0.23)) cells, where s is the pin's worst shift-mode
+   hold slack without the line, m is the margin of 0.3 ns for routing, and
+   0.55 ns and 0.23 ns are a cell's early delay at slow and fast with a
+   light load.
+#. rx_clk gets a line as long as the middle rx_data line, ahead of the RX
+   test mux's functional input. It adds to c_r in both functional modes
+   and leaves c_s alone, so d - c_r stays near the difference between the
+   data fanout and the RX clock tree at both corners, and the window is
+   centred on the lines.
+
+The lines are built after the clock tree in a session that reads only the
+shift constraints (shift_hold.tcl), which then repairs the remaining
+shift-mode holds (scan paths, SPI pins, paths between domains that share
+clk_a only in that mode). The functional constraints of the flow hold
+``test_mode`` and ``scan_en`` at 0 as func_a does.
+
 7 Latency budget
 ================
 
@@ -599,7 +645,7 @@ Channel between neighbouring lanes                 29.28 um
 Lanes use Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins,
 and TopMetal1 straps that are the lane's supply pins. The top adds
 TopMetal2 straps across the core, TopMetal1 in the spine and channels,
-and a core ring fed by VDD and VSS pads on all four sides. Signal routing
+and a core ring fed by VDD and VSS pads on the north and west edges. Signal routing
 stops at Metal5 on both levels. The 3% static IR drop per rail is split
 as 1.0% inside the lane and 2.0% from the pads to the lane pins. The pad
 ring has eight pads each of VDD, VSS, IOVDD and IOVSS, one IO supply pair
@@ -671,10 +717,10 @@ parentheses.
 Worst IOVSS pad               TX data outputs    5 nH           2 nH
                               per pad
 ============================  =================  =============  =============
-As built, south edge          10                 3.10 (1.52) V  1.24 (0.61) V
-As built, east edge           5.7 (17 for 3)     1.75 (0.86) V  0.70 (0.34) V
-Proposed ring, east edge      4.75 (19 for 4)    1.47 (0.72) V  0.59 (0.29) V
-As built, shared by the ring  3.4 (27 for 8)     1.05 (0.51) V  0.42 (0.20) V
+Ring of 1af7311, south edge   10                 3.10 (1.52) V  1.24 (0.61) V
+Ring of 1af7311, east edge    5.7 (17 for 3)     1.75 (0.86) V  0.70 (0.34) V
+Present ring, east edge       4.75 (19 for 4)    1.47 (0.72) V  0.59 (0.29) V
+Either ring, shared           3.4 (27 for 8)     1.05 (0.51) V  0.42 (0.20) V
 ============================  =================  =============  =============
 
 The IO supply rails run round the whole ring, so the true bounce lies
@@ -692,7 +738,7 @@ The recommendation is the following:
 - Keep one IO supply pair for every four 30 mA drivers at the TX edges, as
   the ring of section 9.2 allows.
 - Hold the bond wire and lead of each IOVDD and IOVSS pad to at most
-  1.3 nH, which keeps the worst pad of the proposed ring (4.75 drivers)
+  1.3 nH, which keeps the worst pad of the present ring (4.75 drivers)
   within 0.4 V at the fast corner. A QFP of about 5 nH must not be used
   unless the TX inputs of the card are shown to tolerate about 1.5 V of
   ground bounce.
@@ -703,11 +749,10 @@ The recommendation is the following:
 9.2 IO supply pads in the ring
 ------------------------------
 
-The ring as built (pin list, rebuild of the top at 1af7311) holds three IO
-supply pairs on the east edge for 18 output drivers and one pair on the
-south edge for 11, so the TX edges have one pair for every 7.25 drivers.
-The other four pairs sit on the north and west edges, which carry only
-inputs. The south edge has no VDD pad.
+The ring of the rebuild at 1af7311 held three IO supply pairs on the east
+edge for 18 output drivers and one pair on the south edge for 11, so the
+TX edges had one pair for every 7.25 drivers, and the other four pairs
+sat on the north and west edges, which carry only inputs.
 
 The frozen die (2,737 x 2,931 um) leaves no room for more pads beside the
 TX drivers. Its rows hold 28 pad slots on the east and west edges at an
@@ -723,7 +768,7 @@ and only when the four core pads of the east edge and the VSS pad of the
 south edge move to the north edge. A seventh pair fits on the south edge
 west of the clock pads, near ``spi_miso``.
 
-The proposed ring places the eight pairs as listed below. It gives the TX
+The present ring (6d5d95b) places the eight pairs as listed below. It gives the TX
 edges seven pairs for 28 TX drivers, one for every four, with five drivers
 per pair on the east edge and four among the TX drivers of the south edge.
 
@@ -738,18 +783,14 @@ north  5 RX                                 6    6    0      0
 west   22 RX                                2    2    1      1
 =====  ===================================  ===  ===  =====  =====
 
-The change is made in the ring script (flow/tamarin_frd/pad_ring.tcl)
-alone, and the RTL keeps its pads. The supply shares become
-``{W 2 N 6 E 0 S 0}`` for VDD and VSS and ``{W 1 N 0 E 4 S 3}`` for IOVDD
-and IOVSS. The south clock pads take an IOVSS pad as their east neighbour
-and an IOVDD pad as their west neighbour. Of the other four IO pads of the
-south edge, three are spread over the free slots east of ``clk_b`` and one
-over those west of the clock pads, so that the TX run keeps its eight
-slots east of the centre. The core ring is then fed from the north and
-west edges only, unlike the feed from all four sides that section 9
-plans, so the top's static IR drop (0.27% against its 2.0% share in the
-rebuild of 1af7311) must be run again with the new ring. The pin list and
-the placed-design check follow the ring.
+The ring script (flow/tamarin_frd/pad_ring.tcl) places it, and the RTL
+keeps its pads. The south clock pads have an IOVSS pad as their east
+neighbour and an IOVDD pad as their west neighbour. Of the other four IO
+supply pads of the south edge, three are spread over the free slots east
+of ``clk_b`` and one over those west of the clock pads, so that the TX run
+keeps its eight slots east of the centre. The core ring is fed from the
+north and west edges only, so the core supply pads stand on two sides
+rather than the four that section 9 first planned.
 
 10 Test
 =======

@@ -29,6 +29,7 @@ tamarin_frd whole   c851f3e*  signoff    +0.176    0         +0.005     0       
 frd_lane rebuild    9fa24a8   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_signoff.rst
 tamarin_frd rebuild 1af7311   signoff    +0.113    0         +0.049     0         559     8,022,147   tamarin_frd_signoff.rst
 tamarin_frd run B   d191b17   signoff    -0.292    -5.782    +0.032     0         n/a     8,022,147   tamarin_frd_signoff.rst
+frd_lane s9/s10     4769a92   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
 ==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
