@@ -179,3 +179,59 @@ that names a test still to be written says so.
        the plan, which then moves the mux without a marker.
      - Top testbench, plan_switch run (starts with RX closed while the
        card is already at plan B). Passing.
+
+3 Closure items
+===============
+
+The items raised after the first sign-off of both levels are listed below
+with the test or run that covers each, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Fix
+     - Covered by
+   * - Shift-mode hold at the RX pins against the RX setup window
+     - Lines on every RX pin sized from shift hold at both corners, an
+       rx_clk line as long as the middle data line ahead of the RX test
+       mux, and a shift-hold pass on the shift constraints alone
+       (specification, section 6.1).
+     - Runs s9 to s11 (runs/tamarin_frd_closure.rst): RX func_a setup
+       +3.137 ns and hold +2.441 ns at fast; shift hold -0.055 ns on two
+       endpoints at fast. Not yet a passing sign-off.
+   * - Metal coverage over the lanes and off-grid pad straps (DRC)
+     - Lane metal fill stage; pad straps rounded to the 5 nm grid.
+     - runs/tamarin_frd_drc.rst: lane DRC in sign-off passes on the
+       filled GDS, chip density deck 0 markers on a scratch merge,
+       0 of 28,930 strap boxes off the grid. No top sign-off yet.
+   * - Gate simulation of the final top netlist
+     - SRAM wrapper assertion waits for reset; bench judges TX after
+       ``rst_n``.
+     - Sign-off gatesim at both levels on the rebuild's netlists (16 of
+       16); the top's sign-off in s9 to s11 still to finish.
+   * - Assertions firing from random starts in frd_merge, frd_dealer and
+       frd_flux_framer
+     - Each check skips cycles in reset; no design fault was found.
+     - make rtl-random in CI (32 runs from four seeds), and
+       rtl-random-negative.
+   * - Flow repair chasing test-mux paths at the core period
+     - The flow's constraints hold test_mode and scan_en as func_a does.
+     - Runs s9 and s10: tree-stage repair 88 s to 12 s.
+   * - Own scripts reading other views than sign-off
+     - flow/common/views.tcl gives sign-off's Liberty views to flat
+       timing, the clock report, the clock mux check, the reports and
+       the hand-off.
+     - make check-clock-mux, make top-clock-report and one flat-timing
+       case run on the rebuild's databases with the shared views.
+   * - IO supply pairs at the TX edges
+     - Ring with one pair for every four TX drivers; bond inductance of
+       at most 1.3 nH per IO supply pad (specification, section 9).
+     - make pinlist on a floorplan with the new ring; no sign-off of the
+       new ring yet.
+   * - Only 16 channels compared exactly
+     - Backdoor image through the testbench's own SRAM models; the
+       workload run compares all 512 channels.
+     - Sign-off bench, mutants and coverage (doc/verification.rst,
+       section 1.1) and the lane's sign-off in s10.
