@@ -101,12 +101,53 @@ line of five cells was sized from -0.733 ns at placement with a margin of
 0.3 ns. One more cell on that pin, or a larger margin at the fast corner,
 closes it.
 
-5 Open at the time of writing
-=============================
+5 Top sign-off of s9
+====================
 
-s9's top sign-off was still running when this record was written, and
-s10's and s11's top sign-offs had not finished. Their verdicts, the worst
-paths of each mode at slow and fast, and the top's runs/signoff.csv row
-are the next entries of this record. Known before their end: s9 and s10
-fail the grid check on the 14 supply pins above, and s9 fails DRC on the
-unfilled lanes and the off-grid pad straps, whose fixes came after it.
+s9's top sign-off (7f97c86) had reported these items when this record
+was written; drc, lvs, gatesim, mutants, clocks and sdc were still
+running, and s10's and s11's top sign-offs had not finished.
+
+::
+
+    FAIL  grid         10 of 11 items passed
+    FAIL  slack        58 of 63 items passed
+    FAIL  electrical   16 of 28 items passed
+    PASS  bench, coverage, power, crossings, equiv, placement, antenna, macros, parasitics, corners
+
+==============================  ===============================================
+Item                            s9
+==============================  ===============================================
+setup func_a slow               -0.695 ns, 6 ends, u_dealer.running_q to the
+                                bus clock gate
+setup func_b slow               -0.149 ns, 3 ends, u_spi.reg_addr to
+                                u_regs.rx_hold
+recovery shift slow             -1.864 ns, 189 ends, rst_n through the reset
+                                bypass
+setup shift slow                -1.298 ns, 5 ends, rst_n to the lanes' rst_n
+hold shift fast                 -0.055 ns, 2 ends, rx_data[0] to the FIFO
+slew, all modes                 1,524 pins, worst 48.45 ns on FIFO scan enables
+capacitance                     2 pad outputs, 878 fF against 512 fF
+grid                            14 supply pins of the rx_clk delay cells
+==============================  ===============================================
+
+Three of these come from holding the test inputs in the flow's
+constraints, which the rebuild's flow did not do:
+
+- A net held constant gets no buffering from repair_design, so the
+  scan_en and test_mode nets reached the FIFO's scan enables with a
+  48 ns slew.
+- With test_mode at 0 the flow never sees rst_n through the test-mode
+  reset bypass, which shift mode times, so the recovery and rst_n setup
+  paths of shift mode went unrepaired.
+- The shift pass repairs holds that only shift mode has, on paths that the
+  functional constraints also time, and its 1,480 buffers cost the dealer's
+  clock gate enable 0.695 ns of func_a setup.
+
+The next run therefore needs the test inputs held only where they select
+clocks (the test clock muxes' selects), so that both nets stay timed and
+buffered and the reset bypass is repaired as before, and a shift pass
+whose repair leaves functionally timed paths alone or is checked against
+them. The two pad outputs over their capacitance limit drive a lane scan
+line and the RX line at opposite ends of a kept net, and want the lines'
+first cells placed at the pad.
