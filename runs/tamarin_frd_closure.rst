@@ -104,6 +104,12 @@ closes it.
 5 Top sign-off of s9
 ====================
 
+.. image:: tamarin_frd_s9_route.png
+   :width: 420
+
+The routed top of s9, drawn from its final database with
+flow/common/picture_boxes.tcl and picture_draw.py.
+
 s9's top sign-off (7f97c86) had reported these items when this record
 was written; drc, lvs, gatesim, mutants, clocks and sdc were still
 running, and s10's and s11's top sign-offs had not finished.
