@@ -143,14 +143,21 @@ set_false_path -hold                                -from [get_ports rst_n]
 # Mode
 # ----------------------------------------------------------------------------
 
-# The test inputs are held as in func_a, at the port and at the pad's
-# core-side pin. Left free, they put clk_a through the test clock muxes
-# onto the RX, SPI and clk_b registers at the core period, and repair spent
-# over 1,000 passes per stage on those paths, which no sign-off mode has.
-# Shift-mode holds are repaired by shift_hold.tcl against the shift
-# constraints.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_pins u_io.u_pad_scan_en/p2c]
+# test_mode is held as in func_a, at the port and at the pad's core-side
+# pin. Left free, it puts clk_a through the test clock muxes onto the RX,
+# SPI and clk_b registers at the core period, and repair spent over 1,000
+# passes per stage on those paths, which no sign-off mode has. Shift-mode
+# holds are repaired by shift_hold.tcl against the shift constraints.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_io.u_pad_test_mode/p2c]
+
+# scan_en stays free. It has no input delay, so its own paths are not timed,
+# but the timer then gives its net a slew, and repair buffers it: held at 0
+# (run s10 of 4769a92), its 1,540 scan enables saw a 61.8 ns slew and six
+# nets up to 21 loads. Free, it also puts the scan paths of each clock
+# under the flow's hold repair.
+
+# The lanes read scan_in only while scan_en is 1, which their views cannot
+# show. Holding these pins keeps the RX pins that share them out of the
+# lanes, as in func_a.
 set_case_analysis 0 [get_pins u_lane*/scan_in*]
