@@ -36,8 +36,9 @@ LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_ECO) $(LANE_FINAL) $
               $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh))) flow/frd_lane/config.mk flow/frd_lane/lane.mk
 TOP_CTS    := $(addprefix flow/tamarin_frd/,clock_tree.tcl clock_balance.tcl lines.tcl shift_hold.tcl) sdc/tamarin_frd_shift.sdc
 TOP_ROUTE  := $(addprefix flow/tamarin_frd/,route_setup.tcl antennas.tcl)
+TOP_ECO    := $(addprefix flow/tamarin_frd/,eco_parasitics.tcl eco.tcl) sdc/tamarin_frd_func_a.sdc sdc/tamarin_frd_shift.sdc
 TOP_GDS    := flow/tamarin_frd/gds_fill.py $(STAMPS)/lane_fill $(LANE_RESULTS)/6_final.gds
-TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE) flow/tamarin_frd/clock_report.tcl, \
+TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) flow/tamarin_frd/clock_report.tcl, \
               $(sort $(wildcard flow/tamarin_frd/*.tcl))) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk
 
 # ----------------------------------------------------------------------------
@@ -104,7 +105,9 @@ top: lane
 	    $(MAKE) top-cts
 	$(STAGE) $(STAMPS)/top_route "$(STAMPS)/top_cts $(TOP_ROUTE)" \
 	    $(MAKE) top-route
-	$(STAGE) $(STAMPS)/top_finish "$(STAMPS)/top_route" \
+	$(STAGE) $(STAMPS)/top_eco "$(STAMPS)/top_route $(TOP_ECO)" \
+	    $(MAKE) top-eco
+	$(STAGE) $(STAMPS)/top_finish "$(STAMPS)/top_eco" \
 	    $(MAKE) top-finish
 	$(STAGE) $(STAMPS)/top_gds "$(STAMPS)/top_finish $(TOP_GDS)" \
 	    $(MAKE) top-gds

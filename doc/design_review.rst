@@ -217,7 +217,8 @@ with the test or run that covers each, in the same way.
      - make rtl-random in CI (32 runs from four seeds), and
        rtl-random-negative.
    * - Flow repair chasing test-mux paths at the core period
-     - The flow's constraints hold test_mode and scan_en as func_a does.
+     - The flow's constraints hold test_mode as func_a does; scan_en is
+       free again since run s10 (its net went unbuffered when held).
      - Runs s9 and s10: tree-stage repair 88 s to 12 s.
    * - Own scripts reading other views than sign-off
      - flow/common/views.tcl gives sign-off's Liberty views to flat

@@ -553,7 +553,12 @@ The lines are built after the clock tree in a session that reads only the
 shift constraints (shift_hold.tcl), which then repairs the remaining
 shift-mode holds (scan paths, SPI pins, paths between domains that share
 clk_a only in that mode). The functional constraints of the flow hold
-``test_mode`` and ``scan_en`` at 0 as func_a does.
+``test_mode`` at 0 as func_a does and leave ``scan_en`` free, so that its
+net is buffered and scan paths are hold-repaired in each clock. After
+detailed routing, ECO rounds (eco.tcl) read the shift and func_a
+constraints one mode at a time at extracted parasitics and mend what the
+routed wires left: shift hold at both corners, func_a setup at the slow
+corner.
 
 7 Latency budget
 ================

@@ -118,6 +118,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SHIFT_SDC         = $(TOP_ROOT)/sdc/tamarin_frd_shift.sdc
 export TOP_SHIFT_HOLD_MARGIN = 0.30
 
+# ECO rounds on the routed chip (eco.tcl) mend setup and hold to these
+# margins at extracted parasitics, which read rx_data[0]'s shift hold
+# 0.06 ns worse than sign-off's in run s10.
+export TOP_ECO_SETUP_MARGIN = 0.05
+export TOP_ECO_HOLD_MARGIN  = 0.05
+
 # Sign-off extracts with 12% more capacitance at slow than the flow's
 # figures, and a long-wire path of the RX FIFO's read select came out
 # 0.44 ns worse there, so setup is repaired with a margin to match. The

@@ -13,7 +13,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(TOP_REPO)/flow/tamarin_frd/config.mk \
              WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-gds top-clock-report \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-finish top-gds top-clock-report \
         top-floorplan-check
 
 top-synth:
@@ -37,6 +37,27 @@ top-cts:
 top-route:
 	@test -f $(TOP_RESULTS)/4_cts.odb || { echo "top-route: run top-cts first"; exit 1; }
 	$(TOP_ORFS) do-route
+
+# ECO rounds on the routed chip at extracted parasitics, one sign-off mode
+# each (eco.tcl): shift hold, func_a setup, then shift hold again for what
+# the sizes of the second round took. Each round starts from the rounds
+# before it, and the route stage's own database stays as it was.
+TOP_ECO_ODB = $(TOP_RESULTS)/5_4_eco.odb
+TOP_ECO_RUN = TOP_ECO_ODB=$(notdir $(TOP_ECO_ODB)) $(TOP_ORFS) run
+
+top-eco:
+	@test -f $(TOP_RESULTS)/5_3_fillcell.odb || { echo "top-eco: run top-route first"; exit 1; }
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ECO_ODB)
+	round=0; for mode in shift func_a shift; do \
+	    round=$$((round + 1)); \
+	    corners=$$([ $$mode = shift ] && echo "slow fast" || echo slow); \
+	    $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco_parasitics.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco_parasitics_$$round TOP_ECO_STEM=5_4_eco_round$$round || exit 1; \
+	    $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	        TOP_ECO_STEM=5_4_eco_round$$round TOP_ECO_MODE=$$mode CORNERS="$$corners" \
+	        TOP_ECO_SDC=$(TOP_REPO)/sdc/tamarin_frd_$$mode.sdc || exit 1; \
+	done
+	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_route.odb
 
 top-finish:
 	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-finish: run top-route first"; exit 1; }

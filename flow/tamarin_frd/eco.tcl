@@ -1,0 +1,136 @@
+# ============================================================================
+# eco.tcl : one ECO round on the routed chip, in one sign-off mode
+# ============================================================================
+
+# The flow repairs the chip against its own merged constraints at
+# estimated parasitics. Sign-off of run s10 (4769a92) still found, on the
+# routed chip, 0.104 ns of func_a setup at the dealer's bus clock gate,
+# behind a shift-mode hold cell at the tree stage, and 0.174 ns of shift
+# hold at the fast corner at five RX FIFO entries behind rx_data[0]: at the
+# tree stage the placement estimate gave that path 0.52 ns more delay than
+# the routed wires have. Each round reads one mode's own constraints and
+# the extracted parasitics of the routed wires, mends what misses, and
+# routes only the nets of the cells that it changed.
+#   TOP_ECO_MODE  shift: hold at the slow and fast corners, by delay cells
+#                 func_a: setup at the slow corner, by sizes and pin swaps
+# The func_a round loads the slow corner alone, since with two corners in
+# one session the generated TX clocks take the fast corner's latency up to
+# their divider (1.5 ns early at u_tx_out in the flow's view of run s10).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set mode $::env(TOP_ECO_MODE)
+set ::clock_tree_built 1
+file copy -force $::env(TOP_ECO_SDC) $::env(RESULTS_DIR)/5_4_eco_$mode.sdc
+load_design $::env(TOP_ECO_ODB) 5_4_eco_$mode.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+set stem $::env(RESULTS_DIR)/$::env(TOP_ECO_STEM)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${stem}_$corner.spef
+}
+
+proc worst { kind } {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    lappend figures [format "%s %.3f ns" $corner \
+      [expr { [sta::worst_slack_scene [sta::find_scene $corner] $kind] * 1e9 }]]
+  }
+  return [join $figures ", "]
+}
+
+proc connections { inst } {
+  set pins [list [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr { $net == "NULL" ? "" : [$net getName] }]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [connections $inst]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -start_incremental
+switch $mode {
+  shift {
+    utl::report "ECO $mode before: hold [worst min]"
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+    utl::report "ECO $mode after: hold [worst min]"
+  }
+  func_a {
+    utl::report "ECO $mode before: setup [worst max]"
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+    utl::report "ECO $mode after: setup [worst max]"
+  }
+  default {
+    error "eco.tcl: no round for mode $mode"
+  }
+}
+
+# Changed cells are legalized with every other cell locked in place.
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [connections $inst] } {
+    lappend touched $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+utl::report "ECO $mode: [llength $touched] cells resized, swapped or added"
+
+if { [llength $touched] == 0 } {
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Only the nets of the changed cells are routed again.
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0 } {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(TOP_ECO_STEM)_$mode\_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for { set round 1 } { $round <= 5 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(TOP_ECO_STEM)_$mode\_antennas.log
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_ECO_ODB)
+close [open $::env(RESULTS_DIR)/$::env(TOP_ECO_ODB).changed w]
