@@ -11,7 +11,7 @@
 # the routed wires have. Each round reads one mode's own constraints and
 # the extracted parasitics of the routed wires, mends what misses, and
 # routes only the nets of the cells that it changed.
-#   TOP_ECO_MODE  shift: hold at the slow and fast corners, by delay cells
+#   TOP_ECO_MODE  shift: hold at the slow and fast corners, by delay lines
 #                 func_a: setup at the slow corner, by sizes and pin swaps
 # The func_a round loads the slow corner alone, since with two corners in
 # one session the generated TX clocks take the fast corner's latency up to
@@ -49,6 +49,46 @@ proc connections { inst } {
   return $pins
 }
 
+# Hold is mended by a delay line ahead of each endpoint that misses the
+# margin, sized from its slack at each corner at the extracted parasitics.
+# repair_timing -hold estimates the parasitics of every net again once
+# global routing is open, and in a trial on s10's chip it called a -0.013 ns
+# miss +0.056 ns without changing a cell. The steps are a delay cell's early
+# delay at each corner, as in shift_hold.tcl.
+source [file join [file dirname [info script]] lines.tcl]
+
+proc shift_hold_lines { margin } {
+  set block [ord::get_db_block]
+  set step [dict create slow 0.55 fast 0.23]
+  set need [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if { [get_property $pin is_port] } {
+        error "shift hold at port [get_full_name $pin] is not mended by a line"
+      }
+      set name [get_full_name $pin]
+      set cells [expr { int(ceil(($margin - [get_property $path slack]) / [dict get $step $corner])) }]
+      if { ![dict exists $need $name] || [lindex [dict get $need $name] 0] < $cells } {
+        dict set need $name [list $cells [sta::sta_to_db_pin $pin]]
+      }
+    }
+  }
+  set added 0
+  dict for {name entry} $need {
+    lassign $entry cells iterm
+    set line eco_hold_[incr added]
+    delay_line [$iterm getNet] [list $iterm] $cells $line
+    for { set stage 0 } { $stage < $cells } { incr stage } {
+      [$block findInst ${line}_$stage] setDoNotTouch 0
+      [$block findNet ${line}_${stage}_net] setDoNotTouch 0
+    }
+    utl::report "ECO hold line of $cells cells ahead of $name"
+  }
+  utl::report "ECO: $added hold lines"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -65,8 +105,7 @@ global_route -start_incremental
 switch $mode {
   shift {
     utl::report "ECO $mode before: hold [worst min]"
-    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
-    utl::report "ECO $mode after: hold [worst min]"
+    shift_hold_lines $::env(TOP_ECO_HOLD_MARGIN)
   }
   func_a {
     utl::report "ECO $mode before: setup [worst max]"
