@@ -242,15 +242,19 @@ FINAL_SIMS  := SIM_LANE_ODB=$(LANE_RESULTS)/6_final.odb SIM_TOP_ODB=$(TOP_RESULT
 .PHONY: signoff signoff-lane signoff-top own-checks flat-timing flat-timing-negative
 
 # The lane's sign-off runs beside the top's flow, and its output is shown
-# when both are done.
+# when both are done. The top's sign-off waits for it, because its LVS
+# takes the lane as clean only once the lane's GDS is signed off.
 signoff: lane
 	mkdir -p $(BUILD)/signoff
-	status=0; \
+	status=0; top=0; \
 	$(MAKE) signoff-lane > $(BUILD)/signoff/lane.log 2>&1 & lane=$$!; \
-	if $(MAKE) top; then $(MAKE) signoff-top || status=1; else status=1; fi; \
+	$(MAKE) top || top=1; \
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff/lane.log; \
-	if [ -f $(TOP_RESULTS)/6_final.odb ]; then $(MAKE) own-checks || status=1; fi; \
+	if [ $$top = 0 ]; then \
+	    $(MAKE) signoff-top || status=1; \
+	    $(MAKE) own-checks || status=1; \
+	else status=1; fi; \
 	exit $$status
 
 signoff-lane:

@@ -26,6 +26,8 @@ package tamarin_frd_tb_sram;
     int                dumped = 0;
     logic [MACROS-1:0] placed = '0;
     int                misplaced = 0;
+    bit                judging = 1'b0;
+    int                collisions = 0;
 
     function automatic bit contains(input string path, input string text);
         for (int n = 0; n + text.len() <= path.len(); n++)
@@ -104,6 +106,20 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         .P_DATA_WIDTH (32),
         .P_ADDR_WIDTH (8)
     ) i_SRAM_2P_behavioral_bm_bist (.*);
+
+    // Port collision
+    // The macro has no collision handling, so a port A read of the word that
+    // port B writes in the same cycle returns undefined data. The kit's ideal
+    // core returns the old word instead, so the model counts every such cycle
+    // once the bench has applied rst_n. This also holds in gate simulation
+    // and in mutant builds, which have no RTL assertions.
+    always @(posedge A_CLK) begin
+        if (tamarin_frd_tb_sram::judging && A_MEN && A_REN && B_MEN && B_WEN && A_ADDR == B_ADDR) begin
+            tamarin_frd_tb_sram::collisions++;
+            if (tamarin_frd_tb_sram::collisions <= 5)
+                $display("ERROR %.1f ns: %m reads and writes word %0d in one cycle", $realtime, A_ADDR);
+        end
+    end
 
     // Backdoor
     int slot = -1;

@@ -20,6 +20,10 @@ module tamarin_frd_tb;
     localparam real   MISO_VALID  = 40.0;
     localparam real   TX_WINDOW   = 4.0;
 
+    // The RTL's own loop latency, 29 core cycles with the lane's 18, and one
+    // cycle of synchronizer wander (specification, section 7)
+    localparam real   LATENCY_RTL = 30.0;
+
     // A transaction that must end at a given time starts this much earlier:
     // half a period to the first rising edge, 31 periods to the last.
     localparam real   SPI_LEAD    = 3150.0;
@@ -497,6 +501,12 @@ module tamarin_frd_tb;
         tx_in_frame = 0;
     end
 
+    // SRAM port collisions count from the end of the first reset
+    always @(posedge rst_n) begin
+        if (reset_applied)
+            tamarin_frd_tb_sram::judging = 1'b1;
+    end
+
     task automatic tx_start_frame();
         int frame;
         frame = -1;
@@ -545,6 +555,9 @@ module tamarin_frd_tb;
                 worst_latency = latency;
             if (latency > LATENCY_MAX)
                 fail($sformatf("loop latency %.2f cycles for channel %0d of RX frame %0d", latency, tx_slot, frame));
+            else if (latency > LATENCY_RTL)
+                fail($sformatf("loop latency %.2f cycles for channel %0d of RX frame %0d, above the RTL's %.0f",
+                               latency, tx_slot, frame, LATENCY_RTL));
         end
 
         tone_i = tx_tone[23:12];
@@ -611,6 +624,35 @@ module tamarin_frd_tb;
         end else begin
             tx_in_frame = 0;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pin digest
+    // ------------------------------------------------------------------------
+
+    // Hash of the TX pins at every tx_clk edge and of spi_miso at every
+    // spi_sck rising edge, with their times, so that two builds can be
+    // compared pin for pin
+    logic [31:0] pin_digest = 32'h811C9DC5;
+    int          pin_samples = 0;
+
+    function automatic logic [31:0] digest_step(input logic [31:0] digest, input logic [63:0] value);
+        for (int n = 0; n < 8; n++)
+            digest = (digest ^ 32'(value[8 * n +: 8])) * 32'h0100_0193;
+        return digest;
+    endfunction
+
+    always @(posedge tx_clk or negedge tx_clk) begin
+        if (reset_applied) begin
+            pin_digest = digest_step(pin_digest, 64'($realtime * 1000.0));
+            pin_digest = digest_step(pin_digest, {37'd0, tx_tone, tx_frame, tx_flux});
+            pin_samples++;
+        end
+    end
+
+    always @(posedge spi_sck) begin
+        pin_digest = digest_step(pin_digest, {63'($realtime * 1000.0), spi_miso});
+        pin_samples++;
     end
 
     // ------------------------------------------------------------------------
@@ -1027,6 +1069,9 @@ module tamarin_frd_tb;
                  tones_seen, tones_compared, records_parsed, records_cut, flux_words_compared);
         $display("channels compared %0d, final SRAM words compared %0d", width, state_words_compared);
         $display("worst loop latency %.2f core cycles", worst_latency);
+        $display("pin digest %08h over %0d samples", pin_digest, pin_samples);
+        if (tamarin_frd_tb_sram::collisions != 0)
+            fail($sformatf("%0d SRAM port collisions", tamarin_frd_tb_sram::collisions));
         if (tones_seen == 0)
             fail("no tone came out");
         if (errors == 0)
