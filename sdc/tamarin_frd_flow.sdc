@@ -143,13 +143,16 @@ set_false_path -hold                                -from [get_ports rst_n]
 # Mode
 # ----------------------------------------------------------------------------
 
-# test_mode is held as in func_a, at the port and at the pad's core-side
-# pin. Left free, it puts clk_a through the test clock muxes onto the RX,
-# SPI and clk_b registers at the core period, and repair spent over 1,000
-# passes per stage on those paths, which no sign-off mode has. Shift-mode
-# holds are repaired by shift_hold.tcl against the shift constraints.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_io.u_pad_test_mode/p2c]
+# test_mode is held only where it selects a clock: the four test clock
+# muxes and the lanes' own pin. Held at the port (run s13 of 59c69b3), the
+# flow never timed rst_n through the test-mode reset bypasses, and shift
+# mode missed its rst_n bound by 0.725 ns at 82 registers behind weak
+# placement buffers. Left free at the muxes, it put clk_a onto the RX, SPI
+# and clk_b registers at the core period, and repair spent over 1,000
+# passes per stage on paths that no sign-off mode has. Shift-mode holds
+# are repaired by shift_hold.tcl against the shift constraints.
+set_case_analysis 0 [get_pins u_test_clocks.u_mux_*.u_cell/S]
+set_case_analysis 0 [get_pins u_lane*/test_mode]
 
 # scan_en stays free. It has no input delay, so its own paths are not timed,
 # but the timer then gives its net a slew, and repair buffers it: held at 0

@@ -119,9 +119,11 @@ export TOP_SHIFT_SDC         = $(TOP_ROOT)/sdc/tamarin_frd_shift.sdc
 export TOP_SHIFT_HOLD_MARGIN = 0.30
 
 # ECO rounds on the routed chip (eco.tcl) mend setup and hold to these
-# margins at extracted parasitics, which read rx_data[0]'s shift hold
-# 0.06 ns worse than sign-off's in run s10.
-export TOP_ECO_SETUP_MARGIN = 0.05
+# margins. Hold is judged at extracted parasitics, which read rx_data[0]'s
+# shift hold 0.06 ns worse than sign-off's in run s10. Setup is repaired at
+# the resizer's estimate, which called the dealer's bus gate +0.072 ns in
+# run s13 where sign-off found -0.069 ns.
+export TOP_ECO_SETUP_MARGIN = 0.15
 export TOP_ECO_HOLD_MARGIN  = 0.05
 
 # Sign-off extracts with 12% more capacitance at slow than the flow's

@@ -11,8 +11,13 @@
 # the routed wires have. Each round reads one mode's own constraints and
 # the extracted parasitics of the routed wires, mends what misses, and
 # routes only the nets of the cells that it changed.
-#   TOP_ECO_MODE  shift: hold at the slow and fast corners, by delay lines
-#                 func_a: setup at the slow corner, by sizes and pin swaps
+#   TOP_ECO_MODE  shift: hold at the slow and fast corners by delay lines,
+#                 and setup by sizes and pin swaps
+#                 func_a: slew, capacitance and fanout by buffers, and setup
+#                 at the slow corner by sizes and pin swaps
+# Once global routing is open, the resizer estimates every net's parasitics
+# again, so only each round's first figures are at extracted parasitics;
+# the next round checks what the last one did.
 # The func_a round loads the slow corner alone, since with two corners in
 # one session the generated TX clocks take the fast corner's latency up to
 # their divider (1.5 ns early at u_tx_out in the flow's view of run s10).
@@ -104,13 +109,14 @@ pin_access
 global_route -start_incremental
 switch $mode {
   shift {
-    utl::report "ECO $mode before: hold [worst min]"
+    utl::report "ECO $mode before: hold [worst min], setup [worst max]"
     shift_hold_lines $::env(TOP_ECO_HOLD_MARGIN)
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
   }
   func_a {
     utl::report "ECO $mode before: setup [worst max]"
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
-    utl::report "ECO $mode after: setup [worst max]"
   }
   default {
     error "eco.tcl: no round for mode $mode"

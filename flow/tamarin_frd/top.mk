@@ -39,16 +39,16 @@ top-route:
 	$(TOP_ORFS) do-route
 
 # ECO rounds on the routed chip at extracted parasitics, one sign-off mode
-# each (eco.tcl): shift hold, func_a setup, then shift hold again for what
-# the sizes of the second round took. Each round starts from the rounds
-# before it, and the route stage's own database stays as it was.
+# each (eco.tcl), taking turns, so that each round checks the one before it.
+# A round with nothing to mend leaves the database as it was, and the route
+# stage's own database is never changed.
 TOP_ECO_ODB = $(TOP_RESULTS)/5_4_eco.odb
 TOP_ECO_RUN = TOP_ECO_ODB=$(notdir $(TOP_ECO_ODB)) $(TOP_ORFS) run
 
 top-eco:
 	@test -f $(TOP_RESULTS)/5_3_fillcell.odb || { echo "top-eco: run top-route first"; exit 1; }
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ECO_ODB)
-	round=0; for mode in shift func_a shift; do \
+	round=0; for mode in shift func_a shift func_a shift; do \
 	    round=$$((round + 1)); \
 	    corners=$$([ $$mode = shift ] && echo "slow fast" || echo slow); \
 	    $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco_parasitics.tcl \
