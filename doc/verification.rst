@@ -121,27 +121,209 @@ two cores and is not part of CI.
 2 Mutants
 =========
 
-Both mutant bars are met at both levels. The survivors below were
-answered by reasoning, not by a test, because no difference reaches the
-pins within the specification.
+Both mutant bars are met at both levels, and each survivor is answered
+either by a bench check that now catches it or by a simulation that shows
+no difference at the pins where the specification fixes the outcome. The
+figures are given in the following table. The new ones come from
+``signoff run signoff/NAME.toml --only mutants -j 3`` on the frozen RTL
+with the bench of 2c51502, and the earlier ones from the lane's sign-off
+of run s10 and the top's mutant check in the last CI run.
 
-==========================================  =================================
-Survivor                                    Reason
-==========================================  =================================
-u_rx_fifo wr_seen[0] stuck at 0             every frame writes 256 entries,
-                                            so only even entries show one
-                                            write late, 4 cycles, within 36
-u_lane3 df_new[7] output inverted           the bit toggles while held and
-                                            its only reader samples it an odd
-                                            number of cycles after the load
-u_rx_fifo u_sync_live loses its reset       the read side always leaves reset
-                                            before the writer
-u_rx_cap b_valid stuck at 1                 gap transfers enter the FIFO as
-                                            empty entries, which the dealer
-                                            drops
-u_rst_a bypass stuck in test mode           shows only with test_mode high,
-                                            which the testbench holds low
-==========================================  =================================
+======================================  ==============  ==============
+Item                                    Before          2c51502
+======================================  ==============  ==============
+Lane, mutants caught                    28 of 30        28 of 30
+Lane, control mutants caught            17 of 20        18 of 20
+Top, mutants caught                     27 of 30        28 of 30
+Top, control mutants caught             18 of 20        18 of 20
+Bench runs of the top, all eight        49 s            53 s
+======================================  ==============  ==============
+
+The mutant checks took 1,025 s for the lane and 856 s for the top (802 s
+in the CI run), on a machine shared with two layout runs. The bench times
+are sign-off's own sum of the eight runs, at e780e89 and at 2c51502 one
+after the other.
+
+2.1 Bench checks added
+----------------------
+
+Two checks were added to the bench for the survivors that a legal input
+shows.
+
+The lane SRAM models (tb/sram_models.sv) count every cycle in which port A
+of a two-port macro reads the word that port B writes. The macro has no
+collision handling and returns undefined data then, but the kit's ideal
+core returns the old word, so such a fault passes the bench unseen. The
+RTL assertion in frd_sram_2p finds it too, but the mutant builds and the
+gate netlists carry no assertions. The count starts when ``rst_n`` first
+rises, and a run with any collision fails.
+
+Every tone's loop latency is also held to the RTL's own figure of 30 core
+cycles, which is 29 cycles with the lane's 18 (specification, section 7)
+and one cycle of synchronizer wander. The 36-cycle limit of the
+specification stays. The worst latency of the eight runs is 26.39 to 26.97
+cycles.
+
+The bench also prints a digest of the TX pins at every ``tx_clk`` edge and
+of ``spi_miso`` at every ``spi_sck`` rising edge, with their times, so that
+two builds can be compared pin for pin.
+
+2.2 Lane survivors
+------------------
+
+The lane's survivors and how each is answered are listed below. Numbers
+are those of the mutant check's draw.
+
+======  =================================  ==================================
+Mutant  Change                             Answer
+======  =================================  ==================================
+0       host_tone_read also strobed by     Not visible. The extra tone SRAM
+        host reads of sel 1 and 2          read uses a cycle that the data
+        (frd_slot_sched.sv:251)            path leaves free, and the word it
+                                           captures is replaced by the next
+                                           read before anything takes it.
+10      ramp_cos and ramp_sin loaded in    Not visible. They show the new
+        every cycle but the sample's       ramp phase in cycle 3 after a
+        load cycle (frd_ramp_phase.sv:62)  channel 0 sample, one cycle early,
+                                           and the tracking filter and the
+                                           projection take them in cycles 6
+                                           to 10 of a sample. With samples 8
+                                           or more cycles apart, the sample
+                                           before is in cycle 11 or later
+                                           then.
+111     the same, loaded in every cycle    As mutant 10.
+91      track SRAM port A reads in every   Caught by the collision count. It
+        cycle but cycle 2 of a sample      also reads in idle cycles, so it
+        (frd_slot_sched.sv:306)            reads the frequency offset that
+                                           port B writes back 11 cycles
+                                           after a sample whenever the next
+                                           sample is more than 10 cycles
+                                           later, and the words that host
+                                           writes target. Sign-off's check
+                                           took it in reset_chip.
+93      a host access is not held in the   Not catchable within the
+        cycle in which a sample of its     specification. Such an access
+        channel arrives                    lands in cycle 1 of the visit,
+        (frd_slot_sched.sv:201)            before its first read, which is
+                                           what an access landing one cycle
+                                           earlier gives in the RTL. Where
+                                           an access lands against a visit
+                                           is free (interface, section
+                                           10.1). In host_race 28 of the 49
+                                           raced writes are taken by the
+                                           visit in flight, against 27 in
+                                           the RTL.
+======  =================================  ==================================
+
+2.3 Top survivors
+-----------------
+
+The top's survivors and how each is answered are listed below.
+
+======  =================================  ==================================
+Mutant  Change                             Answer
+======  =================================  ==================================
+12      u_rx_fifo wr_seen[0] stuck at 0    Caught by the latency check. An
+        (frd_rx_fifo.sv:157)               entry written at an even index is
+                                           seen only with the next write, so
+                                           every frame starts one rx_clk
+                                           period (4 core cycles) late and
+                                           the worst latency is 30.39 to
+                                           30.97 cycles. All eight runs fail.
+15      u_rx_fifo u_sync_live loses the    Not visible. u_rst_rx holds the
+        reset of its second stage          writer in reset for two rising
+        (wr_ready)                         rx_clk edges after any reset, and
+                                           at each the second stage copies
+                                           the first, which is held at 0.
+24      u_rst_a passes no reset in test    Not visible. In test mode the
+        mode (frd_reset_sync.sv:26)        clk_a gate's test enable passes
+                                           clk_a whatever enable_a holds.
+                                           When test mode ends, enable_a has
+                                           either settled to the same value
+                                           or is still held by the
+                                           synchronized reset, which the
+                                           change leaves alone.
+99      u_rx_cap b_valid stuck at 1        Visible only where the interface
+        (frd_rx_capture.sv:110)            leaves the timing free. Gap
+                                           transfers enter the FIFO as empty
+                                           entries, which the dealer drops,
+                                           one in each slot. A frame that follows
+                                           a one-transfer gap after a frame
+                                           ending in the tail word starts
+                                           one TX slot later, because the
+                                           slot after channel 511 drops the
+                                           empty entry (interface, section
+                                           3: after an RX gap the TX gap can
+                                           differ). The plan switch with RX
+                                           closed moves by one or two
+                                           cycles, and in the forced FIFO
+                                           overflow, which is not a
+                                           supported condition, frames are
+                                           dropped sooner.
+107     u_lane2 host_tone_read loses its   Not visible. In reset it takes
+        reset (frd_slot_sched.sv:215)      its next value, 0, at the first
+                                           clock edge, and the one tone read
+                                           that it may strobe there returns
+                                           data that nothing uses.
+======  =================================  ==================================
+
+2.4 Survivor simulations
+------------------------
+
+``make survivors`` simulates each survivor that the bench does not catch
+against the unchanged RTL, from the mutant copies in tests/cases
+(mutant_*.sed, whose first line names the changed file). It took 8.7
+minutes on two cores. The simulations are listed below.
+
+* The lane miter (sim/lane_miter_tb.sv) runs the lane and its changed copy
+  side by side on legal random inputs: samples on even cycles 8 or more
+  apart in channel order, ramp frames, host accesses of every table aimed
+  at the channels about to arrive or in flight, flux reads, and resets,
+  most of them in a cycle with a host tone read in progress. It compares
+  every output in every cycle.
+* The clock mux slice (sim/clkmux_slice_tb.sv) runs the test clock muxes,
+  the reset synchronizers, the core clock mux and the plan register twice,
+  with u_rst_a unchanged and changed, through plan selections, functional
+  resets, and test mode entered and left with ``rst_n`` pulses of 1 ps to
+  60 ns in it. It compares the core clock and the active plan.
+* The chip bench is built on the changed RTL without assertions, as the
+  mutant check builds it, and its pin digest is compared with the
+  unchanged build's in all eight runs.
+
+The results are given in the following table. A count of cycles in which
+the changed copy acts is a count of cycles in which its SRAM ports, ramp
+values, host tone strobe or mux enable differ from the RTL's, which shows
+that the inputs reached the change.
+
+========  ==========================================  ========================
+Mutant    Run                                         Result
+========  ==========================================  ========================
+lane 0    lane miter, 3 seeds of 200,000 cycles       acts in 20,436 cycles, 0
+                                                      output differences
+lane 10   lane miter, same                            acts in 1,728 cycles, 0
+lane 111  lane miter, same                            acts in 1,728 cycles, 0
+top 107   lane miter, same, 338 resets in a host      acts in 338 cycles, 0
+          tone read
+top 24    clock mux slice, 3 seeds of 2,000 episodes  enable_a differs in 6,093
+                                                      cycles, core clock and
+                                                      plan identical
+top 15    chip bench, eight runs                      identical pins
+top 99    chip bench, eight runs                      all pass, pins differ in
+                                                      gaps (A and B),
+                                                      plan_switch and
+                                                      reset_chip as above
+========  ==========================================  ========================
+
+The 50,692 samples, 50,920 host accesses and 29,516 flux reads of the
+lane miter's three seeds fired no RTL check in the unchanged lane, which
+shows that its inputs are legal. ``make survivors-negative`` (4.2 minutes on two cores)
+shows each check failing on a bad input: the bench on the copies of lane
+mutant 91 (collision) and top mutant 12 (latency), the lane miter on lane
+mutant 93, whose host accesses change the tones and host read data, and
+the slice on a u_rst_a that never asserts outside test mode
+(tests/cases/clkmux_slice_no_reset.sed). Neither target is part of CI.
+Top mutant 107 is simulated in the lane miter, and its copy changes all
+four lanes, of which the draw took u_lane2.
 
 3 Known weaknesses
 ==================
