@@ -156,7 +156,10 @@ collision handling and returns undefined data then, but the kit's ideal
 core returns the old word, so such a fault passes the bench unseen. The
 RTL assertion in frd_sram_2p finds it too, but the mutant builds and the
 gate netlists carry no assertions. The count starts when ``rst_n`` first
-rises, and a run with any collision fails.
+rises, and a run with any collision fails. The lane's gate simulation
+(``--only gatesim`` on the synthesized and final netlists in the build
+folder, 64 runs) passed with the count live and no collision, and so did
+``make rtl-random`` (32 runs).
 
 Every tone's loop latency is also held to the RTL's own figure of 30 core
 cycles, which is 29 cycles with the lane's 18 (specification, section 7)
