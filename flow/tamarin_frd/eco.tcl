@@ -14,7 +14,11 @@
 #   TOP_ECO_MODE  shift: hold at the slow and fast corners by delay lines,
 #                 and setup by sizes and pin swaps
 #                 func_a: slew, capacitance and fanout by buffers, and setup
-#                 at the slow corner by sizes and pin swaps
+#                 at the slow corner by removing buffers, sizes and pin swaps
+# The flow's repair after global routing can string dozens of rebuffer
+# cells along one path and then give up on it (30 of them cost run s15
+# 0.9 ns into u_merge.held_data_q[5]). The resizer's own unbuffering takes
+# them out here: remove_buffers on the routed chip stopped with GRT-0703.
 # Once global routing is open, the resizer estimates every net's parasitics
 # again, so only each round's first figures are at extracted parasitics;
 # the next round checks what the last one did.
@@ -94,41 +98,6 @@ proc shift_hold_lines { margin } {
   utl::report "ECO: $added hold lines"
 }
 
-# The flow's repair after global routing can string dozens of rebuffer
-# cells along one path and then give up on it: 30 of them cost run s15 the
-# last 0.9 ns into u_merge.held_data_q[5]. Every path under the margin
-# loses such chains (four cells or more) before it is repaired again.
-proc remove_rebuffer_chains { margin } {
-  set block [ord::get_db_block]
-  set names {}
-  foreach path [find_timing_paths -path_delay max -slack_max $margin \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    set chain {}
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if { $iterm eq "NULL" || $iterm eq "" } {
-        continue
-      }
-      set name [[$iterm getInst] getName]
-      if { [string match rebuffer* $name] && [lsearch -exact $chain $name] < 0 } {
-        lappend chain $name
-      }
-    }
-    if { [llength $chain] >= 4 } {
-      foreach name $chain {
-        if { [lsearch -exact $names $name] < 0 && [$block findInst $name] != "NULL" } {
-          lappend names $name
-        }
-      }
-    }
-  }
-  # remove_buffers with no names strips every buffer, the clock tree too
-  if { [llength $names] > 0 } {
-    remove_buffers {*}$names
-  }
-  utl::report "ECO: [llength $names] rebuffer cells removed from chains"
-}
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -150,9 +119,8 @@ switch $mode {
   }
   func_a {
     utl::report "ECO $mode before: setup [worst max]"
-    remove_rebuffer_chains $::env(TOP_ECO_SETUP_MARGIN)
     repair_design -slew_margin 20 -cap_margin 20 -verbose
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap" -verbose
   }
   default {
     error "eco.tcl: no round for mode $mode"
