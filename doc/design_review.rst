@@ -200,12 +200,15 @@ with the test or run that covers each, in the same way.
        (specification, section 6.1).
      - Runs s9 to s11 (runs/tamarin_frd_closure.rst): RX func_a setup
        +3.137 ns and hold +2.441 ns at fast; shift hold -0.055 ns on two
-       endpoints at fast. Not yet a passing sign-off.
+       endpoints at fast. The ECO stage's delay lines closed the last
+       shift holds: shift hold passes in the top's sign-off of s13.
    * - Metal coverage over the lanes and off-grid pad straps (DRC)
      - Lane metal fill stage; pad straps rounded to the 5 nm grid.
      - runs/tamarin_frd_drc.rst: lane DRC in sign-off passes on the
        filled GDS, chip density deck 0 markers on a scratch merge,
-       0 of 28,930 strap boxes off the grid. No top sign-off yet.
+       0 of 28,930 strap boxes off the grid. In s13's top sign-off the
+       density, wells and three further decks gave 0 markers; the rest
+       had not ended.
    * - Gate simulation of the final top netlist
      - SRAM wrapper assertion waits for reset; bench judges TX after
        ``rst_n``.
@@ -217,9 +220,18 @@ with the test or run that covers each, in the same way.
      - make rtl-random in CI (32 runs from four seeds), and
        rtl-random-negative.
    * - Flow repair chasing test-mux paths at the core period
-     - The flow's constraints hold test_mode as func_a does; scan_en is
-       free again since run s10 (its net went unbuffered when held).
-     - Runs s9 and s10: tree-stage repair 88 s to 12 s.
+     - The flow's constraints hold test_mode only at the four test clock
+       mux selects and the lanes' pins (f9a0794); scan_en is free (3d589c4).
+       Held at their ports, they left the scan enables unbuffered (s10)
+       and the rst_n paths through the reset bypasses untimed (s9, s13).
+     - Runs s9 and s10: tree-stage repair 88 s to 12 s; s13: slew
+       misses from 1,540 pins to 2. The test_mode change has been
+       through global routing and the ECO (s15), not yet a sign-off.
+   * - Last misses on the routed chip
+     - ECO stage (flow/tamarin_frd/eco.tcl): rounds at extracted
+       parasitics, one mode each, taking turns.
+     - Trial on s10's chip and runs s13 to s15
+       (runs/tamarin_frd_closure.rst, section 7).
    * - Own scripts reading other views than sign-off
      - flow/common/views.tcl gives sign-off's Liberty views to flat
        timing, the clock report, the clock mux check, the reports and

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ====================================
-tamarin_frd closure: runs s9 to s11
+tamarin_frd closure: runs s9 to s15
 ====================================
 
 1 Runs
@@ -26,7 +26,18 @@ s10    4769a92   s9's lane build copied in (every lane stage up to date by
                  at 2badcad after global routing stopped with RSZ-3006;
                  lane sign-off with ``--record``.
 s11    a17f44b   s10's placed top copied in; top from the tree stage with the
-                 rx_clk delay cells' supplies tied.
+                 rx_clk delay cells' supplies tied (stopped at the end of the
+                 session, no result).
+s13    3d589c4   s9's lane build copied in; top from synthesis with scan_en
+                 free in the flow, then the ECO stage of 59c69b3 run by hand
+                 on its routed database, finish, GDS and the top's sign-off.
+s14    e780e89   ``make signoff`` from an empty build folder (flow of s13
+                 with the ECO stage, test_mode still held at its port).
+s15    f9a0794   s13's lane build copied in; top from synthesis with test_mode
+                 held only at the test clock muxes. ECO rounds 1 to 3 ran with
+                 f9a0794's eco.tcl; round 4 stopped with GRT-0703 in
+                 remove_buffers (c0b7692), and rounds 4 and 5 were run again by
+                 hand with 75997ac's eco.tcl on round 3's database.
 =====  ========  ==============================================================
 
 The lane of s9 came out identical to the rebuild of 9fa24a8 in every
@@ -157,3 +168,90 @@ whose repair leaves functionally timed paths alone or is checked against
 them. The two pad outputs over their capacitance limit drive a lane scan
 line and the RX line at opposite ends of a kept net, and want the lines'
 first cells placed at the pad.
+
+6 Top sign-off of s10
+=====================
+
+s10's top sign-off (new ring, grid straps, scan_en and test_mode held in
+the flow) passed lvs, routing, antenna, sdc, clocks, crossings, bench,
+coverage, power and corners, and was stopped in its grid check at the end
+of the session, before drc, gatesim and mutants. It failed::
+
+    fail setup/func_a/slow_1p08V_125C: -0.10377 ns, u_dealer.running_q to u_dealer.u_gate_bus.u_cell/GATE
+    fail hold/shift/fast_1p32V_m40C: -0.17396 ns, rx_data[0] to u_rx_fifo.g_entry[8].word_q[27]; 24 of 3427 endpoints
+    fail slew/func_a/slow_1p08V_125C: 1540 pins over; worst u_tx_div.tx_clk/SCE 61.81 ns (at most 2.507)
+    fail fanout/func_a/slow_1p08V_125C: 2 pins over; worst split4386/X 11 (at most 8)
+    error ir: the current of clk_rx_delay_0 ... cannot be counted, since their supply pins are on no supply net
+
+The shift recovery and rst_n setup misses of s9 did not recur. Three
+probes on s10's databases found the causes of the rest:
+
+- The dealer's bus gate enable runs through ``hold4183``, a delay cell that
+  the shift-hold pass at the tree stage put on ``running_q`` (absent from
+  4_1_cts.odb, present in 4_cts.odb). The flow's own view of that path at
+  global routing was +0.21 ns, so its repair never took it up.
+- The shift-hold pass sized ``rx_data[0]``'s line from placement
+  parasitics, which gave the path from the pad to the FIFO entry 2.17 ns
+  at the fast corner against 1.65 ns on the routed wires (pad net 0.37 pF
+  estimated against 0.20 pF extracted).
+- scan_en held at 0 in the flow left its 1,540 loads unbuffered.
+
+7 ECO stage and run s13
+=======================
+
+A stage of its own, top_eco (flow/tamarin_frd/eco.tcl, make top-eco),
+now follows detailed routing. Each round extracts the routed wires (the
+kit's rules, capacitance 1.12 times at slow and 0.88 times at fast, as the
+lane's ECO does), reads one sign-off mode's constraints alone, mends what
+misses and routes only the changed cells' nets. On s10's routed chip the
+extracted figures equalled sign-off's (shift hold -0.009 ns at slow and
+-0.174 ns at fast, func_a -0.107 ns against -0.104 ns).
+
+Two faults of the first version showed in that trial. repair_timing -hold
+estimates every net's parasitics again once global routing is open, and
+called a -0.013 ns miss +0.056 ns without changing a cell; shift hold is
+now mended by delay lines sized from the extracted slack of each endpoint.
+Setup repair has the same blind spot, so the rounds take turns (shift,
+func_a, shift, func_a, shift) and each checks the one before it.
+
+s13 (scan_en free in the flow) gave, in its ECO rounds::
+
+    ECO shift before: hold slow 0.140 ns, fast -0.113 ns      (31 hold lines)
+    ECO func_a before: setup slow -0.405 ns                   (3 sizes, 4 swaps)
+    ECO shift before: hold slow 0.425 ns, fast 0.073 ns
+
+and its top sign-off, drc still running at the time of writing::
+
+    PASS  grid, power, ir, antenna, routing, crossings, bench, coverage, corners, clocks, sdc
+    ERROR lvs: inside/frd_lane: nothing shows that this macro is clean (no lane sign-off in that build)
+    FAIL  electrical: fanout split4894/X 11 (at most 8); slew u_io.u_pad_rx_data_15/p2c 1.238 ns (at most 1.2)
+    FAIL  slack: setup/func_a -0.069 ns, u_rx_fifo.rd_bin_q[1] to the dealer's bus gate
+                 recovery/shift -0.725 ns, rst_n to u_framer.delay_q[1], 82 of 608 endpoints
+                 setup/shift -0.117 ns, rst_n to u_host.u_gate_rdata
+
+The table below compares the top's sign-off classes across the runs.
+
+=====================  ==================  ================  ==================
+Class                  s9 (7f97c86)        s10 (4769a92)     s13 (3d589c4)
+=====================  ==================  ================  ==================
+setup func_a slow      -0.695 ns           -0.104 ns         -0.069 ns
+setup func_b slow      -0.149 ns           pass              pass
+recovery shift slow    -1.864 ns           pass              -0.725 ns
+setup shift slow       -1.298 ns           pass              -0.117 ns
+hold shift fast        -0.055 ns           -0.174 ns         pass
+slew                   1,524 pins          1,540 pins        2 pad outputs
+fanout                 pass                6 pins            1 pin
+capacitance            2 pad outputs       pass              pass
+grid                   14 supply pins      14 supply pins    pass
+ir                     pass                error             pass
+=====================  ==================  ================  ==================
+
+The rst_n misses are paths that only shift mode has: rst_n through the
+test-mode reset bypasses, bounded at 7.142 ns. With test_mode held at its
+port the flow never timed them, and whether they met depended on the
+placement (s10 met, s9 and s13 did not). The flow's constraints now hold
+test_mode only at the four test clock mux selects and the lanes' pins
+(f9a0794), so the flow times and repairs these paths from placement on.
+The split buffer and the two pad outputs are repaired by repair_design in
+the ECO's func_a round.
+
