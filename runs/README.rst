@@ -30,6 +30,10 @@ frd_lane rebuild    9fa24a8   signoff    +0.048    0         +0.077     0       
 tamarin_frd rebuild 1af7311   signoff    +0.113    0         +0.049     0         559     8,022,147   tamarin_frd_signoff.rst
 tamarin_frd run B   d191b17   signoff    -0.292    -5.782    +0.032     0         n/a     8,022,147   tamarin_frd_signoff.rst
 frd_lane s9/s10     4769a92   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
+tamarin_frd s9      7f97c86   signoff    -0.695    n/a       n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
+tamarin_frd s10     4769a92*  signoff    -0.104    -0.104    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
+tamarin_frd s13     3d589c4*  signoff    -0.069    -0.069    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
+frd_lane s14        e780e89   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
 ==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -43,4 +47,9 @@ an empty build folder; the top's rebuild used a 10 ns shift input budget
 that sign-off's sdc check refused, and its 559 DRC faults are metal
 coverage over the lanes and off-grid top-metal shapes at the pads.
 Run B took the rebuild's placed top through the later flow changes in a
-scratch folder and was judged for slack, electrical and sdc only.
+scratch folder and was judged for slack, electrical and sdc only. The top
+rows of s9 to s13 give the worst func_a setup; their hold and DRC columns
+are n/a because those sign-offs were stopped or had not ended when the
+record was written (s9 and s10 at the end of a session, s13's drc after
+three hours). s14's lane row is from ``make signoff`` on an empty build
+folder.

@@ -255,3 +255,42 @@ test_mode only at the four test clock mux selects and the lanes' pins
 The split buffer and the two pad outputs are repaired by repair_design in
 the ECO's func_a round.
 
+8 Runs s14 and s15
+==================
+
+s14 is ``make signoff`` from an empty build folder at e780e89, where the
+lane's sign-off runs beside the top's flow. Its lane signed off::
+
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: bench_throughput_msps=70.01 bench_loop_latency_cycles=26.39 bench_cycles=3.0247e+05
+
+and its routed lane (6_final.odb) is byte-identical to s9's. The GDS files
+differ only because KLayout stamps the time into them. Its top uses s13's
+flow scripts, and its ECO rounds gave the same figures as s13's. The top's
+sign-off was still running at the time of writing (lvs 24 of 24, routing,
+antenna, crossings and coverage passed). The lane's sign-off of s15, on
+the testbench with the SRAM collision count and the RTL latency check
+(doc/verification.rst, section 2), also gave SIGNOFF PASS with 29 checks.
+
+s15 took the top from synthesis with test_mode held only at the test
+clock muxes. Its shift pass and shift holds were unchanged (1,463 hold
+buffers; +0.199 ns at fast before any ECO line), and the first ECO round
+found the shift rst_n paths at -0.210 ns and mended them with one size::
+
+    ECO shift before: hold slow 0.569 ns, fast 0.199 ns, setup slow -0.210 ns, fast 4.517 ns
+    ECO func_a before: setup slow -0.898 ns                   (11 sizes, 2 swaps: -0.756 ns left)
+    ECO shift before: hold slow 0.570 ns, fast 0.199 ns, setup slow 0.462 ns, fast 4.734 ns
+    ECO func_a before: setup slow -0.924 ns
+
+The func_a miss is u_lane2 ``tone_data[5]`` into ``u_merge.held_data_q[5]``
+through 30 rebuffer cells in a row (3.4 ns) that the flow's repair after
+global routing strung on the path while it reported -0.984 ns there.
+remove_buffers on the routed chip stopped with GRT-0703, and repair_timing's
+unbuffer move removed none of them. The fourth round's detailed routing
+(760 violations in its first pass, 45 after three more) had not ended after
+40 minutes and was stopped, so s15 has no sign-off.
+
+Next, the chains must not be built: the flow's setup repair can leave out
+the rebuffer move (SETUP_MOVE_SEQUENCE), which is to be judged at global
+routing against s15's figures, or the chains can be removed before
+global routing opens in the ECO's round.
