@@ -290,7 +290,17 @@ unbuffer move removed none of them. The fourth round's detailed routing
 (760 violations in its first pass, 45 after three more) had not ended after
 40 minutes and was stopped, so s15 has no sign-off.
 
-Next, the chains must not be built: the flow's setup repair can leave out
-the rebuffer move (SETUP_MOVE_SEQUENCE), which is to be judged at global
-routing against s15's figures, or the chains can be removed before
-global routing opens in the ECO's round.
+The chains are now not built. s15's tree-stage database was taken through
+global routing again in a scratch folder with the rebuffer move left out of
+the setup repair (SETUP_MOVE_SEQUENCE set in route_setup.tcl), and both
+results were read at the slow corner alone on their global routes:
+
+==============================  ================  ======================
+Figure at global routing        s15               without rebuffer move
+==============================  ================  ======================
+Buffers inserted by setup repair 75 (70 rebuffer)  8 (split loads)
+u_merge.held_data_q[5] setup    -1.06 ns          +2.51 ns
+u_dealer.u_gate_bus GATE setup  +0.54 ns          +0.45 ns
+==============================  ================  ======================
+
+This change has not been through detailed routing or sign-off.

@@ -73,3 +73,10 @@ foreach {west east} {u_lane0 u_lane1 u_lane2 u_lane3} {
 # TX pins out of the repair after global routing, as in clock_balance.tcl,
 # and put back by antennas.tcl before the stage's constraints are written
 set_false_path -to [get_ports {tx_clk tx_frame tx_flux[*] tx_tone[*]}]
+
+# Setup repair after global routing leaves out the rebuffer move. In run s15
+# it strung 30 rebuffer cells along u_lane2 tone_data[5] to
+# u_merge.held_data_q[5] and stopped there at -0.984 ns. Without it, the
+# same tree-stage database gave that path +2.51 ns at global routing, with
+# no rebuffer cell in the chip.
+set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
