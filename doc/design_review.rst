@@ -213,7 +213,7 @@ with the test or run that covers each, in the same way.
      - SRAM wrapper assertion waits for reset; bench judges TX after
        ``rst_n``.
      - Sign-off gatesim at both levels on the rebuild's netlists (16 of
-       16); the top's sign-off in s9 to s11 still to finish.
+       16), and on s14's synthesized and final top netlists (16 of 16).
    * - Assertions firing from random starts in frd_merge, frd_dealer and
        frd_flux_framer
      - Each check skips cycles in reset; no design fault was found.

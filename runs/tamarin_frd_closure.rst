@@ -266,9 +266,21 @@ lane's sign-off runs beside the top's flow. Its lane signed off::
 
 and its routed lane (6_final.odb) is byte-identical to s9's. The GDS files
 differ only because KLayout stamps the time into them. Its top uses s13's
-flow scripts, and its ECO rounds gave the same figures as s13's. The top's
-sign-off was still running at the time of writing (lvs 24 of 24, routing,
-antenna, crossings and coverage passed). The lane's sign-off of s15, on
+flow scripts, and its ECO rounds gave the same figures as s13's. Its top
+sign-off reproduced s13's items to the picosecond, and passed lvs (24 of
+24, the lane now signed off in the same build) and gatesim (16 of 16 on
+the synthesized and final top netlists)::
+
+    PASS  size, design, structure, equiv, placement, antenna, routing, lvs, crossings, coverage
+    PASS  power, macros, parasitics, corners, rtl, bench, ir, constrained, clocks, exceptions, sdc, gatesim
+    FAIL  electrical  16 of 29: fanout split4894/X 11; slew u_io.u_pad_rx_data_15/p2c 1.238 ns
+    FAIL  slack       60 of 65: setup/func_a -0.06881 ns; recovery/shift -0.72549 ns; setup/shift -0.11732 ns
+    FAIL  grid        11 of 12: the stale pending row of the rx_clk delay cells
+
+The failing pending items of that run are rows of e780e89's pending list
+that no longer had a miss (grid, func_b, shift hold, capacitance); they are
+removed at 3dd6786. drc and mutants were still running at the time of
+writing. The lane's sign-off of s15, on
 the testbench with the SRAM collision count and the RTL latency check
 (doc/verification.rst, section 2), also gave SIGNOFF PASS with 29 checks.
 
