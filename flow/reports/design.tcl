@@ -9,6 +9,7 @@
 source [file join [file dirname [info script]] .. common views.tcl]
 
 set views [signoff_views $corner [expr {$level ne "frd_lane"}]]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 if {$level eq "tamarin_frd"} {
   lappend views $::env(LANE_VIEWS)/frd_lane_$corner.lib
 }
