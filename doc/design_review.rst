@@ -124,7 +124,10 @@ that names a test still to be written says so.
      - high
      - Each output pad pin is listed as a macro pin with the board load
        as its reason, held to its table range.
-     - Electrical check of the first routed top (not yet run).
+     - Sign-off electrical check of the routed top in run s14
+       (e780e89): the 29 output pad pins are listed with their board
+       load, which is held to their delay tables; no output pad pin fails
+       capacitance. Passing for the output pads.
    * - R11
      - The pad ring left out the 70 um bond pad, so the die was 60 um
        short per axis and lane utilization would rise to 59%.
@@ -139,7 +142,9 @@ that names a test still to be written says so.
      - TX output registers run on ``tx_clk_launch`` (core divided by 2).
      - Fast-corner hold to ``tx_tone`` in both functional modes: +2.65
        ns (A) and +4.44 ns (B) on the synthesized top with ideal clocks.
-       The routed top is not yet timed.
+       On the routed top of run s14 (make reports on its sign-off), the
+       27 TX outputs hold by +2.204 ns (A) and +3.990 ns (B) at fast.
+       Passing.
    * - R13
      - SRAM input hold of 0.85 to 1.05 ns at slow needs about two delay
        cells on each used input, which neither the cell estimate nor the
@@ -147,7 +152,9 @@ that names a test still to be written says so.
      - medium
      - One read and one write port with the mask tied, two delay cells
        per input budgeted, band halo by script.
-     - Lane hold repair after the clock tree (not yet run).
+     - Lane sign-off in run s14 (make signoff from an empty build
+       folder): hold +0.077 ns at fast in every mode, SRAM inputs
+       included. Passing.
    * - R14
      - The dealer can find the FIFO empty inside a frame when a pointer
        is caught one core cycle late or channel 0 is the second half of
