@@ -122,7 +122,8 @@ export TOP_SHIFT_HOLD_MARGIN = 0.30
 # margins. Hold is judged at extracted parasitics, which read rx_data[0]'s
 # shift hold 0.06 ns worse than sign-off's in run s10. Setup is repaired at
 # the resizer's estimate, which called the dealer's bus gate +0.072 ns in
-# run s13 where sign-off found -0.069 ns.
+# run s13 where sign-off found -0.069 ns. This margin serves the shift
+# rounds; the func_a round repairs to 0.5 ns (eco.tcl).
 export TOP_ECO_SETUP_MARGIN = 0.15
 export TOP_ECO_HOLD_MARGIN  = 0.05
 

@@ -13,7 +13,8 @@
 # routes only the nets of the cells that it changed.
 #   TOP_ECO_MODE  shift: hold at the slow and fast corners by delay lines,
 #                 and setup by sizes and pin swaps
-#                 func_a: slew, capacitance and fanout by buffers, and setup
+#                 func_a: pad output slew by a buffer at the pad, slew,
+#                 capacitance and fanout by buffers, and setup
 #                 at the slow corner by removing buffers, sizes and pin swaps
 # The flow's repair after global routing can string dozens of rebuffer
 # cells along one path and then give up on it (30 of them cost run s15
@@ -98,6 +99,61 @@ proc shift_hold_lines { margin } {
   utl::report "ECO: $added hold lines"
 }
 
+# An RX pad drives its RX line and, for the pads that double as lane scan
+# inputs, the scan line at the lane's pin across the spine. The flow keeps
+# the pad's net from repair while the lines are sized (shift_hold.tcl), so
+# nothing buffers it, and the pad's output, a weak driver, slewed past the
+# IO library's 1.2 ns limit in runs s13 and s14 (rx_data[15] 1.238 ns and
+# rx_data[6] 1.213 ns at slow). repair_design, which knows no parasitics
+# for a net once global routing is open, did not mend them. Each input pad
+# whose output slew is over the threshold (0.96 ns, the 1.2 ns limit less
+# the ECO's 20% slew margin) gets a buffer at its pin, which takes over
+# every load, so that the pad drives a short stub.
+proc pad_buffers { threshold } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set added 0
+  set pins [get_pins -quiet -hierarchical */p2c]
+  if { [llength $pins] == 0 } {
+    error "pad_buffers: no pad output pin p2c found"
+  }
+  foreach pin $pins {
+    set slew [expr { [get_property $pin slew_max] }]
+    if { $slew <= $threshold } {
+      continue
+    }
+    set out [sta::sta_to_db_pin $pin]
+    set net [$out getNet]
+    if { $net == "NULL" || [llength [loads_of $net]] == 0 } {
+      continue
+    }
+    set loads [loads_of $net]
+    set name eco_pad_buffer_[string map {. _} [[$out getInst] getName]]
+    if { [$block findInst $name] != "NULL" } {
+      error "pad_buffers: [get_full_name $pin] slews $slew ns behind its buffer $name"
+    }
+    incr added
+    set buffer [odb::dbInst_create $block $master $name]
+    set drive [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $drive
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $drive
+    set box [$out getBBox]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::report [format "ECO pad buffer %s at %s: slew %.3f ns, %d loads" $name [get_full_name $pin] $slew [llength $loads]]
+  }
+  utl::report "ECO: $added pad buffers"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -119,8 +175,23 @@ switch $mode {
   }
   func_a {
     utl::report "ECO $mode before: setup [worst max]"
+    pad_buffers 0.96
+    # Without an estimate the resizer takes new wires as free: on s14's chip
+    # it put a buf_1 at a lane pin to drive 1.75 mm (2.70 ns slew). The
+    # estimate read setup at least 0.22 ns better than extraction there, so
+    # repair starts again from the extracted parasitics; the nets that
+    # changed keep their estimates.
+    estimate_parasitics -placement
     repair_design -slew_margin 20 -cap_margin 20 -verbose
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap" -verbose
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner ${stem}_$corner.spef
+    }
+    utl::report "ECO $mode after repair_design: setup [worst max]"
+    # The resizer estimates the nets of each cell that it resizes, and on
+    # s14's chip it called the dealer's bus gate +0.212 ns where extraction
+    # of the rerouted chip then read -0.145 ns. The func_a round repairs to
+    # 0.5 ns, which six endpoints of that chip were under.
+    repair_timing -setup -setup_margin 0.5 -sequence "unbuffer,sizeup,swap" -verbose
   }
   default {
     error "eco.tcl: no round for mode $mode"
@@ -142,6 +213,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $touched {
+  if { [string match eco_pad_buffer_* [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    utl::report [format "ECO %s placed at %.2f %.2f um" [$inst getName] \
+      [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }]]
+  }
 }
 global_route -end_incremental
 utl::report "ECO $mode: [llength $touched] cells resized, swapped or added"
