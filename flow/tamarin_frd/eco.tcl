@@ -15,13 +15,14 @@
 #                 and setup by sizes and pin swaps
 #                 func_a: pad output slew by a buffer at the pad, slew,
 #                 capacitance and fanout by buffers, and setup
-#                 at the slow corner by removing buffers, sizes and pin swaps
-# The flow's repair after global routing can string dozens of rebuffer
+#                 at the slow corner by sizes and pin swaps
+# The flow's repair after global routing could string dozens of rebuffer
 # cells along one path and then give up on it (30 of them cost run s15
-# 0.9 ns into u_merge.held_data_q[5]). The resizer's own unbuffering takes
-# them out here: remove_buffers on the routed chip stopped with GRT-0703.
-# Once global routing is open, the resizer estimates every net's parasitics
-# again, so only each round's first figures are at extracted parasitics;
+# 0.9 ns into u_merge.held_data_q[5]); it no longer uses that move
+# (route_setup.tcl). Removing buffers on the routed chip, by remove_buffers
+# or the resizer's unbuffer move, stopped with GRT-0703.
+# The resizer estimates the parasitics of each net that it changes, so
+# only each round's first figures are at extracted parasitics;
 # the next round checks what the last one did.
 # The func_a round loads the slow corner alone, since with two corners in
 # one session the generated TX clocks take the fast corner's latency up to
@@ -190,8 +191,10 @@ switch $mode {
     # The resizer estimates the nets of each cell that it resizes, and on
     # s14's chip it called the dealer's bus gate +0.212 ns where extraction
     # of the rerouted chip then read -0.145 ns. The func_a round repairs to
-    # 0.5 ns, which six endpoints of that chip were under.
-    repair_timing -setup -setup_margin 0.5 -sequence "unbuffer,sizeup,swap" -verbose
+    # 0.5 ns, which six endpoints of that chip were under. The unbuffer move
+    # is left out: at that margin it stopped the round with GRT-0703, as
+    # remove_buffers did on s15's chip, and it had never removed a buffer.
+    repair_timing -setup -setup_margin 0.5 -sequence "sizeup,swap" -verbose
   }
   default {
     error "eco.tcl: no round for mode $mode"
