@@ -134,28 +134,31 @@ in STATUS[15:8] and has no other effect.
 6 IO supply and board loading
 =============================
 
-The supply pads are counted by edge below, from the pin list. All 29
-output drivers sit on the east and south edges, which carry the TX
-interface.
+The supply pads are counted by edge below, from the pin list of the
+present ring (6d5d95b). All 29 output drivers sit on the east and south
+edges, which carry the TX interface; the south edge's ninth driver is
+``spi_miso``.
 
 =====  ============  ===  ===  =====  =====  ================
 Edge   Drivers       VDD  VSS  IOVDD  IOVSS  Drivers per pair
 =====  ============  ===  ===  =====  =====  ================
-east   18            2    2    3      3      6.0
-south  11            0    1    1      1      11.0
-north  0             4    3    3      3      -
+east   20            0    0    4      4      5.0
+south  9             0    0    3      3      3.0
+north  0             6    6    0      0      -
 west   0             2    2    1      1      -
 =====  ============  ===  ===  =====  =====  ================
 
-The specification asks for one IO supply pair for every four 30 mA drivers
-at the TX edges, and the ring as built has one for every 7.25. The
-specification (section 9.1) estimates the ground bounce of the 27 TX data
-outputs switching together into 10 pF and proposes a ring with seven pairs
-at the TX edges. With that ring the bounce stays within its 0.4 V budget
-at the fast corner of the IO library only if the bond wire and lead of
-each IOVDD and IOVSS pad are 1.3 nH or less. A package of about 5 nH, as
-usual for a QFP, gives about 1.5 V at that corner. The package must be
-chosen with this in view.
+The specification asks for one IO supply pair for every four 30 mA
+drivers at the TX edges. The present ring has seven pairs at those edges
+for 28 TX drivers, one for every four, with five drivers a pair on the
+east edge. The specification (section 9.1) estimates the ground bounce of
+the 27 TX data outputs switching together into 10 pF: with this ring the
+worst IOVSS pad stays within its 0.4 V budget at the fast corner of the IO
+library only if the bond wire and lead of each IOVDD and IOVSS pad are
+1.3 nH or less. A package of about 5 nH, as usual for a QFP, gives about
+1.5 V at that corner. The package must be chosen with this in view, and
+the figure confirmed by a transistor-level simulation with the package's
+model, which has not been run.
 
 The board loads every output with 10 pF, which the constraints assume in
 all three modes. That load is above the Liberty limit of the 30 mA pad

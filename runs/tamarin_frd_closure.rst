@@ -316,3 +316,55 @@ u_dealer.u_gate_bus GATE setup  +0.54 ns          +0.45 ns
 ==============================  ================  ======================
 
 This change has not been through detailed routing or sign-off.
+
+9 ECO of the RX pads and the dealer's bus gate
+==============================================
+
+s14's top sign-off ended after this section's predecessor was written.
+Its drc passed, the kit's decks giving no marker on the filled chip
+(the only failing item was the stale pending row), and its mutants passed
+with five survivors that sign-off notes (doc/verification.rst lists them)::
+
+    FAIL  drc          3 of 4 items passed, 2300 s   (fail pending/*: nothing fails under the pending row)
+    PASS  mutants      2 of 2 items passed, 2656 s
+    SIGNOFF FAIL tamarin_frd (not signed off): 25 passed; failed: grid, drc, slack, electrical; open: record
+
+s16 (a564dd7: the flow's repair after global routing without the rebuffer
+move, on s15's lane) reached its ECO stage. Before any ECO round its
+routed chip read, at extracted parasitics::
+
+    ECO shift before: hold slow 0.251 ns, fast -0.059 ns, setup slow 0.301 ns, fast 4.684 ns
+    ECO func_a before: setup slow -0.069 ns
+
+so holding test_mode only at the test clock muxes (f9a0794) closed the
+shift rst_n paths in the flow (-0.725 ns in s14), while the dealer's bus
+gate was as short as in s14. Its func_a round then showed why the ECO had
+never closed that gate: repair_design, run with no parasitic estimate,
+took new wires as free and inserted 21 buffers that moved the gate from
+-0.069 to -0.405 ns before setup repair began. s16 was stopped there.
+
+Trial rounds on s14's routed chip (5_route.odb, in a scratch folder, with
+its own extraction) then led to the func_a round of 740a525:
+
+=========================================  ==============  ====================================
+Round                                      Gate, extracted  RX pad slew and other slew, extracted
+=========================================  ==============  ====================================
+s14 as signed off                          -0.069 ns        1.238 ns (rx_data[15]); none other
+pad buffers, repair_design without any     -0.145 ns        0.858 ns; buf_1 at a lane pin
+estimate, setup to 0.15 ns                                  driving 1.75 mm, 2.74 ns at wire4852
+pad buffers, repair_design at placement    -0.029 ns        0.775 ns; none
+estimates, extraction read again, setup
+to 0.5 ns by sizes and swaps
+a second such round on that result         +0.025 ns        0.775 ns; none
+=========================================  ==============  ====================================
+
+The resizer's estimate called the gate +0.212, +0.301 and +0.496 ns after
+those rounds: the nets of the cells that it resizes are estimated, and the
+gate's path runs through an o21ai_1 (the kit's only size) that drives
+0.07 pF of wire with a 1.09 ns slew. At the 0.5 ns margin the unbuffer
+move stopped the round with GRT-0703, as remove_buffers had on s15's chip,
+so the round now sizes and swaps only. The second trial round also allowed
+the resizer's buffer move, which inserted nothing (RSZ-0075 at every try).
+The ECO stage runs two func_a rounds, so these trials stand for s16c and
+s18 below. What limits the gate is the placement of the dealer's enable
+logic away from the RX FIFO's read pointer, which no ECO round changes.
