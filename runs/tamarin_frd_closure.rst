@@ -334,14 +334,14 @@ move, on s15's lane) reached its ECO stage. Before any ECO round its
 routed chip read, at extracted parasitics::
 
     ECO shift before: hold slow 0.251 ns, fast -0.059 ns, setup slow 0.301 ns, fast 4.684 ns
-    ECO func_a before: setup slow -0.069 ns
+    ECO func_a before: setup slow -0.405 ns   (u_dealer.u_gate_bus GATE)
 
 so holding test_mode only at the test clock muxes (f9a0794) closed the
 shift rst_n paths in the flow (-0.725 ns in s14), while the dealer's bus
-gate was as short as in s14. Its func_a round then showed why the ECO had
-never closed that gate: repair_design, run with no parasitic estimate,
-took new wires as free and inserted 21 buffers that moved the gate from
--0.069 to -0.405 ns before setup repair began. s16 was stopped there.
+gate came out 0.405 ns short, against +0.45 ns in the estimate at global
+routing. In its func_a round repair_design, run with no parasitic
+estimate, took new wires as free and inserted 21 buffers. s16 was stopped
+there, since the trials below had shown what those buffers do.
 
 Trial rounds on s14's routed chip (5_route.odb, in a scratch folder, with
 its own extraction) then led to the func_a round of 740a525:
