@@ -356,6 +356,9 @@ pad buffers, repair_design at placement    -0.029 ns        0.775 ns; none
 estimates, extraction read again, setup
 to 0.5 ns by sizes and swaps
 a second such round on that result         +0.025 ns        0.775 ns; none
+the second round instead with a buffer      +0.50 ns         0.775 ns; none
+beside each weak gate of slew over
+0.75 ns on a path under 0.5 ns
 =========================================  ==============  ====================================
 
 The resizer's estimate called the gate +0.212, +0.301 and +0.496 ns after
@@ -366,5 +369,9 @@ move stopped the round with GRT-0703, as remove_buffers had on s15's chip,
 so the round now sizes and swaps only. The second trial round also allowed
 the resizer's buffer move, which inserted nothing (RSZ-0075 at every try).
 The ECO stage runs two func_a rounds, so these trials stand for s16c and
-s18 below. What limits the gate is the placement of the dealer's enable
-logic away from the RX FIFO's read pointer, which no ECO round changes.
+s18 below. A buffer beside the o21ai_1, which takes over its 0.07 pF of wire, moved
+the whole func_a setup of that chip to +0.50 ns, the gate no longer the
+worst endpoint; the func_a round now places such buffers
+(slow_stage_buffers in eco.tcl) ahead of repair_design. The cause, the
+dealer's enable logic placed away from the RX FIFO's read pointer, is
+left in the flow.

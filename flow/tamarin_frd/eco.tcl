@@ -13,7 +13,8 @@
 # routes only the nets of the cells that it changed.
 #   TOP_ECO_MODE  shift: hold at the slow and fast corners by delay lines,
 #                 and setup by sizes and pin swaps
-#                 func_a: pad output slew by a buffer at the pad, slew,
+#                 func_a: pad output slew by a buffer at the pad, weak
+#                 gates on short paths by a buffer beside them, slew,
 #                 capacitance and fanout by buffers, and setup
 #                 at the slow corner by sizes and pin swaps
 # The flow's repair after global routing could string dozens of rebuffer
@@ -155,6 +156,60 @@ proc pad_buffers { threshold } {
   utl::report "ECO: $added pad buffers"
 }
 
+# A weak gate that drives a long wire on a path short of the margin gets a
+# buffer beside it, which takes over the wire. The dealer's bus gate was
+# held back by an o21ai_1 (the kit's only size, so sizing cannot help)
+# that drove 0.07 pF with a 1.09 ns slew at extracted parasitics, which
+# the resizer's estimate of the rerouted net did not see; the resizer's
+# buffer move inserted nothing there (RSZ-0075). Each driver pin of a
+# logic cell on such a path whose slew is over the threshold is buffered,
+# once per round.
+proc slow_stage_buffers { margin threshold } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if { $slew <= $threshold || [[$inst getMaster] getType] ne "CORE" } {
+        continue
+      }
+      dict set drivers [get_full_name $pin] [list $iterm $slew [get_property $path slack]]
+    }
+  }
+  set added 0
+  dict for {name entry} $drivers {
+    lassign $entry iterm slew slack
+    set net [$iterm getNet]
+    set loads [loads_of $net]
+    set inst [$iterm getInst]
+    set buffer_name eco_stage_buffer_[string map {. _ / _} $name]
+    if { [llength $loads] == 0 || [$block findInst $buffer_name] != "NULL" } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set drive [odb::dbNet_create $block ${buffer_name}_net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $drive
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $drive
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+    utl::report [format "ECO stage buffer after %s (%s): slew %.3f ns on a path of slack %.3f ns, %d loads" \
+      $name [[$inst getMaster] getName] $slew $slack [llength $loads]]
+  }
+  utl::report "ECO: $added stage buffers"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -177,6 +232,7 @@ switch $mode {
   func_a {
     utl::report "ECO $mode before: setup [worst max]"
     pad_buffers 0.96
+    slow_stage_buffers 0.5 0.75
     # Without an estimate the resizer takes new wires as free: on s14's chip
     # it put a buf_1 at a lane pin to drive 1.75 mm (2.70 ns slew). The
     # estimate read setup at least 0.22 ns better than extraction there, so
@@ -218,7 +274,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach inst $touched {
-  if { [string match eco_pad_buffer_* [$inst getName]] } {
+  if { [string match eco_pad_buffer_* [$inst getName]] || [string match eco_stage_buffer_* [$inst getName]] } {
     lassign [$inst getLocation] x y
     utl::report [format "ECO %s placed at %.2f %.2f um" [$inst getName] \
       [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }]]
