@@ -232,13 +232,17 @@ with the test or run that covers each, in the same way.
        Held at their ports, they left the scan enables unbuffered (s10)
        and the rst_n paths through the reset bypasses untimed (s9, s13).
      - Runs s9 and s10: tree-stage repair 88 s to 12 s; s13: slew
-       misses from 1,540 pins to 2. The test_mode change has been
-       through global routing and the ECO (s15), not yet a sign-off.
+       misses from 1,540 pins to 2. With the test_mode change, s16's
+       routed chip met shift setup by +0.301 ns before any ECO round
+       (s14: -0.725 ns); its sign-off is that of s16c and s18.
    * - Last misses on the routed chip
      - ECO stage (flow/tamarin_frd/eco.tcl): rounds at extracted
        parasitics, one mode each, taking turns.
      - Trial on s10's chip and runs s13 to s15
-       (runs/tamarin_frd_closure.rst, section 7).
+       (runs/tamarin_frd_closure.rst, section 7); buffers at slewing RX
+       pads and beside weak gates on short paths, tried on s14's chip
+       (section 9): dealer's bus gate -0.069 to +0.50 ns, RX pad slew
+       1.238 to 0.775 ns at extracted parasitics.
    * - Own scripts reading other views than sign-off
      - flow/common/views.tcl gives sign-off's Liberty views to flat
        timing, the clock report, the clock mux check, the reports and
@@ -248,8 +252,8 @@ with the test or run that covers each, in the same way.
    * - IO supply pairs at the TX edges
      - Ring with one pair for every four TX drivers; bond inductance of
        at most 1.3 nH per IO supply pad (specification, section 9).
-     - make pinlist on a floorplan with the new ring; no sign-off of the
-       new ring yet.
+     - make pinlist on the new ring (run s10); the top's sign-off of run
+       s14, on that ring, passes drc, lvs and the antenna check.
    * - Only 16 channels compared exactly
      - Backdoor image through the testbench's own SRAM models; the
        workload run compares all 512 channels.
