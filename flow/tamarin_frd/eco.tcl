@@ -88,9 +88,14 @@ proc shift_hold_lines { margin } {
     }
   }
   set added 0
+  set serial 0
   dict for {name entry} $need {
     lassign $entry cells iterm
-    set line eco_hold_[incr added]
+    # Names stay unique over the rounds: a later round's first line would
+    # otherwise meet the first round's cells (s16c's third round stopped)
+    while { [$block findInst eco_hold_[incr serial]_0] != "NULL" } {}
+    set line eco_hold_$serial
+    incr added
     delay_line [$iterm getNet] [list $iterm] $cells $line
     for { set stage 0 } { $stage < $cells } { incr stage } {
       [$block findInst ${line}_$stage] setDoNotTouch 0
@@ -180,7 +185,10 @@ proc slow_stage_buffers { margin threshold } {
       if { $slew <= $threshold || [[$inst getMaster] getType] ne "CORE" } {
         continue
       }
-      dict set drivers [get_full_name $pin] [list $iterm $slew [get_property $path slack]]
+      # Paths come worst first, so a driver keeps its worst path's slack
+      if { ![dict exists $drivers [get_full_name $pin]] } {
+        dict set drivers [get_full_name $pin] [list $iterm $slew [get_property $path slack]]
+      }
     }
   }
   set added 0
