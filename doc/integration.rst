@@ -176,8 +176,8 @@ the reset synchronizers pass ``rst_n`` straight through, the CTRL reset
 bits reach no reset pin, and the SPI bit logic ignores ``spi_cs_n``.
 ``scan_en`` at 1 shifts, and at 0 the scan registers take their functional
 inputs. Both pins are 0 in operation. The 20 chains are listed below with
-their lengths in the scan shift simulation of the final netlists of the
-rebuild at 1af7311 (make sim-scan-chip).
+their lengths in the scan shift simulation of the final netlists of run
+s14 (make sim-scan-chip in make signoff at e780e89).
 
 ==========  ===================  ====================  ===========
 Chains      Scan in              Scan out              Length
@@ -199,58 +199,64 @@ of the hand-off.
 
 ``make handoff`` writes the views below from the final databases of both
 levels and from sign-off's netlists and parasitics into build/handoff/.
-Each view is read back in the tool that uses it. The results are taken
-from the release run and are not yet filled in.
+Each view is read back in the tool that uses it (make handoff-check). The
+results below are those of s14's build (make signoff at e780e89, views
+written at 6e9a63b); the release run's are to replace them. The chip's
+Liberty is held to its netlist's port slack within 0.05 ns, the lane's to
+the chip's paths through the lane pins within 0.2 ns, since the chip's
+sign-off read lane views whose pin capacitance is about 9% lower than the
+lane's own extraction.
 
-=======================  =========================  ================================  =================
-View                     Files                      Checked against                   Result
-=======================  =========================  ================================  =================
-GDS of the filled chip   gds/tamarin_frd.gds,       the GDS that sign-off's DRC and   to be filled from
-and of the lane          gds/frd_lane.gds           LVS read, and the die outline in  the release run
-                                                    KLayout
-LEF of the chip and the  lef/tamarin_frd.lef,       the outline and pin positions of  to be filled from
-lane                     lef/frd_lane.lef           the final DEF, and this pin list  the release run
-Liberty of the chip and  lib/LEVEL_MODE_CORNER.lib  the port timing of the level's    to be filled from
-the lane, slow, typical                             netlist with its parasitics and   the release run
-and fast, for each mode                             the mode's constraints, in sta
-Verilog netlists,        verilog/LEVEL.v,           sign-off's slack at every         to be filled from
-without and with supply  verilog/LEVEL.pg.v         endpoint, read in sta with the    the release run
-pins                                                SPEF and constraints
-SPEF of both levels at   spef/LEVEL_CORNER.spef     sign-off's slack at every         to be filled from
-each corner                                         endpoint, read in sta with the    the release run
-                                                    netlist and constraints
-SDC of the three modes   sdc/LEVEL_MODE.sdc         the signed-off mode files in      to be filled from
-for both levels                                     sdc/                              the release run
-Manifest                 MANIFEST.csv               every file present and not        to be filled from
-                                                    empty, with its generator, run,   the release run
-                                                    commit and size
-=======================  =========================  ================================  =================
+=======================  =========================  ====================================  ===========================
+View                     Files                      Checked against                       Result on s14's build
+=======================  =========================  ====================================  ===========================
+GDS of the filled chip   gds/tamarin_frd.gds,       the files that sign-off read; in      pass: equal; one top cell;
+and of the lane          gds/frd_lane.gds           KLayout, the top cell, the outline    outline = die area; 68 and
+                                                    and the pin names                     214 pins = netlist ports
+LEF of the chip and the  lef/tamarin_frd.lef,       the macro name, the outline and the   pass: outlines 2737 x 2931
+lane                     lef/frd_lane.lef           pin names against the netlist         and 953.28 x 956.34 um
+Liberty of the chip and  lib/LEVEL_MODE_CORNER.lib  in sta, the port slacks of the        pass: chip within 0.038 ns
+the lane, slow, typical                             level's netlist with its parasitics   (limit 0.05), lane within
+and fast, for each mode                             and the mode's constraints            0.172 ns (limit 0.2)
+Verilog netlists,        verilog/LEVEL.v,           sign-off's layout netlists; in sta    pass: equal; 5,974 lane and
+without and with supply  verilog/LEVEL.pg.v         with the SPEF and constraints,        about 7,100 top paths off
+pins                                                sign-off's slack on every path        the lane pins, 0.000 ns off
+SPEF of both levels at   spef/LEVEL_CORNER.spef     sign-off's extraction (copies), read  pass, as above
+each corner                                         with the netlists as above
+SDC of the three modes   sdc/LEVEL_MODE.sdc         the signed-off mode files in sdc/     pass: equal
+for both levels
+Manifest                 MANIFEST.csv               every file present and not empty,     pass: 38 of 38 files
+                                                    with its generator, run, commit and
+                                                    size
+=======================  =========================  ====================================  ===========================
+
+make handoff-check-negative sees the check fail on a chip LEF with a
+wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 
 9 Open items
 ============
 
-The design is not signed off. The lane passes every sign-off check on its
-own, and the chip top does not. The open items of the pending list and the
-README at 68c09f6 are listed below with their figures, together with the
-IO supply item of section 6.
+The design is not yet signed off; the README's status names the run that
+decides it. The items still open when these notes were written are
+listed below with their figures.
 
 ===================================  ========================================  ====================
 Item                                 Figure                                    Run
 ===================================  ========================================  ====================
-Shift-mode hold at the RX FIFO       -2.468 ns, 71 endpoints from              run B of d191b17
-entries                              ``rx_frame`` and ``rx_ramp``
-Plan A setup at the RX FIFO entries  -0.292 ns, 51 endpoints, with longer RX   run B of d191b17
-                                     delay lines that were changed since
-                                     without sign-off
-Gate simulation of the final top     8 of 16 runs pass, and the final-netlist  rebuild of 1af7311
-netlist                              runs fail at the first core clock edge.
-                                     The fix is committed in 54b31a7, and the
-                                     rebuild has not been run
-DRC of the top                       559 faults in 8 rules, metal density      rebuild of 1af7311
-                                     over the lanes and TopMetal shapes off
-                                     the 5 nm grid at the pads
-Sign-off record of the top           waits for a passing top                   none
-IO supply pairs at the TX edges      one pair for 7.25 drivers against one     pin list, rebuild of
-                                     for four, package inductance not yet set  1af7311
-Testbench width                      16 of 512 channels compared exactly       verification notes
+Sign-off of the top from an empty    s16c's top sign-off passes slack (63 of   s16c, s18
+build folder                         63) and electrical (28 of 28); its LVS
+                                     could not take the lane as clean, since
+                                     its lane sign-off was copied from another
+                                     build; s18 rebuilds both levels
+Sign-off record of the top           runs/signoff.csv has no top row; it is    s18
+                                     written by ``signoff run --record`` on
+                                     the passing run
+IO supply pads at the TX edges       one pair for four drivers; bond wire and  specification 9.1
+                                     lead of each IO supply pad at most
+                                     1.3 nH; no package chosen and no
+                                     transistor-level simulation run
+Surviving mutants                    five survivors at the top noted by        s14
+                                     sign-off; the eight of the earlier list
+                                     are shown not to reach the pins by make
+                                     survivors (doc/verification.rst)
 ===================================  ========================================  ====================

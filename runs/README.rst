@@ -34,6 +34,8 @@ tamarin_frd s9      7f97c86   signoff    -0.695    n/a       n/a        0       
 tamarin_frd s10     4769a92*  signoff    -0.104    -0.104    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
 tamarin_frd s13     3d589c4*  signoff    -0.069    -0.069    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
 frd_lane s14        e780e89   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
+tamarin_frd s14     e780e89   signoff    -0.069    -0.069    +0.197     0         0       8,022,147   tamarin_frd_closure.rst
+tamarin_frd s16c    f0181f7*  signoff    +0.353    0         +0.042     0         n/a     8,022,147   tamarin_frd_closure.rst
 ==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -52,4 +54,6 @@ rows of s9 to s13 give the worst func_a setup; their hold and DRC columns
 are n/a because those sign-offs were stopped or had not ended when the
 record was written (s9 and s10 at the end of a session, s13's drc after
 three hours). s14's lane row is from ``make signoff`` on an empty build
-folder.
+folder. s16c's top is s16's routed chip through f0181f7's ECO stage, on a
+lane and lane sign-off copied from another build; its DRC had not ended
+when the row was written.

@@ -375,3 +375,67 @@ worst endpoint; the func_a round now places such buffers
 (slow_stage_buffers in eco.tcl) ahead of repair_design. The cause, the
 dealer's enable logic placed away from the RX FIFO's read pointer, is
 left in the flow.
+
+10 Run s16c: the top's sign-off with the new func_a round
+=========================================================
+
+s16c took the top from synthesis with the flow of df147ea (the same as
+f0181f7 up to detailed routing) on the lane of s9, copied with its
+sign-off from s16's build folder, and then ran the ECO stage's rounds:
+rounds 1 and 2 at 2d95dbe, and rounds 3 to 5 at f0181f7 on the database
+after round 2, since round 3 had stopped at 2d95dbe on a hold line whose
+name the first round had taken (fixed at f0181f7; the two commits'
+rounds 1 and 2 do the same). Each round's first figures, at extracted
+parasitics::
+
+    round 1 shift   before: hold slow 0.251 ns, fast -0.059 ns, setup slow 0.301 ns   5 hold lines
+    round 2 func_a  before: setup slow -0.405 ns        6 pad buffers, 4 stage buffers, 158 cells
+    round 3 shift   before: hold slow 0.145 ns, fast 0.032 ns, setup slow 0.275 ns    12 hold lines
+    round 4 func_a  before: setup slow 0.292 ns         1 stage buffer, 5 cells
+    round 5 shift   before: hold slow 0.296 ns, fast 0.036 ns, setup slow 0.276 ns    5 hold lines
+
+After round 2 no pin broke a slew limit at extracted parasitics, and the
+worst RX pad output slewed 0.814 ns (a session of the probe's on the
+database after round 2).
+
+The top's sign-off of the finished chip (``make signoff-top``)::
+
+    PASS  size, structure, equiv, design, crossings, routing, antenna, placement, parasitics
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  corners, grid, macros, constrained, clocks, sdc, exceptions, power, bench, ir, coverage
+    ERROR lvs          24 of 25 items passed
+          error inside/frd_lane: nothing shows that this macro is clean: give its SPICE as netlist,
+          or give its gds and sign that off first
+
+and a run of ``--only gatesim,rtl,mutants`` on the same build::
+
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      16 of 16 items passed
+
+The LVS error comes from the copied lane: the lane's fill stage ran again
+in s16c's build, and the GDS that the copied lane sign-off had read
+(sha256 6d784a6...) is not the build's (d4615a4...). drc and mutants had
+not ended when this was written. The worst slack of each mode, from sta
+sessions of flow/reports/timing.tcl on sign-off's netlist and
+parasitics:
+
+======  ======  ==================  ==================  ================  ==============
+Mode    Corner  Setup (ns)          Hold (ns)           s14 setup (ns)    s14 hold (ns)
+======  ======  ==================  ==================  ================  ==============
+func_a  slow    +0.353 (clk_a)      +0.321 (rx_clk)     -0.069            +0.260
+func_a  fast    +1.807 (tx_clk)     +0.042 (asynch.)    +1.926            +0.197
+func_b  slow    +0.831 (path del.)  +0.439 (asynch.)    +0.277            +0.561
+func_b  fast    +3.071 (clk_a)      +0.042 (asynch.)    +3.058            +0.197
+shift   slow    +0.276 (path del.)  +0.297 (clk_a)      -0.725            +0.425
+shift   fast    +4.676 (path del.)  +0.058 (clk_a)      +4.321            +0.073
+======  ======  ==================  ==================  ================  ==============
+
+By class, against s14's top sign-off: setup func_a from -0.069 to +0.353
+ns, shift rst_n recovery from -0.725 ns (82 endpoints) to passing, shift
+setup from -0.117 to +0.276 ns, fanout from one pin over to none, RX pad
+slew from 1.238 ns to within the limit; hold at fast fell from +0.197 to
++0.042 ns in the functional modes (asynchronous removal checks) and from
++0.073 to +0.058 ns in shift, still above 0. The func_a rounds do not
+check hold, and the shift rounds check shift hold only, so a functional
+hold figure is first seen at sign-off.
