@@ -260,8 +260,12 @@ signoff: lane
 signoff-lane:
 	signoff run signoff/frd_lane.toml -j $(SIGNOFF_J) --out $(LANE_SO)
 
+# The top's sign-off records its figures in runs/signoff.csv, which holds no
+# row of the top yet; commit the row of a passing run. TOP_RECORD= leaves the
+# file as it is.
+TOP_RECORD ?= --record
 signoff-top:
-	signoff run signoff/tamarin_frd.toml -j $(SIGNOFF_J) --out $(TOP_SO)
+	signoff run signoff/tamarin_frd.toml $(TOP_RECORD) -j $(SIGNOFF_J) --out $(TOP_SO)
 
 # The project's own checks of the final levels, each run to its end
 own-checks:
