@@ -215,12 +215,13 @@ with the test or run that covers each, in the same way.
        filled GDS, chip density deck 0 markers on a scratch merge,
        0 of 28,930 strap boxes off the grid. In s13's top sign-off the
        density, wells and three further decks gave 0 markers; the rest
-       had not ended.
+       had not ended. The top's drc passes whole in s14 and s20.
    * - Gate simulation of the final top netlist
      - SRAM wrapper assertion waits for reset; bench judges TX after
        ``rst_n``.
      - Sign-off gatesim at both levels on the rebuild's netlists (16 of
-       16), and on s14's synthesized and final top netlists (16 of 16).
+       16), and on s14's and s20's synthesized and final top netlists
+       (16 of 16).
    * - Assertions firing from random starts in frd_merge, frd_dealer and
        frd_flux_framer
      - Each check skips cycles in reset; no design fault was found.
@@ -234,7 +235,7 @@ with the test or run that covers each, in the same way.
      - Runs s9 and s10: tree-stage repair 88 s to 12 s; s13: slew
        misses from 1,540 pins to 2. With the test_mode change, s16's
        routed chip met shift setup by +0.301 ns before any ECO round
-       (s14: -0.725 ns); its sign-off is that of s16c and s18.
+       (s14: -0.725 ns); s20 signs it off at +0.276 ns.
    * - Last misses on the routed chip
      - ECO stage (flow/tamarin_frd/eco.tcl): rounds at extracted
        parasitics, one mode each, taking turns.
@@ -242,7 +243,17 @@ with the test or run that covers each, in the same way.
        (runs/tamarin_frd_closure.rst, section 7); buffers at slewing RX
        pads and beside weak gates on short paths, tried on s14's chip
        (section 9): dealer's bus gate -0.069 to +0.50 ns, RX pad slew
-       1.238 to 0.775 ns at extracted parasitics.
+       1.238 to 0.775 ns at extracted parasitics. Run s20 (``make
+       signoff`` from an empty build at a707073, section 11): SIGNOFF
+       PASS at both levels, func_a setup +0.353 ns, shift setup +0.276 ns,
+       hold +0.042 ns at fast, DRC and LVS clean.
+   * - Shift-mode rst_n bound seen flat (found in s20)
+     - Not fixed. The lane's view credits the lane's clock insertion to
+       the rst_n recovery arc, while the bound ignores clock latency; the
+       top's part of the path runs through weak reset bypass gates.
+     - make flat-timing on s20's databases: -0.299 ns at slow on 100
+       lane scheduler reset pins (the check's only miss); listed as
+       open in the README and the integration notes.
    * - Own scripts reading other views than sign-off
      - flow/common/views.tcl gives sign-off's Liberty views to flat
        timing, the clock report, the clock mux check, the reports and
@@ -252,8 +263,9 @@ with the test or run that covers each, in the same way.
    * - IO supply pairs at the TX edges
      - Ring with one pair for every four TX drivers; bond inductance of
        at most 1.3 nH per IO supply pad (specification, section 9).
-     - make pinlist on the new ring (run s10); the top's sign-off of run
-       s14, on that ring, passes drc, lvs and the antenna check.
+     - make pinlist on the new ring (runs s10 and s20); the top's
+       sign-offs of runs s14 and s20, on that ring, pass drc, lvs and the
+       antenna check.
    * - Only 16 channels compared exactly
      - Backdoor image through the testbench's own SRAM models; the
        workload run compares all 512 channels.

@@ -177,13 +177,13 @@ bits reach no reset pin, and the SPI bit logic ignores ``spi_cs_n``.
 ``scan_en`` at 1 shifts, and at 0 the scan registers take their functional
 inputs. Both pins are 0 in operation. The 20 chains are listed below with
 their lengths in the scan shift simulation of the final netlists of run
-s14 (make sim-scan-chip in make signoff at e780e89).
+s20 (make sim-scan-chip in make signoff at a707073).
 
 ==========  ===================  ====================  ===========
 Chains      Scan in              Scan out              Length
 ==========  ===================  ====================  ===========
 0 to 15     ``rx_data[15:0]``    ``tx_tone[15:0]``     327 to 330
-16 to 19    ``rx_data[19:16]``   ``tx_tone[19:16]``    364 to 372
+16 to 19    ``rx_data[19:16]``   ``tx_tone[19:16]``    364 to 373
 ==========  ===================  ====================  ===========
 
 Chain k runs from ``rx_data[k]`` to ``tx_tone[k]``. Chains 0 to 15 pass
@@ -200,26 +200,27 @@ of the hand-off.
 ``make handoff`` writes the views below from the final databases of both
 levels and from sign-off's netlists and parasitics into build/handoff/.
 Each view is read back in the tool that uses it (make handoff-check). The
-results below are those of s14's build (make signoff at e780e89, views
-written at 6e9a63b); the release run's are to replace them. The chip's
+results below are those of the release run s20 (make signoff at a707073
+from an empty build folder, views written and read back at a707073;
+runs/tamarin_frd_handoff.rst). The chip's
 Liberty is held to its netlist's port slack within 0.05 ns, the lane's to
 the chip's paths through the lane pins within 0.2 ns, since the chip's
 sign-off read lane views whose pin capacitance is about 9% lower than the
 lane's own extraction.
 
 =======================  =========================  ====================================  ===========================
-View                     Files                      Checked against                       Result on s14's build
+View                     Files                      Checked against                       Result on s20's build
 =======================  =========================  ====================================  ===========================
 GDS of the filled chip   gds/tamarin_frd.gds,       the files that sign-off read; in      pass: equal; one top cell;
 and of the lane          gds/frd_lane.gds           KLayout, the top cell, the outline    outline = die area; 68 and
                                                     and the pin names                     214 pins = netlist ports
 LEF of the chip and the  lef/tamarin_frd.lef,       the macro name, the outline and the   pass: outlines 2737 x 2931
 lane                     lef/frd_lane.lef           pin names against the netlist         and 953.28 x 956.34 um
-Liberty of the chip and  lib/LEVEL_MODE_CORNER.lib  in sta, the port slacks of the        pass: chip within 0.038 ns
+Liberty of the chip and  lib/LEVEL_MODE_CORNER.lib  in sta, the port slacks of the        pass: chip within 0.035 ns
 the lane, slow, typical                             level's netlist with its parasitics   (limit 0.05), lane within
-and fast, for each mode                             and the mode's constraints            0.172 ns (limit 0.2)
+and fast, for each mode                             and the mode's constraints            0.173 ns (limit 0.2)
 Verilog netlists,        verilog/LEVEL.v,           sign-off's layout netlists; in sta    pass: equal; 5,974 lane and
-without and with supply  verilog/LEVEL.pg.v         with the SPEF and constraints,        about 7,100 top paths off
+without and with supply  verilog/LEVEL.pg.v         with the SPEF and constraints,        about 7,150 top paths off
 pins                                                sign-off's slack on every path        the lane pins, 0.000 ns off
 SPEF of both levels at   spef/LEVEL_CORNER.spef     sign-off's extraction (copies), read  pass, as above
 each corner                                         with the netlists as above
@@ -236,27 +237,28 @@ wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 9 Open items
 ============
 
-The design is not yet signed off; the README's status names the run that
-decides it. The items still open when these notes were written are
-listed below with their figures.
+Both levels are signed off (SIGNOFF PASS in the release run s20), and the
+pending list is empty. The items still open are listed below with their
+figures.
 
 ===================================  ========================================  ====================
 Item                                 Figure                                    Run
 ===================================  ========================================  ====================
-Sign-off of the top from an empty    s16c's top sign-off passes slack (63 of   s16c, s18
-build folder                         63) and electrical (28 of 28); its LVS
-                                     could not take the lane as clean, since
-                                     its lane sign-off was copied from another
-                                     build; s18 rebuilds both levels
-Sign-off record of the top           runs/signoff.csv has no top row; it is    s18
-                                     written by ``signoff run --record`` on
-                                     the passing run
+Shift-mode rst_n bound, flat         -0.299 ns at slow on 100 reset pins of    s20, make flat-timing
+                                     the lane schedulers (set_max_delay
+                                     7.142 ns from rst_n); sign-off, through
+                                     the lane's view, reads +0.276 ns. It
+                                     matters only in test mode, where rst_n
+                                     drives every reset pin directly
 IO supply pads at the TX edges       one pair for four drivers; bond wire and  specification 9.1
                                      lead of each IO supply pad at most
                                      1.3 nH; no package chosen and no
                                      transistor-level simulation run
-Surviving mutants                    five survivors at the top noted by        s14
-                                     sign-off; the eight of the earlier list
-                                     are shown not to reach the pins by make
-                                     survivors (doc/verification.rst)
+Surviving mutants                    sign-off's mutant check passes with four  s20
+                                     survivors at the top (15, 24, 99, 107)
+                                     and four at the lane (0, 10, 93, 111),
+                                     each answered in doc/verification.rst,
+                                     section 2, and shown not to reach the
+                                     pins by make survivors where the bench
+                                     cannot catch it
 ===================================  ========================================  ====================

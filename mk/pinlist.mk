@@ -4,7 +4,7 @@
 
 PINLIST_OUT ?= $(BUILD)/pinlist
 PINLIST_DEF ?= $(TOP_RESULTS)/6_final.def
-PINLIST_RUN ?= run s10 of 4769a92 (ring of 6d5d95b)
+PINLIST_RUN ?= run s20 of a707073
 PINLIST      = python3 flow/pinlist/pinlist.py --sdc-dir sdc --doc-dir doc --run "$(PINLIST_RUN)"
 
 .PHONY: pinlist pinlist-negative

@@ -13,30 +13,32 @@ whole ``signoff`` runs on the routed level (worst setup of func_a, worst
 hold of the functional modes at the fast corner, DRC faults of the kit's
 deck).
 
-==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
-Run                 Commit    Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Area (um2)  Record
-==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
-frd_lane first RTL  bd322e4   global pl  -3.42     -332.2    n/a        n/a       n/a     506,620     frd_lane_timing.rst
-frd_lane            9f2b892   global pl  -0.016    -0.016    n/a        0         n/a     523,160     frd_lane_place.rst
-frd_lane            9f2b892   detail pl  -0.115    -0.211    n/a        0         n/a     523,160     frd_lane_place.rst
-tamarin_frd         9f2b892   global pl  -0.207    -3.694    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
-tamarin_frd         9f2b892   detail pl  -0.562    -4.879    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
-frd_lane routed     5c8ac97*  signoff    -0.122    -0.215    +0.037     0         0       911,660     frd_lane_signoff.rst
-frd_lane reroute    5c8ac97*  signoff    -0.0015   -0.0015   +0.080     0         18,386  911,660     frd_lane_signoff.rst
-frd_lane final      f09d1c5*  signoff    +0.048    0         +0.077     0         0       911,660     frd_lane_signoff.rst
-tamarin_frd r4      c851f3e*  signoff    -0.448    -0.786    -0.029     0         n/a     8,022,147   tamarin_frd_route.rst
-tamarin_frd whole   c851f3e*  signoff    +0.176    0         +0.005     0         n/a     8,022,147   tamarin_frd_clock.rst
-frd_lane rebuild    9fa24a8   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_signoff.rst
-tamarin_frd rebuild 1af7311   signoff    +0.113    0         +0.049     0         559     8,022,147   tamarin_frd_signoff.rst
-tamarin_frd run B   d191b17   signoff    -0.292    -5.782    +0.032     0         n/a     8,022,147   tamarin_frd_signoff.rst
-frd_lane s9/s10     4769a92   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
-tamarin_frd s9      7f97c86   signoff    -0.695    n/a       n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
-tamarin_frd s10     4769a92*  signoff    -0.104    -0.104    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
-tamarin_frd s13     3d589c4*  signoff    -0.069    -0.069    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
-frd_lane s14        e780e89   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
-tamarin_frd s14     e780e89   signoff    -0.069    -0.069    +0.197     0         0       8,022,147   tamarin_frd_closure.rst
-tamarin_frd s16c    f0181f7*  signoff    +0.353    0         +0.042     0         n/a     8,022,147   tamarin_frd_closure.rst
-==================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
+===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
+Run                  Commit    Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Area (um2)  Record
+===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
+frd_lane first RTL   bd322e4   global pl  -3.42     -332.2    n/a        n/a       n/a     506,620     frd_lane_timing.rst
+frd_lane             9f2b892   global pl  -0.016    -0.016    n/a        0         n/a     523,160     frd_lane_place.rst
+frd_lane             9f2b892   detail pl  -0.115    -0.211    n/a        0         n/a     523,160     frd_lane_place.rst
+tamarin_frd          9f2b892   global pl  -0.207    -3.694    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
+tamarin_frd          9f2b892   detail pl  -0.562    -4.879    n/a        n/a       n/a     3,786,419   tamarin_frd_place.rst
+frd_lane routed      5c8ac97*  signoff    -0.122    -0.215    +0.037     0         0       911,660     frd_lane_signoff.rst
+frd_lane reroute     5c8ac97*  signoff    -0.0015   -0.0015   +0.080     0         18,386  911,660     frd_lane_signoff.rst
+frd_lane final       f09d1c5*  signoff    +0.048    0         +0.077     0         0       911,660     frd_lane_signoff.rst
+tamarin_frd r4       c851f3e*  signoff    -0.448    -0.786    -0.029     0         n/a     8,022,147   tamarin_frd_route.rst
+tamarin_frd whole    c851f3e*  signoff    +0.176    0         +0.005     0         n/a     8,022,147   tamarin_frd_clock.rst
+frd_lane rebuild     9fa24a8   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_signoff.rst
+tamarin_frd rebuild  1af7311   signoff    +0.113    0         +0.049     0         559     8,022,147   tamarin_frd_signoff.rst
+tamarin_frd run B    d191b17   signoff    -0.292    -5.782    +0.032     0         n/a     8,022,147   tamarin_frd_signoff.rst
+frd_lane s9/s10      4769a92   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
+tamarin_frd s9       7f97c86   signoff    -0.695    n/a       n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
+tamarin_frd s10      4769a92*  signoff    -0.104    -0.104    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
+tamarin_frd s13      3d589c4*  signoff    -0.069    -0.069    n/a        0         n/a     8,022,147   tamarin_frd_closure.rst
+frd_lane s14         e780e89   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
+tamarin_frd s14      e780e89   signoff    -0.069    -0.069    +0.197     0         0       8,022,147   tamarin_frd_closure.rst
+tamarin_frd s16c     f0181f7*  signoff    +0.353    0         +0.042     0         n/a     8,022,147   tamarin_frd_closure.rst
+frd_lane s20         a707073   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
+tamarin_frd s20      a707073   signoff    +0.353    0         +0.042     0         0       8,022,147   tamarin_frd_closure.rst
+===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
 outside the flow; the floorplan variants that led to the SRAM column's
@@ -56,4 +58,7 @@ record was written (s9 and s10 at the end of a session, s13's drc after
 three hours). s14's lane row is from ``make signoff`` on an empty build
 folder. s16c's top is s16's routed chip through f0181f7's ECO stage, on a
 lane and lane sign-off copied from another build; its DRC had not ended
-when the row was written.
+when the row was written. s20 is ``make signoff``
+from an empty build folder on a clean clone of a707073: SIGNOFF PASS at
+both levels; its flat timing misses shift at slow by 0.299 ns (closure
+record, section 11).

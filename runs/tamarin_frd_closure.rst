@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ====================================
-tamarin_frd closure: runs s9 to s15
+tamarin_frd closure: runs s9 to s20
 ====================================
 
 1 Runs
@@ -307,13 +307,13 @@ global routing again in a scratch folder with the rebuffer move left out of
 the setup repair (SETUP_MOVE_SEQUENCE set in route_setup.tcl), and both
 results were read at the slow corner alone on their global routes:
 
-==============================  ================  ======================
-Figure at global routing        s15               without rebuffer move
-==============================  ================  ======================
-Buffers inserted by setup repair 75 (70 rebuffer)  8 (split loads)
-u_merge.held_data_q[5] setup    -1.06 ns          +2.51 ns
-u_dealer.u_gate_bus GATE setup  +0.54 ns          +0.45 ns
-==============================  ================  ======================
+================================  ================  ======================
+Figure at global routing          s15               without rebuffer move
+================================  ================  ======================
+Buffers inserted by setup repair  75 (70 rebuffer)  8 (split loads)
+u_merge.held_data_q[5] setup      -1.06 ns          +2.51 ns
+u_dealer.u_gate_bus GATE setup    +0.54 ns          +0.45 ns
+================================  ================  ======================
 
 This change has not been through detailed routing or sign-off.
 
@@ -346,9 +346,9 @@ there, since the trials below had shown what those buffers do.
 Trial rounds on s14's routed chip (5_route.odb, in a scratch folder, with
 its own extraction) then led to the func_a round of 740a525:
 
-=========================================  ==============  ====================================
+=========================================  ===============  =====================================
 Round                                      Gate, extracted  RX pad slew and other slew, extracted
-=========================================  ==============  ====================================
+=========================================  ===============  =====================================
 s14 as signed off                          -0.069 ns        1.238 ns (rx_data[15]); none other
 pad buffers, repair_design without any     -0.145 ns        0.858 ns; buf_1 at a lane pin
 estimate, setup to 0.15 ns                                  driving 1.75 mm, 2.74 ns at wire4852
@@ -356,10 +356,10 @@ pad buffers, repair_design at placement    -0.029 ns        0.775 ns; none
 estimates, extraction read again, setup
 to 0.5 ns by sizes and swaps
 a second such round on that result         +0.025 ns        0.775 ns; none
-the second round instead with a buffer      +0.50 ns         0.775 ns; none
+the second round instead with a buffer     +0.50 ns         0.775 ns; none
 beside each weak gate of slew over
 0.75 ns on a path under 0.5 ns
-=========================================  ==============  ====================================
+=========================================  ===============  =====================================
 
 The resizer's estimate called the gate +0.212, +0.301 and +0.496 ns after
 those rounds: the nets of the cells that it resizes are estimated, and the
@@ -439,3 +439,125 @@ slew from 1.238 ns to within the limit; hold at fast fell from +0.197 to
 +0.073 to +0.058 ns in shift, still above 0. The func_a rounds do not
 check hold, and the shift rounds check shift hold only, so a functional
 hold figure is first seen at sign-off.
+
+11 Run s20: make signoff from an empty build folder
+===================================================
+
+s20 is ``make signoff`` on a clean clone of a707073 with an empty build
+folder, at four threads per flow (started 13:10 UTC, top sign-off ended
+18:19, own checks 18:29). a707073 differs from f0181f7, whose flow s16c
+ran, in records only and in the top's sign-off running with ``--record``
+and an empty pending list. The lane came out as in s9 and s14 (setup
++0.048 ns, hold +0.077 ns, cell area 283,268 um2), and the top's ECO rounds
+began from the same figures as s16c's, to the picosecond::
+
+    round 1 shift   before: hold slow 0.251 ns, fast -0.059 ns, setup slow 0.301 ns
+    round 2 func_a  before: setup slow -0.405 ns        stage buffers after _4234_ (1.176 ns slew) and 3 more
+    round 3 shift   before: hold slow 0.145 ns, fast 0.032 ns, setup slow 0.275 ns
+    round 4 func_a  before: setup slow 0.292 ns
+    round 5 shift   before: hold slow 0.296 ns, fast 0.036 ns, setup slow 0.276 ns
+
+Both sign-offs, from make signoff's output::
+
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: ... power_mw=74.573 period_ns=7.142 setup_slack_ns=0.27611 hold_slack_ns=0.04225
+             timed_endpoints=12179 exceptions=47 excepted_endpoints=2358 max_delays_ns=7.142
+    SIGNOFF PASS tamarin_frd: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The top's items: size 2, design 14, structure 7, equiv 6, placement 3,
+antenna 1, routing 6, crossings 23, power 6, macros 7, bench 14, lvs 24,
+coverage 3, grid 11, ir 2, parasitics 3, corners 15, electrical 28, slack
+63, constrained 26, clocks 27, sdc 35, exceptions 3, rtl 6, gatesim 16,
+drc 3 (2,405 s), mutants, levels 1 and goals 3, all passed. The record was
+not applicable because the run wrote the top's 16 figures into
+runs/signoff.csv (committed from the run's clone). The lock was not
+applicable in the clone, which has no locked folder beside it; the
+checkout's copies pass ``signoff lock``. Mutants passed at both levels;
+the survivors were 15, 24, 99 and 107 at the top and 0, 10, 93 and 111 at
+the lane, each answered in doc/verification.rst, section 2.
+
+The worst slack of each mode from ``make reports`` on the same sign-off
+outputs (runs/tamarin_frd_reports.rst), against s14's top sign-off, the
+last whole run before the ECO changes:
+
+======  ======  ==================  ==================  ================  ==============
+Mode    Corner  Setup (ns)          Hold (ns)           s14 setup (ns)    s14 hold (ns)
+======  ======  ==================  ==================  ================  ==============
+func_a  slow    +0.353 (clk_a)      +0.321 (rx_clk)     -0.069            +0.260
+func_a  fast    +1.807 (tx_clk)     +0.042 (asynch.)    +1.926            +0.197
+func_b  slow    +0.831 (path del.)  +0.439 (asynch.)    +0.277            +0.561
+func_b  fast    +3.071 (clk_a)      +0.042 (asynch.)    +3.058            +0.197
+shift   slow    +0.276 (path del.)  +0.297 (clk_a)      -0.725            +0.425
+shift   fast    +4.676 (path del.)  +0.058 (clk_a)      +4.321            +0.073
+======  ======  ==================  ==================  ================  ==============
+
+By class against s14's top sign-off: func_a setup -0.069 to +0.353 ns;
+shift rst_n recovery -0.725 ns (82 endpoints) to +0.276 ns; fanout one pin
+to none; RX pad slew 1.238 ns to within the limit; DRC 0 faults in both;
+LVS passes, with the lane's sign-off of the same build (s16c's error is
+gone); hold at fast +0.197 to +0.042 ns in the functional modes
+(asynchronous removal) and +0.073 to +0.058 ns in shift.
+
+The own checks on s20's databases:
+
+===========================  =================================================
+Check                        Result
+===========================  =================================================
+make flat-timing             FAIL: shift at slow -0.299 ns on 100 endpoints;
+                             the other five cases pass (table below)
+make top-clock-report        PASS in func_a and func_b at both corners:
+                             core insertion at most 4.416 ns, skew 0.278 ns
+                             (func_a slow)
+make check-floorplan         PASS (lane and top)
+make sim-scan-chip           PASS: 20 chains, longest 373, 5,839 bits compared
+make sim-fourstate-netlist   PASS: no unknown after reset, tx_clk after 4
+                             cycles
+make sim-switch              PASS: 3 seeds of 20 switches, shortest core
+                             phase 3.571 ns, no sample lost
+make handoff, handoff-check  PASS: 37 of 37 read-back sessions
+                             (runs/tamarin_frd_handoff.rst)
+make reports                 every report read (runs/tamarin_frd_reports.rst)
+make pinlist                 PASS: 96 pads, 0 disagreements; doc/pinlist.rst
+                             now names s20
+===========================  =================================================
+
+So ``make signoff`` gave SIGNOFF PASS at both levels and still ended with
+an error, from the flat check. Flat timing, the top's and the lanes'
+netlists linked with their own parasitics::
+
+    Mode    Corner  Setup     Hold      Insertion  Skew     Verdict
+    func_a  slow    +0.048    +0.278    4.360      0.350    PASS
+    func_a  fast    +1.807    +0.042    1.940      0.200    PASS
+    func_b  slow    +0.831    +0.278    3.400      0.360    PASS
+    func_b  fast    +3.071    +0.042    1.530      0.210    PASS
+    shift   slow    -0.299    +0.279    -          -        FAIL
+    shift   fast    +4.393    +0.058    -          -        PASS
+
+The failing endpoints are reset pins of the lane schedulers
+(``u_lane0/u_sched.*`` and ``u_lane1/u_sched.*``, RESET_B) under the shift
+mode's ``set_max_delay 7.142 -ignore_clock_latency -from rst_n``, the
+locked bound on asynchronous inputs. The worst path, in a probe session of
+flat_timing.tcl on s20's sign-off outputs::
+
+    rst_n pad p2c                          0.446
+    pad_repeater_2 (buf_4, 8 loads)        0.880
+    _3510_ nand2_1  (slew 0.698)           1.826   test-mode reset bypass
+    _3511_ inv_1                           2.384
+    _3512_ a21oi_2                         2.785
+    _5676_ a21oi_2  (slew 1.020, 6 loads)  3.773
+    place2204 buf_8, fanout4679 buf_1      4.820
+    u_lane1/hold9180 dlygate4sd3_1         5.603   the lane's own hold line on rst_n
+    u_lane1 input and tree buffers         7.082   arrival
+    required 7.142 - recovery 0.359        6.783   slack -0.299
+
+The top's sign-off times the same bound with the lane's Liberty view,
+whose rst_n recovery arc is taken against the lane's clock pin: the lane's
+own clock insertion is subtracted inside the arc, while the bound ignores
+clock latency, so the view reads about 0.58 ns better than the flat
+netlist (+0.276 against -0.299 ns). The sign-off note says as much
+("timed by the project's Liberty views as given, not flat: frd_lane").
+The top's part of the path carries 2.9 ns through four small gates of the
+reset bypass with slews up to 1.02 ns; sizing them, or a shift round of
+the ECO stage that judges rst_n at the lane pins with the lane's clock
+insertion added, are the fixes for the next run. Neither was tried in this
+session.
