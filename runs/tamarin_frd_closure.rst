@@ -559,5 +559,16 @@ netlist (+0.276 against -0.299 ns). The sign-off note says as much
 The top's part of the path carries 2.9 ns through four small gates of the
 reset bypass with slews up to 1.02 ns; sizing them, or a shift round of
 the ECO stage that judges rst_n at the lane pins with the lane's clock
-insertion added, are the fixes for the next run. Neither was tried in this
-session.
+insertion added, are the fixes for the next run.
+
+A trial in a probe session of flat_timing.tcl on s20's sign-off netlists
+and slow parasitics, with cells swapped in sta (replace_cell) and the
+wires left as extracted, so an estimate: the worst shift rst_n slack went
+from -0.299 ns to +0.091 ns with ``_3510_`` as nand2_2, to +0.406 ns with
+``_3511_`` also as inv_4, and to +0.705 ns with ``fanout4679`` also as
+buf_4. No hold-checked path runs through ``_3510_`` or ``_3511_`` in
+func_a or shift at the fast corner (rst_n's hold is false in shift, and
+test_mode holds the bypass off in the functional modes), and the worst
+func_a hold stayed +0.041 ns after the two swaps. Neither swap has been
+made in the flow: it needs an ECO round, detailed routing and a new
+sign-off, which did not fit in this session.
