@@ -247,7 +247,8 @@ Item                                 Figure                                    R
 Shift-mode rst_n bound, flat         -0.299 ns at slow on 100 reset pins of    s20, make flat-timing
                                      the lane schedulers (set_max_delay
                                      7.142 ns from rst_n); sign-off, through
-                                     the lane's view, reads +0.276 ns. It
+                                     the lane's view, reads +1.019 ns at the
+                                     lane pin. It
                                      matters only in test mode, where rst_n
                                      drives every reset pin directly
 IO supply pads at the TX edges       one pair for four drivers; bond wire and  specification 9.1

@@ -553,9 +553,16 @@ flat_timing.tcl on s20's sign-off outputs::
 The top's sign-off times the same bound with the lane's Liberty view,
 whose rst_n recovery arc is taken against the lane's clock pin: the lane's
 own clock insertion is subtracted inside the arc, while the bound ignores
-clock latency, so the view reads about 0.58 ns better than the flat
-netlist (+0.276 against -0.299 ns). The sign-off note says as much
-("timed by the project's Liberty views as given, not flat: frd_lane").
+clock latency. In a session of the ECO's set-up on s20's last ECO
+database (round 5's slow extraction, shift constraints), the path above
+ends at ``u_lane1/rst_n`` with 4.827 ns of arrival against a view setup
+arc of 1.296 ns, slack +1.019 ns; flat, the same path has 2.255 ns more
+inside the lane and 0.359 ns of recovery, 2.614 ns in all, so the view
+credits 1.318 ns, about the lane's clock insertion at slow (0.87 to
+1.12 ns in the view, with the derates). Sign-off's worst shift figure
+(+0.276 ns) is a different endpoint, in the top. The sign-off note says
+as much ("timed by the project's Liberty views as given, not flat:
+frd_lane").
 The top's part of the path carries 2.9 ns through four small gates of the
 reset bypass with slews up to 1.02 ns; sizing them, or a shift round of
 the ECO stage that judges rst_n at the lane pins with the lane's clock
@@ -572,3 +579,11 @@ test_mode holds the bypass off in the functional modes), and the worst
 func_a hold stayed +0.041 ns after the two swaps. Neither swap has been
 made in the flow: it needs an ECO round, detailed routing and a new
 sign-off, which did not fit in this session.
+
+A second trial, in that ECO set-up session, tightened the bound from
+rst_n to the four lane rst_n pins by 0.9 ns (to 6.242 ns, slack then
++0.119 ns) and ran the shift round's repair_timing with a 0.15 ns margin;
+it found two violating endpoints and then stopped with signal 11 (make
+error 139). With the 1.318 ns credit measured above, the tightening must
+be about 1.4 ns for the view to show the flat miss. Neither the crash nor
+a larger tightening was followed further in this session.
