@@ -521,6 +521,14 @@ make pinlist                 PASS: 96 pads, 0 disagreements; doc/pinlist.rst
                              now names s20
 ===========================  =================================================
 
+After the records, ``signoff run --release`` on s20's build, each level
+in an output folder of its own, gave::
+
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tamarin_frd: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+the top's record item now passing against the row that s20 wrote.
+
 So ``make signoff`` gave SIGNOFF PASS at both levels and still ended with
 an error, from the flat check. Flat timing, the top's and the lanes'
 netlists linked with their own parasitics::
