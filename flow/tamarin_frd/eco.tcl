@@ -233,6 +233,11 @@ pin_access
 global_route -start_incremental
 switch $mode {
   shift {
+    # The lanes' reset pins take the flow SDC's tighter rst_n bound, which
+    # allows for the lane clock insertion that each lane view credits to its
+    # rst_n arc (1.45 ns less than the shift SDC's 7.142 ns bound).
+    set_max_delay [expr { 7.142 - 1.45 }] -ignore_clock_latency \
+      -from [get_ports rst_n] -to [get_pins u_lane*/rst_n]
     utl::report "ECO $mode before: hold [worst min], setup [worst max]"
     shift_hold_lines $::env(TOP_ECO_HOLD_MARGIN)
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
