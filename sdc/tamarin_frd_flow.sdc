@@ -139,20 +139,6 @@ set_false_path -hold                                -from [get_clocks clk_b] -to
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                                -from [get_ports rst_n]
 
-# In test mode rst_n reaches the lanes' reset pins through the reset
-# bypass. A lane's view relates the arc at its rst_n pin to its clock pin,
-# so the arc is the lane's reset path less the lane's own clock insertion,
-# which the bound above, set with -ignore_clock_latency, cannot take back.
-# In run s20 (a707073) the view read 1.296 ns at u_lane1/rst_n where the
-# flat netlist has 2.614 ns to the recovery check, so the chip's view gave
-# +1.019 ns at slow and flat timing -0.299 ns in shift mode behind weak
-# bypass gates. The pins are bounded tighter by that credit and 0.13 ns
-# for the difference between the two extractions. The ECO's shift rounds
-# set the same bound (eco.tcl).
-set lane_reset_credit 1.45
-set_max_delay [expr { $crossing_bound - $lane_reset_credit }] -ignore_clock_latency \
-    -from [get_ports rst_n] -to [get_pins u_lane*/rst_n]
-
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

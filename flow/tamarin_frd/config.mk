@@ -144,13 +144,6 @@ export SLEW_MARGIN        = 30
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_setup.tcl
 
-# Global routing ends its overflow passes with a few overflows left where
-# lane 3's top-edge pins and their diodes sit beside the spine: run s20
-# cleared them at the 28th of the stock 30 passes, and a trial on the chip
-# of 973c8b4 (lane of s20) had 9 left at the 30th (GRT-0116) and none at
-# the 51st of 100.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
-
 # Antenna repair after global routing runs in the flow's hook, once the TX
 # pin paths are released from the timing repair that precedes it.
 export SKIP_ANTENNA_REPAIR   = 1

@@ -233,9 +233,18 @@ pin_access
 global_route -start_incremental
 switch $mode {
   shift {
-    # The lanes' reset pins take the flow SDC's tighter rst_n bound, which
-    # allows for the lane clock insertion that each lane view credits to its
-    # rst_n arc (1.45 ns less than the shift SDC's 7.142 ns bound).
+    # In test mode rst_n reaches the lanes' reset pins through the reset
+    # bypass. A lane's view relates its rst_n arc to its clock pin, so the
+    # arc is the lane's reset path less the lane's own clock insertion,
+    # which the shift bound, set with -ignore_clock_latency, cannot take
+    # back. In run s20 (a707073) the view read 1.296 ns at u_lane1/rst_n
+    # where the flat netlist has 2.614 ns to the recovery check: +1.019 ns
+    # in the chip's view, -0.299 ns flat, behind weak bypass gates. The
+    # shift rounds bound the lane pins tighter by that credit and 0.13 ns
+    # for the difference between the two extractions. The same bound in
+    # the flow SDC (973c8b4) changed the chip's placement and clock wiring:
+    # global routing left overflows after its 30 passes, and with 100 the
+    # clock nets to the lanes came out 1.6 ns slower at the estimate.
     set_max_delay [expr { 7.142 - 1.45 }] -ignore_clock_latency \
       -from [get_ports rst_n] -to [get_pins u_lane*/rst_n]
     utl::report "ECO $mode before: hold [worst min], setup [worst max]"
