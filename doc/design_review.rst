@@ -248,12 +248,16 @@ with the test or run that covers each, in the same way.
        PASS at both levels, func_a setup +0.353 ns, shift setup +0.276 ns,
        hold +0.042 ns at fast, DRC and LVS clean.
    * - Shift-mode rst_n bound seen flat (found in s20)
-     - Not fixed. The lane's view credits the lane's clock insertion to
-       the rst_n recovery arc, while the bound ignores clock latency; the
-       top's part of the path runs through weak reset bypass gates.
+     - The lane's view credits the lane's clock insertion to the rst_n
+       recovery arc, while the bound ignores clock latency, so the ECO
+       stage's shift rounds bound rst_n at the lanes' reset pins 1.45 ns
+       tighter (1461693); they size the reset bypass gates. The same
+       bound in the flow SDC (973c8b4) made global routing overflow and
+       slowed the clock wiring, and was withdrawn.
      - make flat-timing on s20's databases: -0.299 ns at slow on 100
-       lane scheduler reset pins (the check's only miss); listed as
-       open in the README and the integration notes.
+       lane scheduler reset pins. On s23t's (make signoff at 1461693):
+       all six cases pass, shift at slow +0.370 ns
+       (runs/tamarin_frd_closure.rst, section 12).
    * - Own scripts reading other views than sign-off
      - flow/common/views.tcl gives sign-off's Liberty views to flat
        timing, the clock report, the clock mux check, the reports and

@@ -38,6 +38,8 @@ tamarin_frd s14      e780e89   signoff    -0.069    -0.069    +0.197     0      
 tamarin_frd s16c     f0181f7*  signoff    +0.353    0         +0.042     0         n/a     8,022,147   tamarin_frd_closure.rst
 frd_lane s20         a707073   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
 tamarin_frd s20      a707073   signoff    +0.353    0         +0.042     0         0       8,022,147   tamarin_frd_closure.rst
+tamarin_frd s21t     973c8b4   global rt  n/a       n/a       n/a        10        n/a     8,022,147   tamarin_frd_closure.rst
+tamarin_frd s23t     1461693   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_closure.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -61,4 +63,10 @@ lane and lane sign-off copied from another build; its DRC had not ended
 when the row was written. s20 is ``make signoff``
 from an empty build folder on a clean clone of a707073: SIGNOFF PASS at
 both levels; its flat timing misses shift at slow by 0.299 ns (closure
-record, section 11).
+record, section 11). s21t is the top of 973c8b4, with the tighter rst_n
+bound at the lane pins in the flow SDC, on s20's lane: its flow's global
+routing stopped with 10 overflows after 30 passes (GRT-0116). s23t is
+``make signoff`` at 1461693 on a build folder that held s20's stages, so
+the top was built again from its ECO stage: SIGNOFF PASS at both levels
+and every own check passing, flat timing included (closure record,
+section 12).

@@ -17,16 +17,16 @@ frd_lane,wire_length_um,1.07519e+06
 tamarin_frd,bench_cycles,302472
 tamarin_frd,bench_loop_latency_cycles,26.39
 tamarin_frd,bench_throughput_msps,70.01
-tamarin_frd,cell_area_um2,207664
+tamarin_frd,cell_area_um2,207725
 tamarin_frd,core_area_um2,4.45142e+06
 tamarin_frd,die_area_um2,8.02215e+06
-tamarin_frd,excepted_endpoints,2358
+tamarin_frd,excepted_endpoints,2374
 tamarin_frd,exceptions,47
-tamarin_frd,hold_slack_ns,0.04225
+tamarin_frd,hold_slack_ns,0.051671
 tamarin_frd,max_delays_ns,7.142
 tamarin_frd,period_ns,7.142
-tamarin_frd,power_mw,74.5732
-tamarin_frd,setup_slack_ns,0.276108
+tamarin_frd,power_mw,74.5761
+tamarin_frd,setup_slack_ns,0.369932
 tamarin_frd,synth_cells,5056
-tamarin_frd,timed_endpoints,12179
-tamarin_frd,wire_length_um,1.11464e+06
+tamarin_frd,timed_endpoints,12187
+tamarin_frd,wire_length_um,1.11534e+06

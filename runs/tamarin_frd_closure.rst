@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ====================================
-tamarin_frd closure: runs s9 to s20
+tamarin_frd closure: runs s9 to s23
 ====================================
 
 1 Runs
@@ -595,3 +595,195 @@ it found two violating endpoints and then stopped with signal 11 (make
 error 139). With the 1.318 ns credit measured above, the tightening must
 be about 1.4 ns for the view to show the flat miss. Neither the crash nor
 a larger tightening was followed further in this session.
+
+12 Runs s21t to s23: the lane reset bound in the ECO's shift rounds
+===================================================================
+
+The fix of section 11's flat miss was tried in two places: in the flow's
+constraints from synthesis on (973c8b4), and in the ECO stage's shift
+rounds alone (1461693). Runs, each in a clone of main with its own build
+folder, at four threads:
+
+=====  ========  ==============================================================
+Run    Commit    Content
+=====  ========  ==============================================================
+s21    973c8b4   ``make signoff`` from an empty build folder; stopped in the
+                 lane's detailed routing once s21t had shown the top's global
+                 routing failing (no result).
+s21t   973c8b4   s20's build folder copied in (every lane stage up to date by
+                 content); top from synthesis with the tighter bound in the
+                 flow SDC. Global routing stopped with GRT-0116; then, on the
+                 same placement, 203d865's 100 overflow passes by hand,
+                 detailed routing and ECO round 1, stopped in round 2 when
+                 the flow change was withdrawn.
+s22    203d865   ``make signoff`` from an empty build folder; stopped in the
+                 lane's routing when the flow change was withdrawn.
+s23t   1461693   s20's build folder copied in: every stage up to the top's
+                 routing up to date by content, since the flow is a707073's;
+                 the top again from its ECO stage, then finish, GDS, both
+                 sign-offs (the top's with ``--record``), the own checks,
+                 hand-off, reports, pin list and switching record.
+s23    1461693   ``make signoff`` from an empty build folder on a clean clone
+                 (started 20:49 UTC).
+=====  ========  ==============================================================
+
+The bound
+---------
+
+In test mode rst_n reaches every reset pin through the reset bypass, the
+lanes' pins included. The lane's Liberty view relates its rst_n arc to
+its clock pin, so the arc holds the lane's reset path less the lane's own
+clock insertion, and the shift mode's ``set_max_delay 7.142
+-ignore_clock_latency -from rst_n`` cannot take that back at a lane pin
+(section 11: +1.019 ns in the view, -0.299 ns flat, a credit of
+1.318 ns). Both trials bound rst_n at ``u_lane*/rst_n`` to 7.142 - 1.45 =
+5.692 ns, the credit and 0.13 ns for the difference between the two
+extractions. On s20's routed chip with round 5's slow extraction, the flow
+SDC of 973c8b4 read the path at -0.431 ns (-0.299 ns less 0.13 ns, as
+intended).
+
+The trial at section 11's end, which stopped with signal 11, had opened
+no incremental global routing before repair_timing: the stack ended in
+``grt::GlobalRouter::addDirtyNet``. The ECO stage opens it before every
+repair, and its rounds below ran without a crash.
+
+s21t: the bound in the flow
+---------------------------
+
+.. image:: tamarin_frd_s21t_grt.png
+   :width: 420
+
+The top of s21t after global routing stopped (5_1_grt-failed.odb), drawn
+with flow/common/picture_boxes.tcl and picture_draw.py. The overflowing
+cells were just above lane 3's top edge, at x 1,425 to 1,469 um and y
+1,353.6 to 1,360.8 um, right of the vertical channel.
+
+With the bound in the flow SDC, placement and the tree stage's repair
+came out differently, and global routing stopped with GRT-0116 after its
+30 overflow passes: 10 overflows (Metal2 3, Metal3 5, Metal5 2) in the
+cells above lane 3's top-edge pins ``smp_chan[1..6]`` and their diodes,
+where the lane's obstruction leaves a horizontal capacity of 0. s20 had
+cleared the same kind of overflow at its 28th pass. With 100 passes
+(203d865) the overflow was gone at the 51st pass, but the global routes
+then gave the clock nets to the lanes far more wire. At the global-route
+estimate, slow corner, against s20's database at the same stage:
+
+==============================  ================  ================
+Stage on the clk_a path         s20 (ns, pF)      s21t (ns, pF)
+==============================  ================  ================
+``clk_core_root`` load          0.216 pF          0.762 pF
+``clk_lanes_south`` delay       0.269 ns          1.899 ns
+worst flow setup before repair  -1.459 ns         -5.124 ns
+worst flow setup after repair   -0.987 ns         -2.039 ns
+==============================  ================  ================
+
+After detailed routing, the first ECO shift round began at hold -0.329 ns
+(slow) and -0.568 ns (fast), setup -1.310 ns at
+``u_regs.wdata2_q[4]`` (a reset pin), and its sizing stopped at -0.286 ns
+on ``spi_miso`` after more than 30 passes (s20: hold -0.059 ns at fast,
+setup +0.301 ns). The flow change was withdrawn: 1461693 takes the
+flow SDC and the global-routing passes back to a707073's, so synthesis to
+routing repeat s20, and only the ECO's shift rounds add the bound.
+
+s23t: the bound in the ECO's shift rounds
+-----------------------------------------
+
+Each round's first figures, at extracted parasitics, and what it did::
+
+    round 1 shift   before: hold slow 0.251 ns, fast -0.059 ns, setup slow -0.415 ns
+                    2 endpoints at u_lane1/rst_n; 3 cells sized up (+0.196 ns estimated), 5 hold lines, 13 cells
+    round 2 func_a  before: setup slow -0.403 ns   6 pad buffers, 4 stage buffers, 15 slew and fanout
+                    buffers, 17 sized up, 5 pin swaps; 171 cells
+    round 3 shift   before: hold slow 0.200 ns, fast 0.029 ns, setup slow -1.066 ns
+                    78 endpoints behind u_lane1/rst_n; 5 cells sized up (+0.153 ns estimated), 9 hold lines, 21 cells
+    round 4 func_a  before: setup slow 0.225 ns    2 stage buffers, 3 sized up; 9 cells
+    round 5 shift   before: hold slow 0.196 ns, fast 0.036 ns, setup slow 0.230 ns
+                    4 hold lines, 8 cells
+
+Rounds 1 and 2 began as s20's did, but for the new bound. Round 3 found
+the lane pins at -1.066 ns again after rounds 1 and 2; the databases
+between those rounds are not kept, so which change of round 2 (its
+repair_design added 15 buffers in 10 nets) or which reroute of round 1
+cost that is not known. A probe session on the database after round 3
+with round 4's slow extraction read the path at +0.230 ns against the
+tighter bound::
+
+    rst_n pad p2c                              0.446
+    pad_repeater_2 buf_4                       0.853
+    _3510_ nand2_2   (was nand2_1)             1.566   test-mode reset bypass
+    _3511_ inv_4     (was inv_1)               1.780
+    _3512_ a21oi_2                             2.056
+    _5676_ a21oi_2   (slew 1.000, 6 loads)     3.038
+    place2204 buf_16 (was buf_8)               3.449
+    fanout4828 buf_4, fanout4679 buf_4         4.153
+    u_lane1/rst_n                              4.166   required 5.692 - 1.296 = 4.396
+
+Both sign-offs, from s23t's output::
+
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tamarin_frd: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    figures: ... cell_area_um2=2.0773e+05 wire_length_um=1.1153e+06 power_mw=74.576 period_ns=7.142
+             setup_slack_ns=0.36993 hold_slack_ns=0.051671 timed_endpoints=12187 exceptions=47
+             excepted_endpoints=2374 max_delays_ns=7.142
+
+The top's items passed as in s20 (drc 3 of 3 in 2,131 s, lvs 24 of 24,
+gatesim 16 of 16, mutants with the same four survivors at each level).
+The top's 16 figures went into runs/signoff.csv from s23t's ``--record``.
+The worst slack of each mode from ``make reports`` on s23t's sign-off
+outputs (runs/tamarin_frd_reports.rst), against s20:
+
+======  ======  ==================  ==================  ==============  ==============
+Mode    Corner  Setup (ns)          Hold (ns)           s20 setup (ns)  s20 hold (ns)
+======  ======  ==================  ==================  ==============  ==============
+func_a  slow    +0.387 (clk_a)      +0.315 (rx_clk)     +0.353          +0.321
+func_a  fast    +1.804 (tx_clk)     +0.190 (asynch.)    +1.807          +0.042
+func_b  slow    +0.872 (path del.)  +0.497 (tx launch)  +0.831          +0.439
+func_b  fast    +3.072 (clk_a)      +0.190 (asynch.)    +3.071          +0.042
+shift   slow    +0.370 (clk_a)      +0.196 (clk_a)      +0.276          +0.297
+shift   fast    +4.934 (path del.)  +0.052 (clk_a)      +4.676          +0.058
+======  ======  ==================  ==================  ==============  ==============
+
+Flat timing, the top's and the lanes' netlists linked with their own
+parasitics (make flat-timing in s23t's make signoff)::
+
+    Mode    Corner  Setup     Hold      Insertion  Skew     Verdict
+    func_a  slow    +0.048    +0.278    4.360      0.350    PASS
+    func_a  fast    +1.804    +0.077    1.940      0.200    PASS
+    func_b  slow    +0.872    +0.278    3.400      0.360    PASS
+    func_b  fast    +3.072    +0.077    1.530      0.210    PASS
+    shift   slow    +0.370    +0.196    -          -        PASS
+    shift   fast    +4.651    +0.052    -          -        PASS
+
+By class against s20: the flat shift rst_n bound from -0.299 ns (100
+endpoints) to a worst shift setup of +0.370 ns, on another path; the
+functional hold at fast (asynchronous removal) from +0.042 to +0.190 ns
+in the top's sign-off and from +0.042 to +0.077 ns flat (which change
+of the ECO rounds moved it was not traced); func_a setup +0.353 to
++0.387 ns; shift hold at slow +0.297 to +0.196 ns. DRC and LVS stay clean.
+
+The own checks on s23t's databases:
+
+===========================  =================================================
+Check                        Result
+===========================  =================================================
+make flat-timing             PASS in all six cases (table above)
+make top-clock-report        PASS in func_a and func_b at both corners:
+                             core insertion at most 4.416 ns, skew 0.278 ns
+                             (func_a slow)
+make check-floorplan         PASS (lane and top)
+make sim-scan-chip           PASS: 20 chains, 327 to 330 and 364 to 373
+                             long, 5,839 bits compared
+make sim-fourstate-netlist   PASS: no unknown after reset, tx_clk after 4
+                             cycles
+make sim-switch              PASS: 3 seeds of 20 switches, shortest core
+                             phase 3.571 ns, no sample lost
+make handoff, handoff-check  PASS: 37 of 37 read-back sessions
+                             (runs/tamarin_frd_handoff.rst)
+make reports                 every report read (runs/tamarin_frd_reports.rst)
+make pinlist                 PASS: 96 pads, 0 disagreements; doc/pinlist.rst
+                             now names s23t
+===========================  =================================================
+
+``make signoff`` in s23t ended without an error. s23t did not start from
+an empty build folder, since its folder held s20's stages; s23 does, at
+the same commit.

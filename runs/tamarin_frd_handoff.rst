@@ -1,14 +1,16 @@
 .. ===========================================================================
-.. tamarin_frd_handoff.rst : read-back of the hand-off views of run s20
+.. tamarin_frd_handoff.rst : read-back of the hand-off views of run s23t
 .. ===========================================================================
 
-==========================================
-tamarin_frd hand-off: read-back of run s20
-==========================================
+===========================================
+tamarin_frd hand-off: read-back of run s23t
+===========================================
 
-``make handoff`` and ``make handoff-check`` ran at a707073 on the databases
-of run s20 (``make signoff`` from an empty build folder at a707073, both
-levels SIGNOFF PASS), after the top's sign-off had ended. The views were
+``make handoff`` and ``make handoff-check`` ran at 1461693 on the databases
+of run s23t (``make signoff`` at 1461693 on a build folder that held run
+s20's, so that every stage up to the top's routing was up to date and the
+top was built again from its ECO stage; both levels SIGNOFF PASS), after
+the top's sign-off had ended. The views were
 written into build/handoff/ and are not committed. The check's summary file
 (build/handoff/READBACK.txt, 184 lines) gave 37 verdicts, all PASS. Its
 file lines and one line of each kind of session are quoted below.
@@ -52,11 +54,11 @@ file lines and one line of each kind of session are quoted below.
     tamarin_frd   func_a slow 0 worst paths here have an endpoint and startpoint that sign-off did not list
     tamarin_frd   func_a slow verdict PASS
     tamarin_frd.lib func_a slow 112 port slacks, view +0.035 ns from the netlist at most (limit 0.050)
-    tamarin_frd.lib func_a slow view with derates -0.384 to +0.821 ns from sign-off, not judged
+    tamarin_frd.lib func_a slow view with derates -0.384 to +0.820 ns from sign-off, not judged
     tamarin_frd.lib func_a slow sign-off ports without a clocked path in the netlist, not compared: rst_n
     tamarin_frd.lib func_a slow verdict PASS
     tamarin_frd.lib shift  slow 112 port slacks, view +0.035 ns from the netlist at most (limit 0.050)
-    tamarin_frd.lib shift  slow view with derates -0.046 to +0.597 ns from sign-off, not judged
+    tamarin_frd.lib shift  slow view with derates -0.047 to +0.597 ns from sign-off, not judged
     tamarin_frd.lib shift  slow sign-off ports without a clocked path in the netlist, not compared: rst_n
     tamarin_frd.lib shift  slow verdict PASS
 

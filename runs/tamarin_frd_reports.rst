@@ -9,17 +9,17 @@ tamarin_frd reports: timing, power and static IR drop
 1 Run
 =====
 
-These excerpts were written by ``make reports`` at commit a707073 with
+These excerpts were written by ``make reports`` at commit 1461693 with
 uncommitted changes from the sign-off outputs listed below. The outputs are
-those of make signoff of run s20 at a707073. The reports themselves stay in
-/var/cache/tamarin-run/s20-build/reports.
+those of make signoff of run s23t at 1461693. The reports themselves stay in
+/var/cache/tamarin-run/s23t-build/reports.
 
-===========  ====================================================  ============  ====================
-Level        Folder                                                Verdict       Written
-===========  ====================================================  ============  ====================
-frd_lane     /var/cache/tamarin-run/s20-build/signoff/frd_lane     SIGNOFF PASS  2026-12-21 16:13 UTC
-tamarin_frd  /var/cache/tamarin-run/s20-build/signoff/tamarin_frd  SIGNOFF PASS  2026-12-21 18:19 UTC
-===========  ====================================================  ============  ====================
+===========  =====================================================  ============  ====================
+Level        Folder                                                 Verdict       Written
+===========  =====================================================  ============  ====================
+frd_lane     /var/cache/tamarin-run/s23t-build/signoff/frd_lane     SIGNOFF PASS  2026-12-21 21:30 UTC
+tamarin_frd  /var/cache/tamarin-run/s23t-build/signoff/tamarin_frd  SIGNOFF PASS  2026-12-21 22:59 UTC
+===========  =====================================================  ============  ====================
 
 2 Timing
 ========
@@ -30,28 +30,28 @@ names its path group, and TNS and failing endpoints are summed over the path
 groups, so that an endpoint in two groups counts twice. Flat is the top with
 the four lanes linked as netlists.
 
-===========  ======  ======  ===================  =========  =============  =====================  ========  ============
-Level        Mode    Corner  Setup WNS (ns)       Setup TNS  Setup failing  Hold WNS (ns)          Hold TNS  Hold failing
-===========  ======  ======  ===================  =========  =============  =====================  ========  ============
-frd_lane     func_a  slow    +0.048 (clk)         0.000      0 of 2987      +0.278 (clk)           0.000     0 of 2987
-frd_lane     func_a  fast    +1.868 (clk)         0.000      0 of 2987      +0.077 (clk)           0.000     0 of 2987
-frd_lane     func_b  slow    +1.269 (clk)         0.000      0 of 2987      +0.278 (clk)           0.000     0 of 2987
-frd_lane     func_b  fast    +2.532 (clk)         0.000      0 of 2987      +0.077 (clk)           0.000     0 of 2987
-frd_lane     shift   slow    +13.748 (clk)        0.000      0 of 2987      +0.279 (clk)           0.000     0 of 2987
-frd_lane     shift   fast    +15.011 (clk)        0.000      0 of 2987      +0.077 (clk)           0.000     0 of 2987
-tamarin_frd  func_a  slow    +0.353 (clk_a)       0.000      0 of 4198      +0.321 (rx_clk)        0.000     0 of 3920
-tamarin_frd  func_a  fast    +1.807 (tx_clk)      0.000      0 of 4198      +0.042 (asynchronous)  0.000     0 of 3920
-tamarin_frd  func_b  slow    +0.831 (path_delay)  0.000      0 of 4198      +0.439 (asynchronous)  0.000     0 of 3924
-tamarin_frd  func_b  fast    +3.071 (clk_a)       0.000      0 of 4198      +0.042 (asynchronous)  0.000     0 of 3924
-tamarin_frd  shift   slow    +0.276 (path_delay)  0.000      0 of 4372      +0.297 (clk_a)         0.000     0 of 3749
-tamarin_frd  shift   fast    +4.676 (path_delay)  0.000      0 of 4372      +0.058 (clk_a)         0.000     0 of 3749
-flat         func_a  slow    +0.048 (clk_a)       0.000      0 of 15310     +0.278 (clk_a)         0.000     0 of 15032
-flat         func_a  fast    +1.807 (tx_clk)      0.000      0 of 15310     +0.042 (asynchronous)  0.000     0 of 15032
-flat         func_b  slow    +0.831 (path_delay)  0.000      0 of 15310     +0.278 (clk_b)         0.000     0 of 15036
-flat         func_b  fast    +3.071 (clk_a)       0.000      0 of 15310     +0.042 (asynchronous)  0.000     0 of 15036
-flat         shift   slow    -0.299 (path_delay)  -14.104    100 of 15856   +0.279 (clk_a)         0.000     0 of 14861
-flat         shift   fast    +4.393 (path_delay)  0.000      0 of 15856     +0.058 (clk_a)         0.000     0 of 14861
-===========  ======  ======  ===================  =========  =============  =====================  ========  ============
+===========  ======  ======  ===================  =========  =============  ======================  ========  ============
+Level        Mode    Corner  Setup WNS (ns)       Setup TNS  Setup failing  Hold WNS (ns)           Hold TNS  Hold failing
+===========  ======  ======  ===================  =========  =============  ======================  ========  ============
+frd_lane     func_a  slow    +0.048 (clk)         0.000      0 of 2987      +0.278 (clk)            0.000     0 of 2987
+frd_lane     func_a  fast    +1.868 (clk)         0.000      0 of 2987      +0.077 (clk)            0.000     0 of 2987
+frd_lane     func_b  slow    +1.269 (clk)         0.000      0 of 2987      +0.278 (clk)            0.000     0 of 2987
+frd_lane     func_b  fast    +2.532 (clk)         0.000      0 of 2987      +0.077 (clk)            0.000     0 of 2987
+frd_lane     shift   slow    +13.748 (clk)        0.000      0 of 2987      +0.279 (clk)            0.000     0 of 2987
+frd_lane     shift   fast    +15.011 (clk)        0.000      0 of 2987      +0.077 (clk)            0.000     0 of 2987
+tamarin_frd  func_a  slow    +0.387 (clk_a)       0.000      0 of 4198      +0.315 (rx_clk)         0.000     0 of 3920
+tamarin_frd  func_a  fast    +1.804 (tx_clk)      0.000      0 of 4198      +0.190 (asynchronous)   0.000     0 of 3920
+tamarin_frd  func_b  slow    +0.872 (path_delay)  0.000      0 of 4198      +0.497 (tx_clk_launch)  0.000     0 of 3924
+tamarin_frd  func_b  fast    +3.072 (clk_a)       0.000      0 of 4198      +0.190 (asynchronous)   0.000     0 of 3924
+tamarin_frd  shift   slow    +0.370 (clk_a)       0.000      0 of 4380      +0.196 (clk_a)          0.000     0 of 3749
+tamarin_frd  shift   fast    +4.934 (path_delay)  0.000      0 of 4380      +0.052 (clk_a)          0.000     0 of 3749
+flat         func_a  slow    +0.048 (clk_a)       0.000      0 of 15310     +0.278 (clk_a)          0.000     0 of 15032
+flat         func_a  fast    +1.804 (tx_clk)      0.000      0 of 15310     +0.077 (clk_a)          0.000     0 of 15032
+flat         func_b  slow    +0.872 (path_delay)  0.000      0 of 15310     +0.278 (clk_b)          0.000     0 of 15036
+flat         func_b  fast    +3.072 (clk_a)       0.000      0 of 15310     +0.077 (clk_b)          0.000     0 of 15036
+flat         shift   slow    +0.370 (clk_a)       0.000      0 of 15864     +0.196 (clk_a)          0.000     0 of 14861
+flat         shift   fast    +4.651 (path_delay)  0.000      0 of 15864     +0.052 (clk_a)          0.000     0 of 14861
+===========  ======  ======  ===================  =========  =============  ======================  ========  ============
 
 The flat check (flow/common/flat_timing.tcl) gave these lines on the same
 netlists. Its core insertion delay and skew are taken from the clock pads
@@ -61,11 +61,11 @@ through the clock mux to every core register of the top and the lanes.
 Mode    Corner  Setup (ns)  Hold (ns)  Insertion (ns)  Skew (ns)  Verdict
 ======  ======  ==========  =========  ==============  =========  =======
 func_a  slow    +0.048      +0.278     4.360           0.350      PASS
-func_a  fast    +1.807      +0.042     1.940           0.200      PASS
-func_b  slow    +0.831      +0.278     3.400           0.360      PASS
-func_b  fast    +3.071      +0.042     1.530           0.210      PASS
-shift   slow    -0.299      +0.279     -               -          FAIL
-shift   fast    +4.393      +0.058     -               -          PASS
+func_a  fast    +1.804      +0.077     1.940           0.200      PASS
+func_b  slow    +0.872      +0.278     3.400           0.360      PASS
+func_b  fast    +3.072      +0.077     1.530           0.210      PASS
+shift   slow    +0.370      +0.196     -               -          PASS
+shift   fast    +4.651      +0.052     -               -          PASS
 ======  ======  ==========  =========  ==============  =========  =======
 
 3 Power
@@ -83,7 +83,7 @@ four times the lane, whose activity is that of u_lane0.
 Mode    Activity                     Lane (mW)  Top own (mW)  Chip (mW)
 ======  ===========================  =========  ============  =========
 func_a  workload                     13.14      22.05         74.61
-func_b  workload, scaled (estimate)  10.51      17.80         59.85
+func_b  workload, scaled (estimate)  10.51      17.81         59.86
 shift   vectorless (estimate)        21.37      41.86         127.33
 ======  ===========================  =========  ============  =========
 
@@ -100,7 +100,7 @@ Level        Rail  Drop (%)  Worst (mV)  Limit (%)  Worst node
 frd_lane     VDD   0.045     0.543       1.0        FILLER_122_1443/VDD
 frd_lane     VSS   0.054     0.647       1.0        FILLER_125_692/VSS
 tamarin_frd  VDD   0.488     5.853       2.0        FILLER_305_2669/VDD
-tamarin_frd  VSS   0.488     5.860       2.0        FILLER_305_2643/VSS
+tamarin_frd  VSS   0.488     5.859       2.0        FILLER_305_2643/VSS
 both levels  VDD   0.533                 3.0
 both levels  VSS   0.542                 3.0
 ===========  ====  ========  ==========  =========  ===================
