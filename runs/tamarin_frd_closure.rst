@@ -784,6 +784,14 @@ make pinlist                 PASS: 96 pads, 0 disagreements; doc/pinlist.rst
                              now names s23t
 ===========================  =================================================
 
+After the records, ``signoff run --release`` on s23t's build, each level
+in an output folder of its own, gave::
+
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tamarin_frd: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+the top's record item passing against the row that s23t wrote.
+
 ``make signoff`` in s23t ended without an error. s23t did not start from
 an empty build folder, since its folder held s20's stages; s23 does, at
 the same commit.
