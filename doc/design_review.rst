@@ -255,9 +255,9 @@ with the test or run that covers each, in the same way.
        bound in the flow SDC (973c8b4) made global routing overflow and
        slowed the clock wiring, and was withdrawn.
      - make flat-timing on s20's databases: -0.299 ns at slow on 100
-       lane scheduler reset pins. On s23t's (make signoff at 1461693):
-       all six cases pass, shift at slow +0.370 ns
-       (runs/tamarin_frd_closure.rst, section 12).
+       lane scheduler reset pins. On s23's (make signoff from an empty
+       build folder at 1461693) and s23t's: all six cases pass, shift at
+       slow +0.370 ns (runs/tamarin_frd_closure.rst, sections 12 and 13).
    * - Own scripts reading other views than sign-off
      - flow/common/views.tcl gives sign-off's Liberty views to flat
        timing, the clock report, the clock mux check, the reports and

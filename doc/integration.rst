@@ -177,8 +177,8 @@ bits reach no reset pin, and the SPI bit logic ignores ``spi_cs_n``.
 ``scan_en`` at 1 shifts, and at 0 the scan registers take their functional
 inputs. Both pins are 0 in operation. The 20 chains are listed below with
 their lengths in the scan shift simulation of the final netlists of run
-s23t (make sim-scan-chip in make signoff at 1461693; the same lengths as
-in run s20).
+s23 (make sim-scan-chip in make signoff at 1461693; the same lengths as
+in runs s20 and s23t).
 
 ==========  ===================  ====================  ===========
 Chains      Scan in              Scan out              Length
@@ -201,16 +201,16 @@ of the hand-off.
 ``make handoff`` writes the views below from the final databases of both
 levels and from sign-off's netlists and parasitics into build/handoff/.
 Each view is read back in the tool that uses it (make handoff-check). The
-results below are those of run s23t (make signoff at 1461693 on a build
-folder that held run s20's stages, views written and read back at
-1461693; runs/tamarin_frd_handoff.rst). The chip's
+results below are those of the release run s23 (make signoff at 1461693
+from an empty build folder, views written and read back at 1461693;
+runs/tamarin_frd_handoff.rst). The chip's
 Liberty is held to its netlist's port slack within 0.05 ns, the lane's to
 the chip's paths through the lane pins within 0.2 ns, since the chip's
 sign-off read lane views whose pin capacitance is about 9% lower than the
 lane's own extraction.
 
 =======================  =========================  ====================================  ===========================
-View                     Files                      Checked against                       Result on s23t's build
+View                     Files                      Checked against                       Result on s23's build
 =======================  =========================  ====================================  ===========================
 GDS of the filled chip   gds/tamarin_frd.gds,       the files that sign-off read; in      pass: equal; one top cell;
 and of the lane          gds/frd_lane.gds           KLayout, the top cell, the outline    outline = die area; 68 and
@@ -238,7 +238,7 @@ wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 9 Open items
 ============
 
-Both levels are signed off (SIGNOFF PASS in run s23t), every own check
+Both levels are signed off (SIGNOFF PASS in the release run s23), every own check
 passes on the same databases, and the pending list is empty. The items
 still open are listed below with their figures.
 
@@ -249,7 +249,7 @@ IO supply pads at the TX edges       one pair for four drivers; bond wire and  s
                                      lead of each IO supply pad at most
                                      1.3 nH; no package chosen and no
                                      transistor-level simulation run
-Surviving mutants                    sign-off's mutant check passes with four  s23t
+Surviving mutants                    sign-off's mutant check passes with four  s23
                                      survivors at the top (15, 24, 99, 107)
                                      and four at the lane (0, 10, 93, 111),
                                      each answered in doc/verification.rst,

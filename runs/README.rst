@@ -40,6 +40,8 @@ frd_lane s20         a707073   signoff    +0.048    0         +0.077     0      
 tamarin_frd s20      a707073   signoff    +0.353    0         +0.042     0         0       8,022,147   tamarin_frd_closure.rst
 tamarin_frd s21t     973c8b4   global rt  n/a       n/a       n/a        10        n/a     8,022,147   tamarin_frd_closure.rst
 tamarin_frd s23t     1461693   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_closure.rst
+frd_lane s23         1461693   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
+tamarin_frd s23      1461693   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_closure.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -69,4 +71,6 @@ routing stopped with 10 overflows after 30 passes (GRT-0116). s23t is
 ``make signoff`` at 1461693 on a build folder that held s20's stages, so
 the top was built again from its ECO stage: SIGNOFF PASS at both levels
 and every own check passing, flat timing included (closure record,
-section 12).
+section 12). s23 is ``make signoff`` from an empty build folder on a clean
+clone of 1461693: the same layouts and figures as s23t at both levels
+(closure record, section 13).

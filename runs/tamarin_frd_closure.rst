@@ -624,7 +624,7 @@ s23t   1461693   s20's build folder copied in: every stage up to the top's
                  sign-offs (the top's with ``--record``), the own checks,
                  hand-off, reports, pin list and switching record.
 s23    1461693   ``make signoff`` from an empty build folder on a clean clone
-                 (started 20:49 UTC).
+                 (section 13).
 =====  ========  ==============================================================
 
 The bound
@@ -795,3 +795,44 @@ the top's record item passing against the row that s23t wrote.
 ``make signoff`` in s23t ended without an error. s23t did not start from
 an empty build folder, since its folder held s20's stages; s23 does, at
 the same commit.
+
+13 Run s23: make signoff from an empty build folder
+===================================================
+
+.. image:: tamarin_frd_s23_route.png
+   :width: 420
+
+The routed chip of s23, drawn from its final database with
+flow/common/picture_boxes.tcl and picture_draw.py (the same picture as
+s23t's: the shape dumps of the two databases are equal).
+
+s23 is ``make signoff`` on a clean clone of 1461693 with an empty build
+folder, at four threads per flow (started 20:49 UTC, lane sign-off ended
+23:18, top sign-off 01:11, own checks 01:21 UTC). The lane's final DEF is
+equal to s20's and the top's to s23t's (comment lines aside); the ECO
+rounds printed the same lines as s23t's (section 12). Both sign-offs::
+
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tamarin_frd: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    figures: ... cell_area_um2=2.0773e+05 wire_length_um=1.1153e+06 power_mw=74.576 period_ns=7.142
+             setup_slack_ns=0.36993 hold_slack_ns=0.051671 timed_endpoints=12187 exceptions=47
+             excepted_endpoints=2374 max_delays_ns=7.142
+
+Both figure lines are equal to s23t's, and the row that s23's ``--record``
+wrote into runs/signoff.csv is equal to the committed row of s23t. The
+mode table of section 12 stands for s23: ``make reports`` on s23's
+sign-off outputs (runs/tamarin_frd_reports.rst) gave the same tables,
+only the run, folders and times differing. Flat timing, the clock report,
+the floorplan check and the scan, four-state and plan-switch simulations
+passed on s23's databases with the figures of section 12's tables, and
+``make signoff`` ended without an error. ``make handoff`` and ``make
+handoff-check`` (37 of 37 sessions, runs/tamarin_frd_handoff.rst), ``make
+pinlist`` (0 disagreements, doc/pinlist.rst) and ``make switch-record``
+(runs/tamarin_frd_switch.rst) ran on s23's build.
+
+By class against s20, the last run from an empty build folder: flat shift
+setup at slow -0.299 ns on 100 endpoints to +0.370 ns; functional hold at
+fast +0.042 to +0.190 ns (top sign-off); func_a setup +0.353 to
++0.387 ns; func_b +0.831 to +0.872 ns; shift setup in the top's sign-off
++0.276 to +0.370 ns; shift hold at fast +0.058 to +0.052 ns; DRC, LVS,
+gate simulation and mutants pass in both.

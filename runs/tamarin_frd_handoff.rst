@@ -1,16 +1,14 @@
 .. ===========================================================================
-.. tamarin_frd_handoff.rst : read-back of the hand-off views of run s23t
+.. tamarin_frd_handoff.rst : read-back of the hand-off views of run s23
 .. ===========================================================================
 
-===========================================
-tamarin_frd hand-off: read-back of run s23t
-===========================================
+==========================================
+tamarin_frd hand-off: read-back of run s23
+==========================================
 
 ``make handoff`` and ``make handoff-check`` ran at 1461693 on the databases
-of run s23t (``make signoff`` at 1461693 on a build folder that held run
-s20's, so that every stage up to the top's routing was up to date and the
-top was built again from its ECO stage; both levels SIGNOFF PASS), after
-the top's sign-off had ended. The views were
+of run s23 (``make signoff`` from an empty build folder at 1461693, both
+levels SIGNOFF PASS), after the top's sign-off had ended. The views were
 written into build/handoff/ and are not committed. The check's summary file
 (build/handoff/READBACK.txt, 184 lines) gave 37 verdicts, all PASS. Its
 file lines and one line of each kind of session are quoted below.

@@ -11,15 +11,15 @@ tamarin_frd reports: timing, power and static IR drop
 
 These excerpts were written by ``make reports`` at commit 1461693 with
 uncommitted changes from the sign-off outputs listed below. The outputs are
-those of make signoff of run s23t at 1461693. The reports themselves stay in
-/var/cache/tamarin-run/s23t-build/reports.
+those of make signoff of run s23 at 1461693. The reports themselves stay in
+/var/cache/tamarin-run/s23-build/reports.
 
-===========  =====================================================  ============  ====================
-Level        Folder                                                 Verdict       Written
-===========  =====================================================  ============  ====================
-frd_lane     /var/cache/tamarin-run/s23t-build/signoff/frd_lane     SIGNOFF PASS  2026-12-21 21:30 UTC
-tamarin_frd  /var/cache/tamarin-run/s23t-build/signoff/tamarin_frd  SIGNOFF PASS  2026-12-21 22:59 UTC
-===========  =====================================================  ============  ====================
+===========  ====================================================  ============  ====================
+Level        Folder                                                Verdict       Written
+===========  ====================================================  ============  ====================
+frd_lane     /var/cache/tamarin-run/s23-build/signoff/frd_lane     SIGNOFF PASS  2026-12-21 23:18 UTC
+tamarin_frd  /var/cache/tamarin-run/s23-build/signoff/tamarin_frd  SIGNOFF PASS  2026-12-22 01:11 UTC
+===========  ====================================================  ============  ====================
 
 2 Timing
 ========
