@@ -231,7 +231,9 @@ sim-negative: lane-placed
 # signoff judges each level in its three modes, the lane first, since the
 # top's levels check needs the lane's run to say PASS. The project's own
 # scripts then run on the final databases and on sign-off's netlists and
-# parasitics. Every part runs, and the target fails if any part failed.
+# parasitics, and ECO 1 (mk/eco1.mk) is made on the released chip and
+# judged the same way. Every part runs, and the target fails if any part
+# failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 LANE_SO     := $(SIGNOFF_OUT)/frd_lane
 TOP_SO      := $(SIGNOFF_OUT)/tamarin_frd
@@ -254,6 +256,7 @@ signoff: lane
 	if [ $$top = 0 ]; then \
 	    $(MAKE) signoff-top || status=1; \
 	    $(MAKE) own-checks || status=1; \
+	    $(MAKE) -o lane -o top eco1 || status=1; \
 	else status=1; fi; \
 	exit $$status
 
@@ -314,7 +317,7 @@ CI_TOP_WORK   := $(abspath $(BUILD))/ci/tamarin_frd
 CI_LANE_VIEWS := $(abspath $(BUILD))/frd_lane/views_placed
 CI_LAYOUT     := TOP_WORK=$(CI_TOP_WORK) LANE_VIEWS=$(CI_LANE_VIEWS)
 
-ci: model-test bench bench-lane mutants coverage
+ci: model-test bench bench-lane mutants coverage ci-eco1
 	$(MAKE) lane-placed
 	$(MAKE) lane-views-placed
 	$(MAKE) top-synth $(CI_LAYOUT)

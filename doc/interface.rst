@@ -234,7 +234,9 @@ harmless because no register changes when it is read.
 
 The registers sit in the core domain. They are listed below with their
 values after ``rst_n``, and section 9 gives what the CTRL reset bits do
-to them. Addresses 0x0C to 0x7F read as zero and ignore writes, and so do
+to them. The write-1-to-clear access (W1C) of STATUS and FLUX_COUNT is
+ECO 1 of section 11 and applies from release 1.2; in release 1.1 both
+registers are read-only. Addresses 0x0C to 0x7F read as zero and ignore writes, and so do
 bits that a register does not list.
 
 =======  ============  ======  ========  ====================================
@@ -242,7 +244,7 @@ Address  Name          Access  Reset     Content
 =======  ============  ======  ========  ====================================
 0x00     ID            R       0x7A3D    chip identifier
 0x01     CTRL          RW      0x0000    plan, switch and reset control
-0x02     STATUS        R       0x0000    plan, RX and marker status
+0x02     STATUS        R, W1C  0x0000    plan, RX and marker status
 0x03     HOST_ADDR     RW      0x0000    [11:10] lane, [9:8] sel, [7:0] word
 0x04     HOST_WDATA0   RW      0x0000    host write data [15:0]
 0x05     HOST_WDATA1   RW      0x0000    host write data [31:16]
@@ -252,7 +254,7 @@ Address  Name          Access  Reset     Content
 0x08     HOST_RDATA0   R       0x0000    host read data [15:0]
 0x09     HOST_RDATA1   R       0x0000    host read data [31:16]
 0x0A     HOST_RDATA2   R       0x0000    host read data [47:32]
-0x0B     FLUX_COUNT    R       0x0000    flux record counter
+0x0B     FLUX_COUNT    R, W1C  0x0000    flux record counter
 =======  ============  ======  ========  ====================================
 
 CTRL is written whole, so a write that sets or clears one field must
@@ -280,10 +282,11 @@ Bit    Field          Function
 0      active plan    plan of the core clock now (0 = A, 1 = B)
 1      armed          copy of CTRL.arm
 2      in frame       the RX writer is inside a frame
-3      FIFO overflow  sticky, set when the RX FIFO overflows, cleared only by
-                      ``rst_n``
+3      FIFO overflow  sticky, set when the RX FIFO overflows, cleared by
+                      ``rst_n`` and, from release 1.2, by a write (section 11)
 15:8   markers        markers dealt while CTRL.arm was 0, saturating at 255,
-                      cleared only by ``rst_n``
+                      cleared by ``rst_n`` and, from release 1.2, by a write
+                      (section 11)
 =====  =============  ========================================================
 
 HOST_CMD starts a host access when written and reports it when read, as
@@ -299,7 +302,8 @@ read       0      busy, 1 from the go until the access ends
 
 FLUX_COUNT holds a 15-bit count of records started (bits 14:0, wrapping)
 and in bit 15 a sticky flag set when a record is ended early. Both are
-cleared only by ``rst_n``. HOST_RDATA0 to HOST_RDATA2 are loaded at the
+cleared by ``rst_n``, and from release 1.2 a write clears bit 15 alone
+(section 11). HOST_RDATA0 to HOST_RDATA2 are loaded at the
 end of each host read and keep their value through CTRL.core_reset.
 
 6.1 Lane words
@@ -630,3 +634,88 @@ first cycle after a reset ends is covered by section 9.
      - SPI and the registers keep working.
    * - ``spi_cs_n`` high in mid-transaction
      - The transaction is aborted (section 5).
+
+11 ECO 1: host clear of the sticky status
+=========================================
+
+ECO 1 applies from release 1.2. Release 1.1 clears STATUS[3], STATUS[15:8]
+and FLUX_COUNT[15] only by ``rst_n``, as sections 6 and 9 say. From
+release 1.2 the host can clear each of them on its own with a write,
+without a reset, so that an observation is not cut. Everything else in
+sections 1 to 10 holds unchanged, and the resets do what section 9 says.
+
+11.1 Writes that clear
+----------------------
+
+STATUS and FLUX_COUNT take writes, and a 1 in the bits below clears the
+field. A 0 changes nothing, so a write of 0 to either register has no
+effect, and writing back the value just read clears exactly the fields
+that were set. All other bits of the write are ignored. No other register
+changes.
+
+==========  ============  ===================================================
+Register    Write bits    Cleared
+==========  ============  ===================================================
+STATUS      bit 3 = 1     FIFO overflow flag, STATUS[3]
+STATUS      any of 15:8   marker count, STATUS[15:8], to 0
+FLUX_COUNT  bit 15 = 1    early-end flag, FLUX_COUNT[15]. The record count in
+                          bits 14:0 is not changed.
+==========  ============  ===================================================
+
+One write may clear both STATUS fields. The access column of section 6
+reads R, W1C for both registers from release 1.2.
+
+11.2 Events against the clear
+-----------------------------
+
+A clearing write takes effect in one core cycle, the cycle given in
+section 5 (about three core cycles after the 32nd rising edge). Events
+are counted against that cycle as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - event counted before the clearing cycle
+     - Cleared. The flag reads 0 and the count restarts from 0.
+   * - event in the clearing cycle
+     - Kept: the flag reads 1, and a marker dealt while CTRL.arm is 0 in
+       that cycle makes the count 1.
+   * - event after the clearing cycle
+     - Shows as before ECO 1: the flag is set, the count counts it and
+       saturates at 255.
+   * - FIFO overflow in the ``rx_clk`` domain before the clearing cycle
+     - An overflow is an event in the core when it reaches the core,
+       two to three core cycles after the writer drops its frame. One
+       that reaches the core in or after the clearing cycle shows; one
+       that reached it before is cleared.
+   * - read of the register after a clearing write
+     - A read sampled in the clearing cycle or later (section 5) sees the
+       field cleared, with any event counted since.
+   * - clearing write while a plan switch is in progress
+     - The clear acts as in any other cycle. The switch, CTRL.arm and
+       the active plan are not affected. An armed marker is not counted.
+
+11.3 FIFO overflow as an event
+------------------------------
+
+Before ECO 1, STATUS[3] followed a sticky overflow level of the
+``rx_clk`` domain, which a clear in the core could not end. From release
+1.2 the RX writer's drop toggle, which changes once for each frame
+dropped on a full FIFO, crosses into the core through a two-stage
+synchronizer, and each change of it is one overflow event. The core
+takes a change only while CTRL.rx_reset and CTRL.core_reset are both 0.
+Either reset bit returns the toggle to 0 in the ``rx_clk`` domain, which
+is a change without an overflow, and the core does not count it, whether
+``rx_clk`` runs or not. An overflow whose change reaches the core after
+either reset bit has taken effect is not counted either, since the reset
+has already abandoned its frame; the host sees the reset it wrote instead.
+
+11.4 Resets
+-----------
+
+The three fields are cleared by ``rst_n`` and survive CTRL.rx_reset and
+CTRL.core_reset, as section 9 says. After overflow, clear and then either
+reset bit, STATUS[3] reads 0, after one overflow or several.

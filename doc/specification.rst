@@ -358,7 +358,9 @@ Address  Name          Type  Fields
                              occurred (sticky)
 =======  ============  ====  ===========================================
 
-Reads of unused addresses return zero and writes to them are ignored.
+Reads of unused addresses return zero and writes to them are ignored. From
+release 1.2, STATUS and FLUX_COUNT also take writes that clear their
+sticky fields (section 4.7).
 After reset CTRL is zero: plan A, RX closed, flux records off.
 
 On a read the register is sampled in the core once the address has been
@@ -417,6 +419,28 @@ tx_clk divider is reset only by ``rst_n``, so tx_clk keeps running through
 both bits. CTRL, HOST_ADDR, the HOST_WDATA and HOST_RDATA registers,
 FLUX_COUNT, the FIFO overflow bit, the marker count and the active plan
 survive both bits.
+
+4.7 ECO 1: host clear of the sticky status
+------------------------------------------
+
+From release 1.2 the host can clear the FIFO overflow bit, the marker
+count and the overrun flag of FLUX_COUNT between observations, without
+``rst_n``, which would also reset the ramp count, the record count, the
+plan state and the lanes. A write of STATUS with bit 3 set clears the
+overflow bit, a write of STATUS with any of bits 15:8 set clears the
+marker count, and a write of FLUX_COUNT with bit 15 set clears the
+overrun flag. A 0 changes nothing, and the record count and every other
+register keep their behaviour.
+
+The clear acts in the core cycle in which the write takes effect. Events
+counted before that cycle are cleared, and events in that cycle or later
+show afterwards. The FIFO overflow reaches the core as a change of the RX
+writer's drop toggle through a synchronizer, so an overflow in the
+rx_clk domain before the clear that reaches the core after it shows. A
+change of the toggle while CTRL.rx_reset or CTRL.core_reset holds the RX
+path in reset is not an overflow and is not counted. Release 1.1 has none
+of this: there the three fields are cleared only by ``rst_n``. The
+interface document, section 11, lists every outcome.
 
 5 Lane ports
 ============

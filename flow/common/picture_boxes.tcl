@@ -2,7 +2,8 @@
 # picture_boxes.tcl : dump a placed block's shapes for its picture
 # ============================================================================
 
-# Usage: PICTURE_ODB=<database> PICTURE_DUMP=<text> openroad -no_init -exit picture_boxes.tcl
+# Usage: PICTURE_ODB=<database> PICTURE_DUMP=<text> [PICTURE_MARK=<regexp>]
+#        openroad -no_init -exit picture_boxes.tcl
 
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
@@ -19,11 +20,20 @@ foreach blockage [$block getBlockages] {
   puts $dump "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# Cells whose names match PICTURE_MARK are drawn with a halo of 15 um, so
+# that single cells show on a whole-chip picture
+set mark [expr { [info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : "" }]
+set halo [expr { 15 * [$block getDbUnitsPerMicron] }]
+
 # Cell classes
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
   set box    [$inst getBBox]
+  if { $mark ne "" && [regexp -- $mark [$inst getName]] && ![string match sg13g2_fill* $name] } {
+    puts $dump "mark [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]"
+    continue
+  }
   if { [string match sg13g2_IOPad* $name] } {
     set kind pad
   } elseif { [$master isPad] || [string match sg13g2_Filler* $name] || [string match sg13g2_Corner* $name] \

@@ -23,6 +23,7 @@ COLOURS = {
     "tie":      0xb4a7d6,
     "flop":     0xe06666,
     "pin":      0x000000,
+    "mark":     0xff9900,
 }
 ORDER = list(COLOURS)
 
@@ -48,7 +49,7 @@ for kind in ORDER:
     node = lay.LayerPropertiesNode()
     node.source = "%d/0@%d" % (ORDER.index(kind) + 1, index + 1)
     node.fill_color = COLOURS[kind]
-    node.frame_color = 0x444444 if kind in ("die", "macro", "pad") else COLOURS[kind]
+    node.frame_color = 0x444444 if kind in ("die", "macro", "pad", "mark") else COLOURS[kind]
     node.dither_pattern = 2 if kind == "soft" else 0
     node.width = 1
     view.insert_layer(view.end_layers(), node)
