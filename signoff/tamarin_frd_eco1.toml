@@ -31,8 +31,45 @@ reason = "RX status levels for the plan control and STATUS, each bit used alone"
 [frozen]
 start  = "$top_results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the clearing logic in free sites, sweeps the logic that it replaces and the three registers of the old overflow level, and reroutes only the nets that it touched. The netlist and logic change by design, and the new cells change the base layers and routing layers, so netlist, logic, base_layers and layers are not kept."
+except = [
+  "u_plan.u_sync_status.q*0*$_DFF_PN0_", "u_plan.u_sync_status.stage1*0*$_DFF_PN0_", "u_rx_cap.overflow$_DFF_PN0_",
+  "_5759_", "_5760_", "_5766_", "_6509_", "_6513_", "_6514_", "_6515_", "_6516_", "_6517_", "_6518_", "_6519_",
+  "_6520_", "_6521_", "_6522_", "_6523_", "_6524_", "_6525_", "_6526_", "_6527_", "_6528_", "_6529_", "_6530_",
+  "_6531_", "_6532_", "_6533_", "_6534_", "_6535_", "_6790_",
+  "hold4597", "hold4628", "hold4643", "hold4672", "hold4676",
+]
+reason = "ECO 1 adds the clearing logic in free sites, sweeps the logic that it replaces and reroutes only the nets that it touched. The excepted cells are the ones that the ECO removes: the three registers of release 1.1's overflow level (STATUS[3] now follows the drop toggle, whose synchronizer the dealer already has), which also leave the clock tree, and the 33 gates and hold cells of the replaced cones of u_regs.overflow_q, u_regs.overrun_q and u_plan.marker_count, which drive nothing once the patched cones take over. The netlist and logic change by design, and the new cells change the base layers and routing layers, so netlist, logic, base_layers and layers are not kept."
+
+# ---------------------------------------------------------------------------
+# Goals of the ECO, from the netlist difference (runs/tamarin_frd_eco1.rst)
+# ---------------------------------------------------------------------------
+
+# No start cell moves
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# No start cell is resized: repair may size only the new cells
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The 57 gates of the patched cones and one mending cell for each of the
+# 10 changed register inputs and the 3 restitched scan links
+[[goal]]
+figure = "cells_added"
+max    = 70
+
+# The 36 cells of the replaced cones and the three removed registers
+[[goal]]
+figure = "cells_removed"
+max    = 36
+
+# Three times the 114 nets whose pins the edit changes, for the nets that
+# the router rips up beside them
+[[goal]]
+figure = "nets_rerouted"
+max    = 342
 
 # ---------------------------------------------------------------------------
 # Faults of the ECO's hazards, planted in the patched copy
