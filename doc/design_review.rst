@@ -275,3 +275,53 @@ with the test or run that covers each, in the same way.
        workload run compares all 512 channels.
      - Sign-off bench, mutants and coverage (doc/verification.rst,
        section 1.1) and the lane's sign-off in s10.
+
+4 ECO 1 hazards
+===============
+
+ECO 1 (host clear of the sticky status, interface section 11) changes a
+released chip. Its hazards are listed below with the test or run that
+covers each. The bench runs named here are the ECO's own (clear_status,
+clear_resets and clear_switch), on the patched copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Hazard
+     - Handling
+     - Covered by
+   * - Clear against an event in the same or a nearby core cycle
+     - The flag takes ``(flag & ~clear) | event`` and the marker count
+       restarts at 1 when a marker comes with the clear, so an event in
+       the clearing cycle or later is kept.
+     - clear_status sweeps the clear from 8 cycles before to 8 after a
+       marker and around each overflow, and fails on release 1.1's RTL.
+       The bench places an event only to within about two core cycles
+       from the pins, so a design that lost an event in exactly the
+       clearing cycle would pass: listed in doc/verification.rst,
+       section 3.
+   * - The overflow's crossing into the core
+     - STATUS[3] takes the change of the drop toggle after the dealer's
+       two-stage synchronizer, already a listed crossing; the old
+       overflow level and its synchronizer are removed.
+     - signoff crossings on the ECO chip (tamarin_frd_eco1 in run e1);
+       equiv of the ECO netlist against the patched RTL's synthesis.
+   * - A reset after a clear sets the flag again
+     - The event is taken only while rx_hold is 0, which CTRL.rx_reset
+       and CTRL.core_reset both set before the toggle is reset.
+     - clear_resets (8 cases, one and two overflows, rx_clk running and
+       stopped); the ECO configuration's fault eco1_reset_toggle_counted,
+       which drops the mask, fails clear_resets with 6 errors.
+   * - The configuration that checks the patched RTL
+     - designs/tamarin_frd_eco1.json names the patched copy under
+       build/eco1/tree; files.synth is the patched top's synthesis, so
+       equiv proves the layout against the patch, and rtl against the
+       patched RTL.
+     - make ci runs the ECO configuration's lock, design, bench and
+       mutants; run e1's sign-off of the ECO chip.
+   * - The record item
+     - The ECO's figures are recorded under its own name in
+       runs/signoff.csv by its own run, beside the release's row, which
+       stays as s23 wrote it.
+     - ECO1_RECORD= compares the committed row; run e1 wrote it.

@@ -342,6 +342,49 @@ the scan shift simulation (make sim-scan-lane, sim-scan-chip). Review
 findings R9 to R13 are timing and layout results and are covered by the
 constraint checks and sign-off, not by the testbench.
 
+3.1 ECO 1 bench
+---------------
+
+ECO 1's runs are part of the bench only in the patched copy
+(eco/eco1/tb.patch applied under build/eco1/tree), since the release's
+bench is locked. They are listed below. Each starts in plan B with all
+channel words zero, so tones are checked for amplitude only, and makes
+an overflow by sending one frame at the plan A rate.
+
+============  ===============================================================
+Run           Checks
+============  ===============================================================
+clear_status  writes of 0, 0x00F7 and 0x7FFF change nothing; each field
+              cleared alone with the others, the record count, CTRL,
+              HOST_ADDR and HOST_WDATA0 kept; the first read after each
+              clear; write-back of a read value; overflow, marker and early
+              end seen again after a clear; the clear swept from 8 cycles
+              before to 8 after a marker, and around an overflow
+clear_resets  overflow, clear, then CTRL.rx_reset or CTRL.core_reset, after
+              one and two overflows, rx_clk running and stopped; STATUS[3]
+              read with the bit held, after it and after rx_clk has run
+clear_switch  four armed switches with a clear 12 cycles before, at, 12
+              and 30 cycles after the armed marker; new plan, arm cleared,
+              count 0, a later unarmed marker counts 1
+============  ===============================================================
+
+On release 1.1's RTL the three runs fail (39, 32 and 8 errors), on the
+patched RTL they pass, and the eight release runs pass on the patched
+RTL with the patched bench. The checks were written from interface
+section 11 without reading the ECO's RTL. Their weaknesses are these.
+Release 1.1 ignores every clearing write, so each run fails there at its
+first clear, and the reset case on its own is shown by the configuration's
+fault eco1_reset_toggle_counted instead (mask removed: clear_resets fails
+with 6 errors). From the pins an event is placed only to within about
+two core cycles, so losing an event in exactly the clearing cycle would
+look like a clearing cycle one later. The overflow sweep accepts either
+outcome in a window of about 48 core cycles between the last transfer
+taken and the short TX frame's last tone, so an overflow launched before
+the clear that reaches the core after it is exercised but not asserted.
+Saturation at 255 and its clear, a clear during a host access, ``rst_n``
+against a clear and netlist runs are not tested by these runs (gate
+simulation runs them on the ECO's netlists in sign-off).
+
 4 RTL runs from random starts
 =============================
 

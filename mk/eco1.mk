@@ -27,7 +27,7 @@ ECO1_LIBERTY  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
                 $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
                     $(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
-.PHONY: eco1 eco1-tree eco1-layout eco1-synth eco1-diff eco1-edit eco1-rounds eco1-signoff eco1-own-checks
+.PHONY: eco1 eco1-tree eco1-layout eco1-synth eco1-diff eco1-edit eco1-rounds eco1-signoff eco1-own-checks eco1-picture eco1-handoff ci-eco1
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -132,3 +132,38 @@ eco1: eco1-layout
 ci-eco1: eco1-tree
 	signoff run signoff/tamarin_frd_eco1.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(BUILD)/signoff/bench_eco1
 	signoff run signoff/tamarin_frd_eco1.toml --only mutants -j $(SIGNOFF_J) --out $(BUILD)/signoff/mutants_eco1
+
+# Picture of the ECO chip with the cells that ECO 1 placed marked
+ECO1_PICTURE ?= runs/tamarin_frd_eco1.png
+
+eco1-picture:
+	mark="^($$(awk '/^placed / { print $$2 }' $(ECO1)/changes.txt | sort -u | paste -sd'|' | sed 's/[][\\.$$]/\\&/g'))$$"; \
+	PICTURE_ODB=$(ECO1_RESULTS)/6_final.odb PICTURE_DUMP=$(ECO1)/picture.txt PICTURE_MARK="$$mark" \
+	    openroad -no_init -exit flow/common/picture_boxes.tcl > $(ECO1)/picture.log 2>&1
+	PICTURE_DUMP=$(ECO1)/picture.txt PICTURE_PNG=$(ECO1_PICTURE) $(PYTHON_EXE) flow/common/picture_draw.py
+	@echo "marked $$(grep -c '^mark' $(ECO1)/picture.txt) cells in $(ECO1_PICTURE)"
+
+# ----------------------------------------------------------------------------
+# Hand-off of the ECO chip
+# ----------------------------------------------------------------------------
+
+# The chip's views come from the ECO databases and the ECO's sign-off, the
+# lane's from the release's, which ECO 1 leaves untouched. The pin list is
+# checked against doc/pinlist.rst, which s23's DEF wrote: ECO 1 keeps
+# every pin.
+ECO1_HANDOFF_SIGNOFF := $(ECO1)/signoff_views
+ECO1_VIEWS := TOP_WORK=$(ECO1_WORK) HANDOFF_SIGNOFF=$(ECO1_HANDOFF_SIGNOFF) HANDOFF_OUT=$(ECO1)/handoff \
+              HANDOFF_WORK=$(ECO1)/handoff.work
+ECO1_RUN   ?= ECO 1 on the release build
+
+eco1-handoff:
+	rm -rf $(ECO1_HANDOFF_SIGNOFF) && mkdir -p $(ECO1_HANDOFF_SIGNOFF)
+	ln -s $(abspath $(LANE_SO)) $(ECO1_HANDOFF_SIGNOFF)/frd_lane
+	ln -s $(abspath $(ECO1_SO)) $(ECO1_HANDOFF_SIGNOFF)/tamarin_frd
+	status=0; \
+	$(MAKE) -o lane -o top handoff $(ECO1_VIEWS) || status=1; \
+	$(MAKE) -o lane -o top handoff-check $(ECO1_VIEWS) || status=1; \
+	$(MAKE) -o lane -o top reports REPORTS_TOP=$(ECO1_SO) REPORTS_OUT=$(ECO1)/reports TOP_WORK=$(ECO1_WORK) \
+	    REPORTS_RUN="$(ECO1_RUN)" || status=1; \
+	$(MAKE) -o lane -o top pinlist PINLIST_DEF=$(ECO1_RESULTS)/6_final.def PINLIST_OUT=$(ECO1)/pinlist || status=1; \
+	exit $$status
