@@ -36,14 +36,15 @@ proc connections { inst } {
 
 set setup [worst max]
 set hold [worst min]
-utl::report "ECO 1 $mode $corner before: setup $setup, hold $hold"
+utl::report "ECO 1 $mode $corner before: setup $setup, hold $hold, fanout violations [sta::max_fanout_violation_count]"
 puts $log "round $mode $corner before: setup $setup, hold $hold"
 
 # Setup is judged at the slow corner and hold at both
 set scene [sta::find_scene $corner]
 set mend_setup [expr { $corner eq "slow" && [sta::worst_slack_scene $scene max] < 0 }]
 set mend_hold [expr { [sta::worst_slack_scene $scene min] < 0 }]
-if { !$mend_setup && !$mend_hold } {
+set mend_fanout [expr { [sta::max_fanout_violation_count] > 0 }]
+if { !$mend_setup && !$mend_hold && !$mend_fanout } {
   close $log
   exit
 }
@@ -58,6 +59,24 @@ foreach inst [$block getInsts] {
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+# Synthesis leaves the fanout to the flow's repair: the patched cone's
+# marker clear drove 9 pins against the kit's limit of 8. Only the ECO's
+# own nets may be buffered, so the released chip's nets are kept too.
+if { $mend_fanout } {
+  set kept {}
+  foreach net [$block getNets] {
+    if { ![string match eco1* [$net getName]] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_design -verbose
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(TOP_ECO_STEM)_$corner.spef
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+}
 if { $mend_setup } {
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -verbose
 }
