@@ -36,14 +36,23 @@ proc connections { inst } {
 
 set setup [worst max]
 set hold [worst min]
-utl::report "ECO 1 $mode $corner before: setup $setup, hold $hold, fanout violations [sta::max_fanout_violation_count]"
+# The ECO's own nets over the kit's fanout limit of 8. OpenSTA's violation
+# count crashed here (signal 11 in CheckFanouts::check), so loads are
+# counted on the database.
+set over {}
+foreach net [$block getNets] {
+  if { [string match eco1* [$net getName]] && [llength [loads_of $net]] > 8 } {
+    lappend over [$net getName]
+  }
+}
+utl::report "ECO 1 $mode $corner before: setup $setup, hold $hold, nets over fanout [llength $over]"
 puts $log "round $mode $corner before: setup $setup, hold $hold"
 
 # Setup is judged at the slow corner and hold at both
 set scene [sta::find_scene $corner]
 set mend_setup [expr { $corner eq "slow" && [sta::worst_slack_scene $scene max] < 0 }]
 set mend_hold [expr { [sta::worst_slack_scene $scene min] < 0 }]
-set mend_fanout [expr { [sta::max_fanout_violation_count] > 0 }]
+set mend_fanout [expr { [llength $over] > 0 }]
 if { !$mend_setup && !$mend_hold && !$mend_fanout } {
   close $log
   exit
