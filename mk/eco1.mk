@@ -105,8 +105,8 @@ eco1-layout: top
 eco1-signoff:
 	signoff run signoff/tamarin_frd_eco1.toml $(ECO1_RECORD) -j $(SIGNOFF_J) --out $(ECO1_SO)
 
-ECO1_CHECKS := TOP_WORK=$(ECO1_WORK) TOP_SO=$(ECO1_SO) FLAT_OUT=$(ECO1)/flat_timing
-ECO1_SIMS   := SIM_LANE_ODB=$(LANE_RESULTS)/6_final.odb SIM_TOP_ODB=$(ECO1_RESULTS)/6_final.odb \
+ECO1_CHECKS  = TOP_WORK=$(ECO1_WORK) TOP_SO=$(ECO1_SO) FLAT_OUT=$(ECO1)/flat_timing
+ECO1_SIMS    = SIM_LANE_ODB=$(LANE_RESULTS)/6_final.odb SIM_TOP_ODB=$(ECO1_RESULTS)/6_final.odb \
                SIM_OUT=$(ECO1)/sim_final
 
 eco1-own-checks:
