@@ -245,7 +245,10 @@ FINAL_SIMS  := SIM_LANE_ODB=$(LANE_RESULTS)/6_final.odb SIM_TOP_ODB=$(TOP_RESULT
 
 # The lane's sign-off runs beside the top's flow, and its output is shown
 # when both are done. The top's sign-off waits for it, because its LVS
-# takes the lane as clean only once the lane's GDS is signed off.
+# takes the lane as clean only once the lane's GDS is signed off. ECO 1's
+# layout and sign-off, which read only the release's final databases and
+# the lane's sign-off, run beside the top's sign-off and own checks; the
+# ECO's own checks follow both.
 signoff: lane
 	mkdir -p $(BUILD)/signoff
 	status=0; top=0; \
@@ -254,9 +257,12 @@ signoff: lane
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff/lane.log; \
 	if [ $$top = 0 ]; then \
+	    $(MAKE) -o lane -o top eco1-layout eco1-signoff > $(BUILD)/signoff/eco1.log 2>&1 & eco=$$!; \
 	    $(MAKE) signoff-top || status=1; \
 	    $(MAKE) own-checks || status=1; \
-	    $(MAKE) -o lane -o top eco1 || status=1; \
+	    wait $$eco || status=1; \
+	    cat $(BUILD)/signoff/eco1.log; \
+	    $(MAKE) -o lane -o top eco1-own-checks || status=1; \
 	else status=1; fi; \
 	exit $$status
 
