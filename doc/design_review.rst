@@ -305,7 +305,8 @@ clear_resets and clear_switch), on the patched copy of the RTL.
      - STATUS[3] takes the change of the drop toggle after the dealer's
        two-stage synchronizer, already a listed crossing; the old
        overflow level and its synchronizer are removed.
-     - signoff crossings on the ECO chip (tamarin_frd_eco1 in run e1);
+     - signoff crossings on the ECO chip (tamarin_frd_eco1 in runs e1 and
+       s25);
        equiv of the ECO netlist against the patched RTL's synthesis.
    * - A reset after a clear sets the flag again
      - The event is taken only while rx_hold is 0, which CTRL.rx_reset
@@ -319,9 +320,11 @@ clear_resets and clear_switch), on the patched copy of the RTL.
        equiv proves the layout against the patch, and rtl against the
        patched RTL.
      - make ci runs the ECO configuration's lock, design, bench and
-       mutants; run e1's sign-off of the ECO chip.
+       mutants; the ECO chip's sign-off in runs e1 and s25.
    * - The record item
      - The ECO's figures are recorded under its own name in
        runs/signoff.csv by its own run, beside the release's row, which
        stays as s23 wrote it.
-     - ECO1_RECORD= compares the committed row; run e1 wrote it.
+     - make signoff wrote the row in run s25 (ECO1_RECORD=--record);
+       signoff run --release compares it, as does make signoff
+       ECO1_RECORD=.

@@ -239,7 +239,8 @@ wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 ============
 
 Both levels are signed off (SIGNOFF PASS in the release run s23), every own check
-passes on the same databases, and the pending list is empty. The items
+passes on the same databases, and the pending list is empty. ECO 1 and
+release 1.2 are in section 10 and in the ECO's run record. The items
 still open are listed below with their figures.
 
 ===================================  ========================================  ====================
@@ -256,4 +257,38 @@ Surviving mutants                    sign-off's mutant check passes with four  s
                                      section 2, and shown not to reach the
                                      pins by make survivors where the bench
                                      cannot catch it
+Surviving mutants of the ECO         three of the patched RTL's draw (15, 24,  s25
+configuration                        108), release 1.1's survivors 15, 24 and
+                                     107 under the new draw; the mutant in
+                                     the clear decode (100) is caught
 ===================================  ========================================  ====================
+
+10 Releases and ECO 1
+=====================
+
+Release 1.1 is the chip of run s23. Release 1.2 is the same chip with
+ECO 1 (interface, section 11), which changes only the chip top's logic
+around STATUS and FLUX_COUNT: the die, the ring, every pin and its
+position, the lanes and the clock tree's cells stay as released. The
+views of each release are listed below.
+
+===================================  ==========================  =================================
+View                                 Release 1.1                 Release 1.2
+===================================  ==========================  =================================
+Lane GDS, LEF, Liberty, netlist,     run s23                     run s23 (unchanged)
+SPEF
+Chip GDS, netlists, SPEF, Liberty    run s23                     ECO 1 databases and sign-off
+                                                                 (make eco1-handoff on run s25)
+Chip LEF                             run s23                     written from the ECO chip; same
+                                                                 outline and pins
+Pin list (doc/pinlist.rst)           run s23                     unchanged: make pinlist on the
+                                                                 ECO chip's DEF gives the same file
+Registers                            STATUS, FLUX_COUNT read     STATUS, FLUX_COUNT R, W1C
+                                     only
+Scan chain 19                        373 shifts                  370 shifts (three registers of
+                                                                 the old overflow level removed)
+===================================  ==========================  =================================
+
+A host program written for release 1.1 runs unchanged on release 1.2
+unless it writes STATUS or FLUX_COUNT with a clearing bit set. Release
+1.1 ignored such a write, and release 1.2 clears the selected fields.

@@ -27,7 +27,7 @@ ECO1_LIBERTY  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.li
                 $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
                     $(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
-.PHONY: eco1 eco1-tree eco1-layout eco1-synth eco1-diff eco1-edit eco1-rounds eco1-signoff eco1-own-checks eco1-picture eco1-handoff ci-eco1
+.PHONY: eco1 eco1-tree eco1-layout eco1-synth eco1-diff eco1-edit eco1-rounds eco1-signoff eco1-own-checks eco1-picture eco1-handoff eco1-pinlist eco1-pinlist-negative ci-eco1
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -150,7 +150,7 @@ eco1-picture:
 # The chip's views come from the ECO databases and the ECO's sign-off, the
 # lane's from the release's, which ECO 1 leaves untouched. The pin list is
 # checked against doc/pinlist.rst, which s23's DEF wrote: ECO 1 keeps
-# every pin.
+# every pin (eco1-pinlist).
 ECO1_HANDOFF_SIGNOFF := $(ECO1)/signoff_views
 ECO1_VIEWS := TOP_WORK=$(ECO1_WORK) HANDOFF_SIGNOFF=$(ECO1_HANDOFF_SIGNOFF) HANDOFF_OUT=$(ECO1)/handoff \
               HANDOFF_WORK=$(ECO1)/handoff.work
@@ -165,5 +165,31 @@ eco1-handoff:
 	$(MAKE) -o lane -o top handoff-check $(ECO1_VIEWS) || status=1; \
 	$(MAKE) -o lane -o top reports REPORTS_TOP=$(ECO1_SO) REPORTS_OUT=$(ECO1)/reports TOP_WORK=$(ECO1_WORK) \
 	    REPORTS_RUN="$(ECO1_RUN)" || status=1; \
-	$(MAKE) -o lane -o top pinlist PINLIST_DEF=$(ECO1_RESULTS)/6_final.def PINLIST_OUT=$(ECO1)/pinlist || status=1; \
+	$(MAKE) -o lane -o top eco1-pinlist || status=1; \
 	exit $$status
+
+# The pin list's header names the DEF that it was read from, which for the
+# ECO chip lies in the ECO's folder. The ECO's list must equal the committed
+# one word for word, that path aside; the negative run changes one figure
+# of the committed list and must fail.
+ECO1_PINLIST_REF ?= doc/pinlist.rst
+eco1_pinlist_words = tr -s ' \n' '  ' < $(1) | sed 's|([^()]*6_final\.def)|(DEF)|'
+
+eco1-pinlist:
+	mkdir -p $(ECO1)/pinlist
+	$(PINLIST) --def $(ECO1_RESULTS)/6_final.def --out $(ECO1)/pinlist/pinlist.rst
+	$(call eco1_pinlist_words,$(ECO1_PINLIST_REF)) > $(ECO1)/pinlist/reference.words
+	$(call eco1_pinlist_words,$(ECO1)/pinlist/pinlist.rst) > $(ECO1)/pinlist/eco1.words
+	@if cmp -s $(ECO1)/pinlist/reference.words $(ECO1)/pinlist/eco1.words; then \
+	    echo "eco1-pinlist: PASS, the ECO chip's pin list equals $(ECO1_PINLIST_REF) but for the DEF's path"; \
+	else \
+	    diff -u $(ECO1_PINLIST_REF) $(ECO1)/pinlist/pinlist.rst; \
+	    echo "eco1-pinlist: FAIL, the ECO chip's pin list differs from $(ECO1_PINLIST_REF)"; exit 1; \
+	fi
+
+eco1-pinlist-negative:
+	mkdir -p $(ECO1)/pinlist
+	sed 's/The die is 2,737 x 2,931 um/The die is 2,737 x 2,932 um/' doc/pinlist.rst > $(ECO1)/pinlist/bad_reference.rst
+	! cmp -s doc/pinlist.rst $(ECO1)/pinlist/bad_reference.rst
+	$(EXPECT) $(ECO1)/pinlist/negative.log "eco1-pinlist: FAIL" \
+	    $(MAKE) -o lane -o top eco1-pinlist ECO1_PINLIST_REF=$(ECO1)/pinlist/bad_reference.rst

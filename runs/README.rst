@@ -42,6 +42,10 @@ tamarin_frd s21t     973c8b4   global rt  n/a       n/a       n/a        10     
 tamarin_frd s23t     1461693   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_closure.rst
 frd_lane s23         1461693   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_closure.rst
 tamarin_frd s23      1461693   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_closure.rst
+frd_lane s25         ef89033   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_eco1.rst
+tamarin_frd s25      ef89033   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_eco1.rst
+ECO 1 e1             11cf695*  signoff    n/a       n/a       +0.192     0         0       8,022,147   tamarin_frd_eco1.rst
+ECO 1 s25            ef89033   signoff    +0.387    0         +0.192     0         0       8,022,147   tamarin_frd_eco1.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -74,3 +78,11 @@ and every own check passing, flat timing included (closure record,
 section 12). s23 is ``make signoff`` from an empty build folder on a clean
 clone of 1461693: the same layouts and figures as s23t at both levels
 (closure record, section 13).
+
+s25 is ``make signoff TOP_RECORD=`` from an empty build folder on a
+clean clone of ef89033, on a new machine: release 1.1 again at both
+levels, with the committed rows of s23 compared, and ECO 1 on its
+released chip (ECO run record). The ECO rows give the ECO chip's
+sign-off; e1 ran the ECO stages by hand on a copy of s23's build folder
+and failed only electrical (one net with a fanout of 9), and its setup
+figures were not kept.
