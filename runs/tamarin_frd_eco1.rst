@@ -147,6 +147,13 @@ Run s25, the ECO chip's sign-off inside ``make signoff`` (with
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tamarin_frd_eco1: 31 passed; not applicable: lock, rebuilt, record
 
+After 6067268 had committed that row, ``signoff run
+signoff/tamarin_frd_eco1.toml --release`` on s25's build at 250907d
+compared it (build/signoff/eco1_release)::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS tamarin_frd_eco1: 32 passed; not applicable: lock, rebuilt
+
 The same run's release sign-offs, with the committed rows compared::
 
     SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
