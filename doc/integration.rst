@@ -257,6 +257,11 @@ Surviving mutants                    sign-off's mutant check passes with four  s
                                      section 2, and shown not to reach the
                                      pins by make survivors where the bench
                                      cannot catch it
+Lane fill stamp                      the stage's stamp holds the clone's       e2
+                                     absolute path: a build folder copied to
+                                     another clone makes the lane's fill and
+                                     GDS again, and the lane's sign-off must
+                                     then run again before the top's LVS
 Surviving mutants of the ECO         three of the patched RTL's draw (15, 24,  s25
 configuration                        108), release 1.1's survivors 15, 24 and
                                      107 under the new draw; the mutant in
