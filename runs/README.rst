@@ -46,6 +46,9 @@ frd_lane s25         ef89033   signoff    +0.048    0         +0.077     0      
 tamarin_frd s25      ef89033   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_eco1.rst
 ECO 1 e1             11cf695*  signoff    n/a       n/a       +0.192     0         0       8,022,147   tamarin_frd_eco1.rst
 ECO 1 s25            ef89033   signoff    +0.387    0         +0.192     0         0       8,022,147   tamarin_frd_eco1.rst
+frd_lane s26         6067268   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_eco1.rst
+tamarin_frd s26      6067268   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_eco1.rst
+ECO 1 s26            6067268   signoff    +0.387    0         +0.192     0         0       8,022,147   tamarin_frd_eco1.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -85,4 +88,7 @@ levels, with the committed rows of s23 compared, and ECO 1 on its
 released chip (ECO run record). The ECO rows give the ECO chip's
 sign-off; e1 ran the ECO stages by hand on a copy of s23's build folder
 and failed only electrical (one net with a fanout of 9), and its setup
-figures were not kept.
+figures were not kept. s26 is ``make signoff TOP_RECORD= ECO1_RECORD=``
+from an empty build folder on a clean clone of 6067268, which holds the
+ECO's row: all three sign-offs passed with their rows compared, and its
+final DEFs equal s25's.

@@ -41,7 +41,20 @@ committed.
 s26 is ``make signoff TOP_RECORD= ECO1_RECORD=`` on a clean clone of
 6067268 with an empty build folder, started at 15:51 UTC, so that one
 make compares the committed rows of both the release and the ECO.
-S26_RESULT
+It ended at 18:25 UTC with no error and the checkout unchanged (no row
+rewritten)::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS tamarin_frd: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS tamarin_frd_eco1: 32 passed; not applicable: lock, rebuilt
+
+and every own check on the release's and the ECO's databases passed with
+s25's figures. The final DEFs of the lane, the released top and the ECO
+chip are equal in s25 and s26 (comment lines aside), so the figures
+below, taken from s25, stand for s26.
 
 2 Netlist difference
 ====================
