@@ -231,9 +231,7 @@ sim-negative: lane-placed
 # signoff judges each level in its three modes, the lane first, since the
 # top's levels check needs the lane's run to say PASS. The project's own
 # scripts then run on the final databases and on sign-off's netlists and
-# parasitics, and ECO 1 (mk/eco1.mk) is made on the released chip and
-# judged the same way. Every part runs, and the target fails if any part
-# failed.
+# parasitics. Every part runs, and the target fails if any part failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 LANE_SO     := $(SIGNOFF_OUT)/frd_lane
 TOP_SO      := $(SIGNOFF_OUT)/tamarin_frd
@@ -245,10 +243,7 @@ FINAL_SIMS  := SIM_LANE_ODB=$(LANE_RESULTS)/6_final.odb SIM_TOP_ODB=$(TOP_RESULT
 
 # The lane's sign-off runs beside the top's flow, and its output is shown
 # when both are done. The top's sign-off waits for it, because its LVS
-# takes the lane as clean only once the lane's GDS is signed off. ECO 1's
-# layout and sign-off, which read only the release's final databases and
-# the lane's sign-off, run beside the top's sign-off and own checks; the
-# ECO's own checks follow both.
+# takes the lane as clean only once the lane's GDS is signed off.
 signoff: lane
 	mkdir -p $(BUILD)/signoff
 	status=0; top=0; \
@@ -257,24 +252,20 @@ signoff: lane
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff/lane.log; \
 	if [ $$top = 0 ]; then \
-	    $(MAKE) -o lane -o top eco1-layout eco1-signoff > $(BUILD)/signoff/eco1.log 2>&1 & eco=$$!; \
 	    $(MAKE) signoff-top || status=1; \
 	    $(MAKE) own-checks || status=1; \
-	    wait $$eco || status=1; \
-	    cat $(BUILD)/signoff/eco1.log; \
-	    $(MAKE) -o lane -o top eco1-own-checks || status=1; \
 	else status=1; fi; \
 	exit $$status
 
+# Both sign-offs compare their figures with the committed rows of
+# runs/signoff.csv and leave the file as it is. RECORD=--record writes the
+# rows of a run instead; commit them only from a run that passed.
+RECORD ?=
 signoff-lane:
-	signoff run signoff/frd_lane.toml -j $(SIGNOFF_J) --out $(LANE_SO)
+	signoff run signoff/frd_lane.toml $(RECORD) -j $(SIGNOFF_J) --out $(LANE_SO)
 
-# The top's sign-off records its figures in runs/signoff.csv, which holds no
-# row of the top yet; commit the row of a passing run. TOP_RECORD= leaves the
-# file as it is.
-TOP_RECORD ?= --record
 signoff-top:
-	signoff run signoff/tamarin_frd.toml $(TOP_RECORD) -j $(SIGNOFF_J) --out $(TOP_SO)
+	signoff run signoff/tamarin_frd.toml $(RECORD) -j $(SIGNOFF_J) --out $(TOP_SO)
 
 # The project's own checks of the final levels, each run to its end
 own-checks:
@@ -323,7 +314,7 @@ CI_TOP_WORK   := $(abspath $(BUILD))/ci/tamarin_frd
 CI_LANE_VIEWS := $(abspath $(BUILD))/frd_lane/views_placed
 CI_LAYOUT     := TOP_WORK=$(CI_TOP_WORK) LANE_VIEWS=$(CI_LANE_VIEWS)
 
-ci: model-test bench bench-lane mutants coverage ci-eco1
+ci: model-test bench bench-lane mutants coverage
 	$(MAKE) lane-placed
 	$(MAKE) lane-views-placed
 	$(MAKE) top-synth $(CI_LAYOUT)

@@ -56,7 +56,10 @@
       "+test=plan_switch +seed=5",
       "+test=reset_chip",
       "+test=reset_parts",
-      "+test=host_race"
+      "+test=host_race",
+      "+test=clear_status",
+      "+test=clear_resets",
+      "+test=clear_switch"
     ]
   },
   "spec": "doc/specification.rst",

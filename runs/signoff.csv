@@ -30,19 +30,3 @@ tamarin_frd,setup_slack_ns,0.369932
 tamarin_frd,synth_cells,5056
 tamarin_frd,timed_endpoints,12187
 tamarin_frd,wire_length_um,1.11534e+06
-tamarin_frd_eco1,bench_cycles,302472
-tamarin_frd_eco1,bench_loop_latency_cycles,26.39
-tamarin_frd_eco1,bench_throughput_msps,70.01
-tamarin_frd_eco1,cell_area_um2,207756
-tamarin_frd_eco1,core_area_um2,4.45142e+06
-tamarin_frd_eco1,die_area_um2,8.02215e+06
-tamarin_frd_eco1,excepted_endpoints,2404
-tamarin_frd_eco1,exceptions,47
-tamarin_frd_eco1,hold_slack_ns,0.051877
-tamarin_frd_eco1,max_delays_ns,7.142
-tamarin_frd_eco1,period_ns,7.142
-tamarin_frd_eco1,power_mw,74.5631
-tamarin_frd_eco1,setup_slack_ns,0.369567
-tamarin_frd_eco1,synth_cells,5148
-tamarin_frd_eco1,timed_endpoints,12160
-tamarin_frd_eco1,wire_length_um,1.11844e+06

@@ -53,3 +53,9 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "die_area_um2"
 max    = 911660
+
+# Release 2.0 power revision: lane power in func_a on the sustained workload,
+# typical corner, at most 9.0 mW (release 1.2: 13.12 mW)
+[[goal]]
+figure = "power_mw"
+max    = 9.0

@@ -226,3 +226,10 @@ max    = 36
 [[goal]]
 figure = "die_area_um2"
 max    = 8022147
+
+# Release 2.0 power revision: chip power (four lanes and the top's own logic
+# and pads) in func_a on the sustained workload, typical corner, at most
+# 57.5 mW (release 1.2: 74.58 mW)
+[[goal]]
+figure = "power_mw"
+max    = 57.5

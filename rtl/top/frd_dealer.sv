@@ -27,7 +27,8 @@ module frd_dealer (
     output logic        smp_first,
     output logic        ramp_start,
     output logic        marker,
-    output logic        idle
+    output logic        idle,
+    output logic        drop_event
 );
 
     localparam logic [1:0] KIND_EMPTY = 2'b00;
@@ -132,6 +133,9 @@ module frd_dealer (
     end
 
     assign dropped = drop_sync ^ drop_seen_q;
+
+    // ECO 1: one pulse for each change of the drop toggle, for STATUS[3]
+    assign drop_event = dropped;
 
     // Slot decision
     always_comb begin

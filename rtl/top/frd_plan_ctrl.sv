@@ -16,6 +16,7 @@ module frd_plan_ctrl (
     input  logic       dealer_idle,
     input  logic       fifo_visible,
     input  logic       merge_empty,
+    input  logic       marker_clear,
     output logic       active_plan,
     output logic       rx_open,
     output logic       deal_hold,
@@ -83,7 +84,11 @@ module frd_plan_ctrl (
             end else if (marker && ctrl_arm) begin
                 drain_q <= 1'b1;
             end
-            if (marker && !ctrl_arm && markers_q != 8'hFF) begin
+            // ECO 1: the host's clear starts the count again, and a marker
+            // in the same cycle counts as the first
+            if (marker_clear) begin
+                markers_q <= {7'd0, marker & ~ctrl_arm};
+            end else if (marker && !ctrl_arm && markers_q != 8'hFF) begin
                 markers_q <= markers_q + 8'd1;
             end
         end

@@ -19,7 +19,7 @@ module frd_regs (
     input  logic        arm_clear,
     input  logic        active_plan,
     input  logic        rx_in_frame,
-    input  logic        rx_overflow,
+    input  logic        overflow_event,
     input  logic [7:0]  marker_count,
     output logic [11:0] host_addr,
     output logic [47:0] host_wdata,
@@ -29,6 +29,7 @@ module frd_regs (
     input  logic [47:0] host_rdata,
     input  logic        record_started,
     input  logic        record_cut,
+    output logic        marker_clear,
     output logic        rx_hold,
     output logic        rx_domain_rst_n,
     output logic        rx_core_rst_n,
@@ -63,6 +64,8 @@ module frd_regs (
     logic [15:0] wdata0_q;
     logic [15:0] wdata1_q;
     logic [15:0] wdata2_q;
+    logic        clear_overflow;
+    logic        clear_overrun;
 
     // ------------------------------------------------------------------------
     // Control
@@ -161,14 +164,26 @@ module frd_regs (
     // Sticky status and flux counters
     // ------------------------------------------------------------------------
 
+    // ECO 1: a write of STATUS with bit 3 set clears the FIFO overflow flag,
+    // one with any of bits 15:8 set clears the marker count, and a write of
+    // FLUX_COUNT with bit 15 set clears the early-end flag. An event in the
+    // cycle of the write, or later, is kept.
+    assign clear_overflow = reg_write & (reg_addr == ADDR_STATUS) & reg_wdata[3];
+    assign marker_clear   = reg_write & (reg_addr == ADDR_STATUS) & (|reg_wdata[15:8]);
+    assign clear_overrun  = reg_write & (reg_addr == ADDR_FLUX_COUNT) & reg_wdata[15];
+
+    // The overflow event is a change of the RX writer's drop toggle, seen
+    // after the core's synchronizer. While rx_hold_q holds the RX path in
+    // reset (CTRL.rx_reset or CTRL.core_reset) the toggle returns to 0
+    // without an overflow, so no change is counted then.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow_q <= 1'b0;
             records_q  <= '0;
             overrun_q  <= 1'b0;
         end else begin
-            overflow_q <= overflow_q | rx_overflow;
-            overrun_q  <= overrun_q | record_cut;
+            overflow_q <= (overflow_q & ~clear_overflow) | (overflow_event & ~rx_hold_q);
+            overrun_q  <= (overrun_q & ~clear_overrun) | record_cut;
             if (record_started) begin
                 records_q <= records_q + 15'd1;
             end

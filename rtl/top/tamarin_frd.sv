@@ -130,6 +130,8 @@ module tamarin_frd (
     logic [7:0]        marker_count;
     logic              status_in_frame;
     logic              status_overflow;
+    logic              drop_event;
+    logic              marker_clear;
     logic [11:0]       host_addr;
     logic              host_go;
     logic              host_go_we;
@@ -311,7 +313,8 @@ module tamarin_frd (
         .smp_first      (smp_first),
         .ramp_start     (ramp_start),
         .marker         (marker),
-        .idle           (dealer_idle)
+        .idle           (dealer_idle),
+        .drop_event     (drop_event)
     );
 
     // ------------------------------------------------------------------------
@@ -507,7 +510,7 @@ module tamarin_frd (
         .arm_clear        (arm_clear),
         .active_plan      (active_plan),
         .rx_in_frame      (status_in_frame),
-        .rx_overflow      (status_overflow),
+        .overflow_event   (drop_event),
         .marker_count     (marker_count),
         .host_addr        (host_addr),
         .host_wdata       (host_wdata),
@@ -517,6 +520,7 @@ module tamarin_frd (
         .host_rdata       (host_read),
         .record_started   (record_started),
         .record_cut       (record_cut),
+        .marker_clear     (marker_clear),
         .rx_hold          (rx_hold),
         .rx_domain_rst_n  (rx_domain_rst_n),
         .rx_core_rst_n    (rx_core_rst_n),
@@ -555,6 +559,7 @@ module tamarin_frd (
         .dealer_idle     (dealer_idle),
         .fifo_visible    (rd_visible),
         .merge_empty     (merge_empty),
+        .marker_clear    (marker_clear),
         .active_plan     (active_plan),
         .rx_open         (rx_open),
         .deal_hold       (deal_hold),
