@@ -27,19 +27,22 @@ json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 
 LANE_RTL   := $(call json_files,designs/frd_lane.json)
 TOP_RTL    := $(filter-out rtl/lane/%,$(call json_files,design.json))
-LANE_CTS   := $(addprefix flow/frd_lane/,cts_prepare.tcl cts_repair.tcl lane_report.tcl)
+LANE_CTS   := $(addprefix flow/frd_lane/,cts_prepare.tcl gate_clones.tcl cts_repair.tcl lane_report.tcl)
 LANE_ROUTE := $(addprefix flow/frd_lane/,global_route.tcl grt_repair.tcl)
 LANE_ECO   := $(addprefix flow/frd_lane/,eco_parasitics.tcl eco.tcl lane_report.tcl)
 LANE_FINAL := $(addprefix flow/frd_lane/,final_report.tcl)
 LANE_VIEW  := $(addprefix flow/frd_lane/,views.tcl)
 LANE_FLOW  := $(filter-out $(LANE_CTS) $(LANE_ROUTE) $(LANE_ECO) $(LANE_FINAL) $(LANE_VIEW), \
-              $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh))) flow/frd_lane/config.mk flow/frd_lane/lane.mk
+              $(sort $(wildcard flow/frd_lane/*.tcl flow/frd_lane/*.sh))) flow/frd_lane/config.mk flow/frd_lane/lane.mk \
+              flow/common/spares.tcl
 TOP_CTS    := $(addprefix flow/tamarin_frd/,clock_tree.tcl clock_balance.tcl lines.tcl shift_hold.tcl) sdc/tamarin_frd_shift.sdc
 TOP_ROUTE  := $(addprefix flow/tamarin_frd/,route_setup.tcl antennas.tcl)
-TOP_ECO    := $(addprefix flow/tamarin_frd/,eco_parasitics.tcl eco.tcl) sdc/tamarin_frd_func_a.sdc sdc/tamarin_frd_shift.sdc
+TOP_ECO    := $(addprefix flow/tamarin_frd/,eco_parasitics.tcl eco.tcl) flow/common/lane_credit.tcl \
+              $(addprefix sdc/tamarin_frd_,func_a.sdc func_b.sdc shift.sdc)
 TOP_GDS    := flow/tamarin_frd/gds_fill.py $(STAMPS)/lane_fill $(LANE_RESULTS)/6_final.gds
 TOP_FLOW   := $(filter-out $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) flow/tamarin_frd/clock_report.tcl, \
-              $(sort $(wildcard flow/tamarin_frd/*.tcl))) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk
+              $(sort $(wildcard flow/tamarin_frd/*.tcl))) flow/tamarin_frd/config.mk flow/tamarin_frd/top.mk \
+              flow/common/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Verification

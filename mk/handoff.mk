@@ -73,7 +73,7 @@ handoff:
 	    done; \
 	done
 
-	python3 flow/handoff/manifest.py --out $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF) \
+	BUILD_DIR=$(BUILD) python3 flow/handoff/manifest.py --out $(HANDOFF_OUT) --signoff $(HANDOFF_SIGNOFF) \
 	    --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) --lane-gds $(LANE_GDS) --lane-views $(LANE_VIEWS)
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 PINLIST_OUT ?= $(BUILD)/pinlist
 PINLIST_DEF ?= $(TOP_RESULTS)/6_final.def
 PINLIST_RUN ?= run s23 of 1461693
-PINLIST      = python3 flow/pinlist/pinlist.py --sdc-dir sdc --doc-dir doc --run "$(PINLIST_RUN)"
+PINLIST      = BUILD_DIR=$(BUILD) python3 flow/pinlist/pinlist.py --sdc-dir sdc --doc-dir doc --run "$(PINLIST_RUN)"
 
 .PHONY: pinlist pinlist-negative
 

@@ -76,7 +76,7 @@ reports:
 	$(MAKE) --no-print-directory -j$(REPORTS_JOBS) reports-sessions
 	env REPORTS=$(REPORTS_OUT) LANE_SIGNOFF=$(REPORTS_LANE) TOP_SIGNOFF=$(REPORTS_TOP) $(REPORTS_CHECK) \
 	    > $(REPORTS_OUT)/check.log 2>&1 || { tail -5 $(REPORTS_OUT)/check.log; exit 1; }
-	env SUMMARY=$(REPORTS_OUT)/summary.tsv RUN="$(REPORTS_RUN)" EXCERPT=$(REPORTS_OUT)/tamarin_frd_reports.rst \
+	env SUMMARY=$(REPORTS_OUT)/summary.tsv RUN="$(REPORTS_RUN)" EXCERPT=$(REPORTS_OUT)/tamarin_frd_reports.rst BUILD_DIR=$(BUILD) \
 	    tclsh $(REPORTS_DIR)/excerpt.tcl
 	cat $(REPORTS_OUT)/check.log
 

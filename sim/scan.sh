@@ -45,15 +45,23 @@ trace() {
 lane_inputs=$(for chain in 0 1 2 3; do printf 'scan_in[%d] ' $chain; done)
 trace "$lane_odb" "$out/chains_lane.txt" "$lane_inputs" \
     || verdict "FAIL (lane chains not traced, see $out/chains_lane.txt)" 1
-grep "^chain\|^scan flops" "$out/chains_lane.txt"
+grep "^chain\|^scan flops\|^spare" "$out/chains_lane.txt"
 
 # A lane chain must end on its own scan_out, and hold every scan flop
 lane_mismatch=$(awk '/^chain scan_in/ { n = $2; gsub(/[^0-9]/, "", n); if ($NF != "scan_out[" n "]") print }' "$out/chains_lane.txt" | wc -l)
-read lane_total lane_chained lane_broken < <(awk '/^scan flops/ { print $3, $5, $7 }' "$out/chains_lane.txt")
+read lane_total lane_chained lane_broken lane_spares lane_untied \
+    < <(awk '/^scan flops/ { print $3, $5, $7, $9, $11 }' "$out/chains_lane.txt")
 [ "$lane_broken" = 0 ] && [ "$lane_mismatch" = 0 ] && [ "$(grep -c '^chain scan_in' "$out/chains_lane.txt")" = 4 ] \
     || verdict "FAIL (lane chains broken or misrouted, see $out/chains_lane.txt)" 1
 [ "$lane_total" = "$lane_chained" ] \
     || verdict "FAIL ($((lane_total - lane_chained)) lane scan flops outside every chain)" 1
+
+# Spare registers are off the chains (a chain through one is broken above)
+# and every input of theirs is tied.
+[ -n "$lane_spares" ] && [ "$lane_spares" -gt 0 ] \
+    || verdict "FAIL (no lane spare registers, see $out/chains_lane.txt)" 1
+[ "$lane_untied" = 0 ] \
+    || verdict "FAIL ($lane_untied lane spare register inputs not tied)" 1
 
 lane_lengths=($(awk '/^chain scan_in/ { print $4 }' "$out/chains_lane.txt"))
 lane_inverted=($(awk '/^chain scan_in/ { print $6 }' "$out/chains_lane.txt"))
@@ -73,11 +81,16 @@ if [ "$level" = chip ]; then
     top_inputs=$(for chain in $(seq 0 19); do printf 'rx_data[%d] ' $chain; done)
     trace "$top_odb" "$out/chains_top.txt" "$top_inputs" "$blocks" clk_a 1 \
         || verdict "FAIL (chip chains not traced, see $out/chains_top.txt)" 1
-    grep "^chain\|^scan flops" "$out/chains_top.txt"
+    grep "^chain\|^scan flops\|^spare" "$out/chains_top.txt"
     [ "$(grep -c '^chain rx_data' "$out/chains_top.txt")" = 20 ] \
         || verdict "FAIL (chip chains broken, see $out/chains_top.txt)" 1
-    read top_total top_chained top_broken < <(awk '/^scan flops/ { print $3, $5, $7 }' "$out/chains_top.txt")
+    read top_total top_chained top_broken top_spares top_untied \
+        < <(awk '/^scan flops/ { print $3, $5, $7, $9, $11 }' "$out/chains_top.txt")
     [ "$top_broken" = 0 ] || verdict "FAIL (chip chains broken, see $out/chains_top.txt)" 1
+    [ -n "$top_spares" ] && [ "$top_spares" -gt 0 ] \
+        || verdict "FAIL (no top spare registers, see $out/chains_top.txt)" 1
+    [ "$top_untied" = 0 ] \
+        || verdict "FAIL ($top_untied top spare register inputs not tied)" 1
 
     # The TX registers that carry the lanes' chains take scan_out through
     # their data inputs and are not stitched themselves.

@@ -195,6 +195,10 @@ foreach input $::env(SCAN_INPUTS) {
     set visited([$inst getName]) 1
     switch $kind {
       flop {
+        if { [string match spare_* [$inst getName]] } {
+          set error "passes spare register [$inst getName]"
+          break
+        }
         set polarity [clock_polarity [pin_net $inst CLK]]
         if { $polarity < 0 } {
           set error "clock of [$inst getName] not traced to $::env(SCAN_CLOCK)"
@@ -242,10 +246,37 @@ foreach input $::env(SCAN_INPUTS) {
   incr chained $flops
 }
 
+# Spare registers are counted apart. Each input of one must come from a tie
+# cell alone, so it neither shifts nor loads.
+proc tied { net } {
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 set total 0
+set spares 0
+set untied 0
 foreach inst [$block getInsts] {
-  if { [is_scan_flop [$inst getMaster]] } {
+  if { ![is_scan_flop [$inst getMaster]] } {
+    continue
+  }
+  if { ![string match spare_* [$inst getName]] } {
     incr total
+    continue
+  }
+  incr spares
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && ![tied [$iterm getNet]] } {
+      puts "spare [$inst getName]/[[$iterm getMTerm] getName] not tied"
+      incr untied
+    }
   }
 }
-puts "scan flops $total chained $chained broken $broken"
+puts "scan flops $total chained $chained broken $broken spares $spares untied $untied"

@@ -3,8 +3,10 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] sram_column.tcl]
+source [file join [file dirname [info script]] release_floorplan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
-set utilization_tolerance 0.5
+set utilization_margin 0.5
 set passed 0
 set failed 0
 
@@ -58,17 +60,63 @@ puts "Placed:             $placed_odb"
 # Utilization at the start of placement
 # -----------------------------------------------------------------------------
 
+# Standard cells, ties and macros over the lane area, as the lane was sized
+# in release 1.2. The outline is fixed since, so the margin is a ceiling
+# only. The share of the core is given as well.
 set start_block [[$start_db getChip] getBlock]
 set instance_area 0.0
 foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set start_die [$start_block getDieArea]
+set start_core [$start_block getCoreArea]
+set start_die  [$start_block getDieArea]
 set utilization [expr {100.0 * $instance_area / (double([$start_die dx]) * [$start_die dy])}]
-set target [dict get $settings LANE_UTILIZATION]
-verdict [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
-  [format "%.2f%% at the start of placement, target %s%% +/- %.1f" $utilization $target $utilization_tolerance]
+set core_utilization [expr {100.0 * $instance_area / (double([$start_core dx]) * [$start_core dy])}]
+set ceiling [expr {[dict get $settings LANE_UTILIZATION] + $utilization_margin}]
+verdict [expr {$utilization <= $ceiling}] utilization \
+  [format "%.2f%% of the lane at the start of placement (%.2f%% of the core), at most %.1f%%" \
+  $utilization $core_utilization $ceiling]
+
+# -----------------------------------------------------------------------------
+# Outline and pins of release 1.2
+# -----------------------------------------------------------------------------
+
+proc box_list { rect } {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+verdict [expr {$dbu == $::release_dbu && [box_list $die] eq $::release_die}] "release outline" \
+  "die [box_list $die], release 1.2 $::release_die"
+verdict [expr {[box_list [$block getCoreArea]] eq $::release_core}] "release core" \
+  "core [box_list [$block getCoreArea]], release 1.2 $::release_core"
+
+set released {}
+set pin_faults {}
+foreach {name layer x1 y1 x2 y2 status} $::release_pins {
+  dict set released $name 1
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    lappend pin_faults "$name missing"
+    continue
+  }
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] {*}[box_list $box] [$bpin getPlacementStatus]]
+    }
+  }
+  if { $shapes ne [list [list $layer $x1 $y1 $x2 $y2 $status]] } {
+    lappend pin_faults "$name at $shapes, release 1.2 $layer $x1 $y1 $x2 $y2 $status"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] eq "SIGNAL" && ![dict exists $released [$bterm getName]] } {
+    lappend pin_faults "[$bterm getName] not in release 1.2"
+  }
+}
+verdict [expr {[llength $pin_faults] == 0}] "release pins" \
+  "[expr {[llength $::release_pins] / 7}] pins of release 1.2, [llength $pin_faults] differ [lrange $pin_faults 0 2]"
 
 # -----------------------------------------------------------------------------
 # SRAM column
@@ -242,10 +290,16 @@ proc chain_step { net } {
   return {}
 }
 
+# Spare registers are counted apart and never join a chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] findMTerm SCD] != "NULL" } {
-    incr scan_flops
+    if { [is_spare $inst] } {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 
@@ -258,20 +312,36 @@ foreach bterm [$block getBTerms] {
   set step [chain_step [$bterm getNet]]
   set length 0
   set last ""
+  set spares_on 0
   while { [lindex $step 0] eq "flop" && $length <= $scan_flops } {
     set last [lindex $step 1]
+    incr spares_on [is_spare $last]
     incr length
     set step [chain_step [[$last findITerm Q] getNet]]
   }
   set ends_out [expr {$step eq [list port "scan_out\[$chain\]"]}]
   set ends_clean [expr {$last ne "" && ![string match {*stage1*} [$last getName]]}]
-  verdict [expr {$length > 0 && $ends_out && $ends_clean}] "scan chain $chain" \
-    "$length flops, [expr {$ends_out ? "reaches" : "misses"}] scan_out\[$chain\], last [expr {$last eq "" ? "none" : [$last getName]}]"
-  incr chained $length
+  verdict [expr {$length > 0 && $ends_out && $ends_clean && $spares_on == 0}] "scan chain $chain" \
+    "$length flops, $spares_on spares, [expr {$ends_out ? "reaches" : "misses"}] scan_out\[$chain\], last [expr {$last eq "" ? "none" : [$last getName]}]"
+  incr chained [expr {$length - $spares_on}]
   incr chains
 }
 verdict [expr {$chains == 4 && $chained == $scan_flops}] "scan coverage" \
-  "$chains chains hold $chained of $scan_flops scan flops"
+  "$chains chains hold $chained of $scan_flops scan flops, $spare_flops spare registers apart"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The group count is derived again from the logic at the start of placement.
+set audit   [spare_audit $block]
+set planned [spare_group_count $start_block]
+set groups  [dict get $audit groups]
+verdict [expr {$groups == $planned}] "spare groups" \
+  "$groups groups, [dict get $audit cells] cells, [dict get $audit registers] registers; 1% of [spare_logic_cells $start_block] logic cells is $planned groups"
+set problems [dict get $audit problems]
+verdict [expr {$groups > 0 && [llength $problems] == 0}] "spare cells" \
+  "fixed, inputs tied, outputs open, off the chains: [llength $problems] faults [lrange $problems 0 2]"
 
 # -----------------------------------------------------------------------------
 # Routing layers

@@ -63,13 +63,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 7142
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Lane area follows from this utilization at the start of placement
-# (standard cells, taps and macros over the lane area), at this aspect.
+# Release 1.2 sized the lane at this utilization and aspect. Its outline,
+# core and pins are kept since (release_floorplan.tcl), and the floorplan
+# check holds the start of placement to at most 0.5 points above it.
 export LANE_UTILIZATION = 56
 export LANE_ASPECT      = 1.0
 
-# The first floorplan only starts the flow, and the floorplan hook sizes the
-# lane again once the scan flops are in.
+# The first floorplan only starts the flow, and the floorplan hook sets
+# release 1.2's outline once the scan flops are in.
 export CORE_UTILIZATION = $(LANE_UTILIZATION)
 
 # SRAM band width and density ceiling
@@ -102,6 +103,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Placement hooks
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(LANE_HOOKS)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_HOOKS)/scan_chains.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(LANE_HOOKS)/band_cells.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LANE_HOOKS)/place_report.tcl
@@ -124,11 +126,17 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 200
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF         = sg13g2_buf_16
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -balance_levels \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF)
+
+# A clock gate gets a copy for each part of its registers that spans more
+# than 300 um (half perimeter), placed in the middle of that part. Gated
+# branches are built as deep as the free ones.
+export GATE_SPAN_UM   = 300
+export GATE_MIN_SINKS = 16
 
 # The tree hook repairs timing itself, once the SDC has been read again with
 # the tree built.

@@ -22,3 +22,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "SRAM clock pins held off the tree: $detached"
+
+source [file join [file dirname [info script]] gate_clones.tcl]

@@ -2,6 +2,40 @@
 # lane_report.tcl : lane timing, clock arrivals and SRAM hold
 # =============================================================================
 
+# Registers behind a clock gate, through the buffers of its own tree
+proc gated_registers { gate } {
+  set found {}
+  set nets {}
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isSequential] } {
+          lappend found [$inst getName]
+        } elseif { ![$master isBlock] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 # Late arrival of the clock at every register and SRAM clock pin (the slow
 # corner), the tool's latency and skew for each scene, and the worst hold at
 # the SRAM inputs for each scene.
@@ -11,6 +45,19 @@ proc lane_clock_report { file } {
 
   set registers {}
   set macros {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if { [string match *gcp* [[$inst getMaster] getName]] } {
+      lappend gated $inst
+    }
+  }
+  set behind_gate [dict create]
+  foreach gate $gated {
+    foreach register [gated_registers $gate] {
+      dict set behind_gate $register [$gate getName]
+    }
+  }
+  set branches [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     foreach iterm [$inst getITerms] {
@@ -22,7 +69,13 @@ proc lane_clock_report { file } {
       if { [$master isBlock] && $pin_name in {A_CLK B_CLK} } {
         lappend macros [list [$inst getName]/$pin_name [get_property $pin arrival_max_rise]]
       } elseif { [$master isSequential] && $pin_name eq "CLK" && ![string match *gcp* [$master getName]] } {
-        lappend registers [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend registers $arrival
+        if { [dict exists $behind_gate [$inst getName]] } {
+          dict lappend branches [dict get $behind_gate [$inst getName]] $arrival
+        } else {
+          dict lappend branches ungated $arrival
+        }
       }
     }
   }
@@ -38,6 +91,23 @@ proc lane_clock_report { file } {
   foreach entry $macros {
     lassign $entry pin arrival
     puts $channel [format "  %-32s %.3f ns (%+.3f from the register mean)" $pin $arrival [expr {$arrival - $mean}]]
+  }
+
+  # Each gated branch against the mean of the ungated registers
+  if { [dict exists $branches ungated] } {
+    set ungated [dict get $branches ungated]
+    set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+    puts $channel [format "Ungated registers %d: mean %.3f ns" [llength $ungated] $ungated_mean]
+    foreach gate [lsort [dict keys $branches]] {
+      if { $gate eq "ungated" } {
+        continue
+      }
+      set arrivals [lsort -real [dict get $branches $gate]]
+      set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $channel [format "  %-40s %4d registers, mean %.3f ns (%+.3f from the ungated mean), spread %.3f ns" \
+        $gate [llength $arrivals] $branch_mean [expr {$branch_mean - $ungated_mean}] \
+        [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
   }
 
   set inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]

@@ -40,15 +40,22 @@ proc center { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spare registers (spare_*) stay off the chains with their inputs tied.
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master findMTerm SCE] != "NULL" && [$master findMTerm SCD] != "NULL" } {
+  if { [$master findMTerm SCE] == "NULL" || [$master findMTerm SCD] == "NULL" } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+  } else {
     lappend flops [list {*}[center $inst] $inst]
   }
 }
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
-puts "Scan flops: [llength $flops], chains: $chain_count"
+puts "Scan flops: [llength $flops], chains: $chain_count, spare registers left out: $spares"
 
 # -----------------------------------------------------------------------------
 # Chain order

@@ -11,6 +11,9 @@ import os
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from run_names import record_name  # noqa: E402
+
 LEVELS = ("frd_lane", "tamarin_frd")
 MODES = ("func_a", "func_b", "shift")
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
@@ -68,11 +71,6 @@ def origins(args):
     return table
 
 
-def relative(path, root):
-    absolute = os.path.abspath(path)
-    return os.path.relpath(absolute, root) if absolute.startswith(root + os.sep) else absolute
-
-
 def run_of(signoff, level):
     report = f"{signoff}/{level}/report.json"
     try:
@@ -80,7 +78,7 @@ def run_of(signoff, level):
             verdict = json.load(stream)["verdict"]
     except (OSError, KeyError, ValueError) as error:
         sys.exit(f"manifest: sign-off report {report} not read: {error}")
-    return f"sign-off {signoff}/{level}, SIGNOFF {verdict}"
+    return f"sign-off {record_name(os.path.join(signoff, level))}, SIGNOFF {verdict}"
 
 
 def commit(root):
@@ -104,7 +102,7 @@ def main():
     root = os.path.abspath(".")
     table = origins(args)
     version = commit(root)
-    runs = {level: run_of(relative(args.signoff, root), level) for level in LEVELS}
+    runs = {level: run_of(args.signoff, level) for level in LEVELS}
 
     rows = []
     failed = False
@@ -118,7 +116,7 @@ def main():
         generator, sources = table[name]
         level = next(level for level in LEVELS if os.path.basename(name).startswith(level))
         rows.append({"file": name, "bytes": size, "sha256": sha256(path), "generator": generator,
-                     "sources": " + ".join(relative(source, root) for source in sources),
+                     "sources": " + ".join(record_name(source) for source in sources),
                      "run": runs[level], "commit": version})
 
     listed = set(expected_names()) | {"MANIFEST.csv", "READBACK.txt"}

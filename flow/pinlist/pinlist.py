@@ -13,6 +13,9 @@ import sys
 import textwrap
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from run_names import record_name  # noqa: E402
+
 MODES = ("func_a", "func_b", "shift")
 SIDES = ("south", "east", "north", "west")
 SUPPLY_NETS = {
@@ -520,9 +523,7 @@ def main():
     # Document
     # ------------------------------------------------------------------------
 
-    def_name = os.path.relpath(os.path.abspath(args.def_path))
-    if "build/" in def_name:
-        def_name = def_name[def_name.index("build/"):]
+    def_name = record_name(args.def_path)
     lines = [
         ".. " + "=" * 75,
         ".. pinlist.rst : chip pads, positions and pin timing",

@@ -2,6 +2,8 @@
 # excerpt.tcl : run-record excerpts from the report summary
 # ============================================================================
 
+source [file join [file dirname [info script]] .. common run_names.tcl]
+
 set file [open $::env(SUMMARY)]
 set rows [lmap line [split [string trim [read $file]] "\n"] { split $line "\t" }]
 close $file
@@ -90,7 +92,7 @@ from the sign-off outputs listed below."
 if {$::env(RUN) ne ""} {
   append sentence " The outputs are those of $::env(RUN)."
 }
-append sentence " The reports themselves stay in [file dirname [file normalize $::env(SUMMARY)]]."
+append sentence " The reports themselves stay in [record_name [file dirname $::env(SUMMARY)]]."
 lappend out {*}[paragraph $sentence]
 set body {}
 foreach run [select run] {
@@ -98,7 +100,7 @@ foreach run [select run] {
   if {$key eq "commit"} {
     continue
   }
-  lappend body [list [dict get {lane frd_lane top tamarin_frd} $key] $folder "SIGNOFF $verdict" $written]
+  lappend body [list [dict get {lane frd_lane top tamarin_frd} $key] [record_name $folder] "SIGNOFF $verdict" $written]
 }
 lappend out [table {Level Folder Verdict Written} $body]
 

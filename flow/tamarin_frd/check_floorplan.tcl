@@ -131,6 +131,40 @@ set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 verdict [expr { [$block getMinRoutingLayer] >= 1 && [$block getMaxRoutingLayer] == $top_level }] \
   "signal routing from $lowest to $highest (Metal1 to Metal5)"
 
+# Spare cells
+# The group count is derived again from the logic at the start of placement,
+# and every group lies in the spine between the lane rows.
+source [file join [file dirname [info script]] .. common spares.tcl]
+if { [info exists ::env(TOP_START_ODB)] } {
+  set start_odb $::env(TOP_START_ODB)
+} else {
+  set start_odb [file join [file dirname $odb] 3_2_place_iop.odb]
+}
+set audit [spare_audit $block]
+set groups [dict get $audit groups]
+if { [file exists $start_odb] } {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_odb
+  set start_block [[$start_db getChip] getBlock]
+  set planned [spare_group_count $start_block]
+  verdict [expr { $groups == $planned }] [format "%d spare groups, %d cells, %d registers (1%% of %d logic cells at %s is %d groups)" \
+    $groups [dict get $audit cells] [dict get $audit registers] [spare_logic_cells $start_block] [file tail $start_odb] $planned]
+} else {
+  verdict 0 "spare groups: no start of placement $start_odb"
+}
+set problems [dict get $audit problems]
+verdict [expr { $groups > 0 && [llength $problems] == 0 }] \
+  [string trim "spare cells fixed, inputs tied, outputs open, off the chains: [llength $problems] faults [lrange $problems 0 2]"]
+set outside {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [is_spare $inst] && ([$box yMin] < $south_top || [$box yMax] > $north_bottom) } {
+    lappend outside [$inst getName]
+  }
+}
+verdict [expr { [llength $outside] == 0 }] \
+  [string trim "spare cells in the spine: [llength $outside] outside [lrange $outside 0 2]"]
+
 if { $failures > 0 } {
   puts "floorplan check: $failures failed"
   exit 1

@@ -301,7 +301,9 @@ utl::report "tx_clk delay of $tx_clk_delay stages, $kept cells on the TX pin pat
 # already sits at its registers. The list replaces the flow's own
 # arguments, so the fanout limit of 8 is given here again. With 100 um
 # between buffers the SPI clock's tree, 120 by 160 um, had no buffer at
-# its inner branch points, and its root drove 16 loads.
+# its inner branch points, and its root drove 16 loads. Without a buffer
+# list the builder used buf_16 throughout, 86 of them as leaves of a few
+# registers each, so the list holds buf_4 and buf_8 for power.
 set own [concat [list $core_net $trunk] [lmap buffer $lane_buffers { [$buffer findITerm X] getNet }]]
 set clock_nets {}
 set visited {}
@@ -341,5 +343,6 @@ while { $pending ne {} } {
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 -distance_between_buffers 50 -repair_clock_nets \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -clk_nets [join $clock_nets " "]]
 utl::report "tree builder on [llength $clock_nets] nets"

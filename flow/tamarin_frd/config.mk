@@ -88,6 +88,7 @@ export MAX_ROUTING_LAYER = Metal5
 # tree missed setup.
 export PLACE_DENSITY         = 0.50
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_chains.tcl
 
 # With spine regions in place, buffering the datapath reset in the first

@@ -17,6 +17,9 @@
 #                 gates on short paths by a buffer beside them, slew,
 #                 capacitance and fanout by buffers, and setup
 #                 at the slow corner by sizes and pin swaps
+#   TOP_ECO_CHECK the round just made: nothing is mended, and the stage
+#                 stops if TOP_ECO_MODE's hold at the fast corner is
+#                 negative
 # The flow's repair after global routing could string dozens of rebuffer
 # cells along one path and then give up on it (30 of them cost run s15
 # 0.9 ns into u_merge.held_data_q[5]); it no longer uses that move
@@ -32,9 +35,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set mode $::env(TOP_ECO_MODE)
+set check [expr { [info exists ::env(TOP_ECO_CHECK)] ? $::env(TOP_ECO_CHECK) : "" }]
+set sdc 5_4_eco_[expr { $check eq "" ? "" : "hold_" }]$mode.sdc
 set ::clock_tree_built 1
-file copy -force $::env(TOP_ECO_SDC) $::env(RESULTS_DIR)/5_4_eco_$mode.sdc
-load_design $::env(TOP_ECO_ODB) 5_4_eco_$mode.sdc
+file copy -force $::env(TOP_ECO_SDC) $::env(RESULTS_DIR)/$sdc
+load_design $::env(TOP_ECO_ODB) $sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -50,6 +55,27 @@ proc worst { kind } {
       [expr { [sta::worst_slack_scene [sta::find_scene $corner] $kind] * 1e9 }]]
   }
   return [join $figures ", "]
+}
+
+# ----------------------------------------------------------------------------
+# Hold check
+# ----------------------------------------------------------------------------
+
+# TOP_ECO_CHECK names the round just made. Its database is read in one
+# mode at the fast corner, on a new extraction, and a negative hold stops
+# the stage, since a round mends its own mode only.
+if { $check ne "" } {
+  set slack [sta::worst_slack_scene [sta::find_scene fast] min]
+  if { $slack > 1e-6 } {
+    error "ECO hold check: no hold path timed in $mode"
+  }
+  set slack [expr { $slack * 1e9 }]
+  utl::report [format "ECO hold check %s after %s: fast %.3f ns" $mode $check $slack]
+  if { $slack < 0 } {
+    report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout}
+    error [format "ECO hold check: %s hold at fast is %.3f ns after %s" $mode $slack $check]
+  }
+  exit
 }
 
 proc connections { inst } {
@@ -68,6 +94,7 @@ proc connections { inst } {
 # miss +0.056 ns without changing a cell. The steps are a delay cell's early
 # delay at each corner, as in shift_hold.tcl.
 source [file join [file dirname [info script]] lines.tcl]
+source [file join [file dirname [info script]] .. common lane_credit.tcl]
 
 proc shift_hold_lines { margin } {
   set block [ord::get_db_block]
@@ -244,8 +271,14 @@ switch $mode {
     # for the difference between the two extractions. The same bound in
     # the flow SDC (973c8b4) changed the chip's placement and clock wiring:
     # global routing left overflows after its 30 passes, and with 100 the
-    # clock nets to the lanes came out 1.6 ns slower at the estimate.
-    set_max_delay [expr { 7.142 - 1.45 }] -ignore_clock_latency \
+    # clock nets to the lanes came out 1.6 ns slower at the estimate. The
+    # credit is read from the lane's slow view (lane_credit.tcl).
+    set view [lsearch -inline -glob $::env(ADDITIONAL_SLOW_LIBS) */frd_lane_slow.lib]
+    if { $view eq "" } {
+      error "eco.tcl: no slow lane view in ADDITIONAL_SLOW_LIBS"
+    }
+    set credit [lane_reset_credit $view]
+    set_max_delay [expr { 7.142 - $credit }] -ignore_clock_latency \
       -from [get_ports rst_n] -to [get_pins u_lane*/rst_n]
     utl::report "ECO $mode before: hold [worst min], setup [worst max]"
     shift_hold_lines $::env(TOP_ECO_HOLD_MARGIN)

@@ -80,3 +80,15 @@ set_false_path -to [get_ports {tx_clk tx_frame tx_flux[*] tx_tone[*]}]
 # same tree-stage database gave that path +2.51 ns at global routing, with
 # no rebuffer cell in the chip.
 set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
+
+# Spine crossing east of the vertical channel
+# The core grid's TopMetal1 strap pair at x 1,436 to 1,448 um lands a via
+# stack, 4 um wide, on every row rail across the spine, which takes Metal3
+# and Metal5 tracks. Every line between the spine's centre and its east
+# half crosses there, beside lane 3's and lane 1's pins smp_chan[1..6]. On
+# release 1.2's placed chip all overflow left after 5 passes lay in the two
+# gcell columns under the pair, and clearing it took 28 of the 30 passes
+# and 20% more wire. With a 5% reserve on Metal5 for global routing the
+# same chip clears it in 5 passes. Metal5 is no cell pin layer in the top,
+# so its reserve only keeps room for via landings.
+set_global_routing_layer_adjustment Metal5 0.05

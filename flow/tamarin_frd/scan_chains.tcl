@@ -135,9 +135,16 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 # A register whose output feeds only the data input of another register of
 # the same branch and edge is kept just ahead of it, so a synchronizer's
 # stages stay in order and no chain ends on a first stage.
+# Spare registers (spare_*) stay off the chains with their inputs tied.
 set registers {}
+set spares 0
 foreach inst [$block getInsts] {
-  if { [is_scan_flop $inst] && $inst ni $tx_registers } {
+  if { ![is_scan_flop $inst] || $inst in $tx_registers } {
+    continue
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+  } else {
     lappend registers $inst
   }
 }
@@ -408,4 +415,4 @@ foreach inst [lrange $tx_registers 0 15] {
 }
 close $report
 global_connect
-utl::report "scan: [llength $registers] registers in $chain_count chains, $linked register runs kept whole, $::scan_lockups lockup latches, $tied TX registers tied"
+utl::report "scan: [llength $registers] registers in $chain_count chains, $linked register runs kept whole, $::scan_lockups lockup latches, $tied TX registers tied, $spares spare registers left out"

@@ -13,8 +13,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(TOP_REPO)/flow/tamarin_frd/config.mk \
              WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-finish top-gds top-clock-report \
-        top-floorplan-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco-negative top-finish top-gds \
+        top-clock-report top-floorplan-check
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -41,9 +41,25 @@ top-route:
 # ECO rounds on the routed chip at extracted parasitics, one sign-off mode
 # each (eco.tcl), taking turns, so that each round checks the one before it.
 # A round with nothing to mend leaves the database as it was, and the route
-# stage's own database is never changed.
-TOP_ECO_ODB = $(TOP_RESULTS)/5_4_eco.odb
-TOP_ECO_RUN = TOP_ECO_ODB=$(notdir $(TOP_ECO_ODB)) $(TOP_ORFS) run
+# stage's own database is never changed. After every round its database is
+# extracted again and its hold read in every mode at the fast corner, and
+# the stage stops on a negative hold. The extraction after round N is the
+# one that round N + 1 starts from.
+TOP_ECO_ODB    = $(TOP_RESULTS)/5_4_eco.odb
+TOP_ECO_RUN    = TOP_ECO_ODB=$(notdir $(TOP_ECO_ODB)) $(TOP_ORFS) run
+TOP_ECO_CHECKS = func_a func_b shift
+
+# $(call top_eco_extract,STEM,LOG)
+top_eco_extract = $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco_parasitics.tcl \
+                      RUN_LOG_NAME_STEM=5_4_eco_parasitics_$(2) TOP_ECO_STEM=$(1)
+
+# $(call top_eco_hold,STEM,ROUND)
+top_eco_hold = for check in $(TOP_ECO_CHECKS); do \
+                   $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco.tcl \
+                       RUN_LOG_NAME_STEM=5_4_eco_hold_$(2)_$$check TOP_ECO_STEM=$(1) TOP_ECO_MODE=$$check \
+                       CORNERS=fast TOP_ECO_SDC=$(TOP_REPO)/sdc/tamarin_frd_$$check.sdc \
+                       TOP_ECO_CHECK="round $(2)" || exit 1; \
+               done
 
 top-eco:
 	@test -f $(TOP_RESULTS)/5_3_fillcell.odb || { echo "top-eco: run top-route first"; exit 1; }
@@ -51,13 +67,34 @@ top-eco:
 	round=0; for mode in shift func_a shift func_a shift; do \
 	    round=$$((round + 1)); \
 	    corners=$$([ $$mode = shift ] && echo "slow fast" || echo slow); \
-	    $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco_parasitics.tcl \
-	        RUN_LOG_NAME_STEM=5_4_eco_parasitics_$$round TOP_ECO_STEM=5_4_eco_round$$round || exit 1; \
+	    $(call top_eco_extract,5_4_eco_round$$round,$$round) || exit 1; \
+	    if [ $$round -gt 1 ]; then $(call top_eco_hold,5_4_eco_round$$round,$$((round - 1))); fi; \
 	    $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	        TOP_ECO_STEM=5_4_eco_round$$round TOP_ECO_MODE=$$mode CORNERS="$$corners" \
 	        TOP_ECO_SDC=$(TOP_REPO)/sdc/tamarin_frd_$$mode.sdc || exit 1; \
-	done
+	done; \
+	$(call top_eco_extract,5_4_eco_after,after) || exit 1; \
+	$(call top_eco_hold,5_4_eco_after,$$round)
 	cp $(TOP_ECO_ODB) $(TOP_RESULTS)/5_route.odb
+
+# The ECO stage's checks are seen to fail: the hold check on func_a with
+# its hold uncertainty raised to 2 ns, on the last round's database, and
+# the lane credit on a lane view without its clock insertion
+TOP_ECO_BAD = $(abspath $(NEGATIVE))/top_eco
+
+top-eco-negative:
+	@test -f $(TOP_RESULTS)/5_4_eco_after_fast.spef || { echo "top-eco-negative: run top-eco first"; exit 1; }
+	mkdir -p $(TOP_ECO_BAD)
+	sed -f $(TOP_REPO)/tests/cases/eco_hold_uncertainty.sed $(TOP_REPO)/sdc/tamarin_frd_func_a.sdc \
+	    > $(TOP_ECO_BAD)/func_a.sdc
+	$(EXPECT) $(TOP_ECO_BAD)/hold.log "ECO hold check: func_a hold at fast is -" \
+	    env $(TOP_ECO_RUN) RUN_SCRIPT=$(TOP_REPO)/flow/tamarin_frd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_negative \
+	        TOP_ECO_STEM=5_4_eco_after TOP_ECO_MODE=func_a CORNERS=fast TOP_ECO_SDC=$(TOP_ECO_BAD)/func_a.sdc \
+	        TOP_ECO_CHECK="negative case"
+	sed -f $(TOP_REPO)/tests/cases/eco_credit_no_insertion.sed $(LANE_VIEWS)/frd_lane_slow.lib \
+	    > $(TOP_ECO_BAD)/frd_lane_slow.lib
+	$(EXPECT) $(TOP_ECO_BAD)/credit.log "clk has no max_clock_tree_path arc" \
+	    tclsh $(TOP_REPO)/flow/common/lane_credit.tcl $(TOP_ECO_BAD)/frd_lane_slow.lib
 
 top-finish:
 	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-finish: run top-route first"; exit 1; }

@@ -44,6 +44,7 @@ module frd_lane #(
     localparam int VECTOR_AGE    = WORD_AGE;
 
     logic [18:1]        age;
+    logic [18:1]        age_next;
     logic [6:0]         chan;
     logic               ramp;
     logic [15:0]        ramp_step;
@@ -87,10 +88,12 @@ module frd_lane #(
     frd_slot_sched u_sched (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
         .smp_valid     (smp_valid),
         .smp_chan      (smp_chan),
         .smp_ramp      (smp_ramp),
         .age           (age),
+        .age_next      (age_next),
         .chan          (chan),
         .ramp          (ramp),
         .host_req      (host_req),
@@ -177,19 +180,26 @@ module frd_lane #(
     // Loop: mixer, phase detector, tracking filter, tone generator
     // ------------------------------------------------------------------------
 
+    // Units with clock gates take the load strobes of the next cycle beside
+    // their own. age_next is what age takes at the next edge, and chan takes
+    // smp_chan with smp_valid, which is age_next[1].
     frd_ramp_phase u_ramp (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .advance   (age[1] && chan == 7'd0),
-        .restart   (ramp),
-        .ramp_step (ramp_step),
-        .load      (age[3]),
-        .ramp_cos  (ramp_cos),
-        .ramp_sin  (ramp_sin)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_mode    (test_mode),
+        .advance      (age[1] && chan == 7'd0),
+        .advance_next (age_next[1] && smp_chan == 7'd0),
+        .restart      (ramp),
+        .ramp_step    (ramp_step),
+        .load         (age[3]),
+        .ramp_cos     (ramp_cos),
+        .ramp_sin     (ramp_sin)
     );
 
     frd_mixer_pd u_mixer (
         .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
         .sample_load (smp_valid),
         .sample      (smp_data),
         .eta_i       (coef_word[47:40]),
@@ -199,6 +209,8 @@ module frd_lane #(
 
     frd_track_filter u_track (
         .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
         .word_valid  (age[WORD_AGE]),
         .sum_load    (age[WORD_AGE+1]),
         .state_valid (age[STATE_AGE]),
@@ -236,6 +248,8 @@ module frd_lane #(
         .SHARE (SHARE)
     ) u_project (
         .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
         .coef_valid (age[STATE_AGE]),
         .coef_word  (coef_word),
         .sums_valid (age[WORD_AGE]),
@@ -243,6 +257,8 @@ module frd_lane #(
         .ramp       (ramp),
         .prime      (age[ERROR_AGE]),
         .step       (age[ERROR_AGE+1 +: PROJECT_STEPS]),
+        .prime_next (age_next[ERROR_AGE]),
+        .step_next  (age_next[ERROR_AGE+1 +: PROJECT_STEPS]),
         .error      (error),
         .ramp_cos   (ramp_cos),
         .ramp_sin   (ramp_sin),

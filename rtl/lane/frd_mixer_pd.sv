@@ -4,6 +4,8 @@
 
 module frd_mixer_pd (
     input  logic               clk,
+    input  logic               rst_n,
+    input  logic               test_mode,
     input  logic               sample_load,
     input  logic [23:0]        sample,
     input  logic signed [7:0]  eta_i,
@@ -17,9 +19,23 @@ module frd_mixer_pd (
     logic signed [19:0] product_q;
     logic signed [20:0] mix;
     logic signed [16:0] scaled;
+    logic               sample_enable;
+    logic               sample_clk;
 
-    // Sample register
-    always_ff @(posedge clk) begin
+    // Sample register, gated by the load itself, because sample_load is the
+    // lane's smp_valid port and no lane flop knows of it a cycle ahead. The
+    // gate also opens in reset, so that a reset without a falling edge still
+    // gets a clock edge in simulation.
+    assign sample_enable = sample_load | ~rst_n;
+
+    frd_clkgate u_gate_sample (
+        .clk         (clk),
+        .enable      (sample_enable),
+        .test_enable (test_mode),
+        .gclk        (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
         if (sample_load) begin
             sample_i <= sample[23:12];
             sample_q <= sample[11:0];

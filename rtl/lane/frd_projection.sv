@@ -8,6 +8,8 @@ module frd_projection #(
     localparam int STEPS = (DIGIT == 8) ? 7 : 5
 ) (
     input  logic               clk,
+    input  logic               rst_n,
+    input  logic               test_mode,
     input  logic               coef_valid,
     input  logic [47:0]        coef_word,
     input  logic               sums_valid,
@@ -15,6 +17,8 @@ module frd_projection #(
     input  logic               ramp,
     input  logic               prime,
     input  logic [STEPS-1:0]   step,
+    input  logic               prime_next,
+    input  logic [STEPS-1:0]   step_next,
     input  logic signed [15:0] error,
     input  logic signed [15:0] ramp_cos,
     input  logic signed [15:0] ramp_sin,
@@ -49,11 +53,81 @@ module frd_projection #(
     logic signed [16:0]    coef_next;
     logic signed [15:0]    coef_sat;
 
+    logic                  coef_enable;
+    logic                  coef_clk;
+    logic                  sums_enable;
+    logic                  sums_clk;
+    logic                  gate_sums_new;
+    logic                  sums_new_enable;
+    logic                  sums_new_clk;
+    logic                  gate_coef_new;
+    logic                  coef_new_enable;
+    logic                  coef_new_clk;
+
+    // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    // Every gate also opens while the reset is asserted, so that a reset
+    // without a falling edge still gets a clock edge in simulation. The
+    // registered enables take prime_next and step_next, which are prime and
+    // step one cycle early, so each is open in exactly the cycles of its
+    // loads.
+    assign coef_enable = coef_valid | ~rst_n;
+    assign sums_enable = sums_valid | ~rst_n;
+
+    frd_clkgate u_gate_coef (
+        .clk         (clk),
+        .enable      (coef_enable),
+        .test_enable (test_mode),
+        .gclk        (coef_clk)
+    );
+
+    frd_clkgate u_gate_sums (
+        .clk         (clk),
+        .enable      (sums_enable),
+        .test_enable (test_mode),
+        .gclk        (sums_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_sums_new <= 1'b0;
+            gate_coef_new <= 1'b0;
+        end else begin
+            gate_sums_new <= step_next[PC_STEP] || step_next[PS_STEP];
+            gate_coef_new <= step_next[A1_STEP] || step_next[B1_STEP];
+        end
+    end
+
+    assign sums_new_enable = gate_sums_new | ~rst_n;
+    assign coef_new_enable = gate_coef_new | ~rst_n;
+
+    frd_clkgate u_gate_sums_new (
+        .clk         (clk),
+        .enable      (sums_new_enable),
+        .test_enable (test_mode),
+        .gclk        (sums_new_clk)
+    );
+
+    frd_clkgate u_gate_coef_new (
+        .clk         (clk),
+        .enable      (coef_new_enable),
+        .test_enable (test_mode),
+        .gclk        (coef_new_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Words of this visit
-    always_ff @(posedge clk) begin
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge coef_clk) begin
         if (coef_valid) begin
             coef_hold <= coef_word;
         end
+    end
+
+    always_ff @(posedge sums_clk) begin
         if (sums_valid) begin
             sum_c   <= sums_word[47:24];
             sum_s   <= sums_word[23:0];
@@ -73,11 +147,57 @@ module frd_projection #(
         logic signed [15:0]       pc;
         logic signed [DIGIT+16:0] product;
         logic signed [DIGIT+16:0] low;
+        logic                     gate_multiplicand;
+        logic                     multiplicand_enable;
+        logic                     multiplicand_clk;
+        logic                     gate_low;
+        logic                     low_enable;
+        logic                     low_clk;
+
+        // Gates of the multiplicand and the low half. The multiplier
+        // operand loads on five of eight cycles and stays on the lane clock.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                gate_multiplicand <= 1'b0;
+                gate_low          <= 1'b0;
+            end else begin
+                gate_multiplicand <= prime_next || step_next[3] || step_next[4];
+                gate_low          <= step_next[1] || step_next[3];
+            end
+        end
+
+        assign multiplicand_enable = gate_multiplicand | ~rst_n;
+        assign low_enable          = gate_low | ~rst_n;
+
+        frd_clkgate u_gate_multiplicand (
+            .clk         (clk),
+            .enable      (multiplicand_enable),
+            .test_enable (test_mode),
+            .gclk        (multiplicand_clk)
+        );
+
+        frd_clkgate u_gate_low (
+            .clk         (clk),
+            .enable      (low_enable),
+            .test_enable (test_mode),
+            .gclk        (low_clk)
+        );
+
+        always_ff @(posedge multiplicand_clk) begin
+            if (prime) begin
+                multiplicand <= error;
+            end
+            if (step[3]) begin
+                multiplicand <= pc;
+            end
+            if (step[4]) begin
+                multiplicand <= projected;
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (prime) begin
-                multiplicand <= error;
-                multiplier   <= {1'b0, ramp_cos[7:0]};
+                multiplier <= {1'b0, ramp_cos[7:0]};
             end
             if (step[0]) begin
                 multiplier <= {ramp_cos[15], ramp_cos[15:8]};
@@ -89,11 +209,7 @@ module frd_projection #(
                 multiplier <= {ramp_sin[15], ramp_sin[15:8]};
             end
             if (step[3]) begin
-                multiplicand <= pc;
-                multiplier   <= {1'b0, kh};
-            end
-            if (step[4]) begin
-                multiplicand <= projected;
+                multiplier <= {1'b0, kh};
             end
         end
 
@@ -102,10 +218,14 @@ module frd_projection #(
             product <= multiplicand * multiplier;
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge low_clk) begin
             if (step[1] || step[3]) begin
                 low <= product;
             end
+        end
+
+        // pc loads with the upper projection sum, behind its gate
+        always_ff @(posedge sums_new_clk) begin
             if (step[PC_STEP]) begin
                 pc <= projected;
             end
@@ -156,7 +276,7 @@ module frd_projection #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sums_new_clk) begin
         if (step[PC_STEP]) begin
             sums_new[47:24] <= sum_sat;
         end
@@ -181,7 +301,7 @@ module frd_projection #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge coef_new_clk) begin
         if (step[A1_STEP]) begin
             coef_new[47:16] <= {coef_hold[47:32], coef_sat};
         end

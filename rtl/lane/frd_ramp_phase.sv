@@ -5,7 +5,9 @@
 module frd_ramp_phase (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_mode,
     input  logic               advance,
+    input  logic               advance_next,
     input  logic               restart,
     input  logic [15:0]        ramp_step,
     input  logic               load,
@@ -15,6 +17,11 @@ module frd_ramp_phase (
 
     logic [15:0] rho;
     logic [5:0]  index;
+    logic        gate_frame;
+    logic        frame_enable;
+    logic        frame_clk;
+    logic        table_enable;
+    logic        table_clk;
 
     function automatic logic [15:0] quarter(input logic [4:0] j);
         case (j)
@@ -46,8 +53,29 @@ module frd_ramp_phase (
         sine64    = k[5] ? -magnitude : magnitude;
     endfunction
 
-    // Ramp phase
+    // Frame gate. advance_next is advance one cycle early, so the
+    // registered copy is open in exactly the cycles of advance. Both gates
+    // also open in reset, so that a reset without a falling edge still gets
+    // a clock edge in simulation.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_frame <= 1'b0;
+        end else begin
+            gate_frame <= advance_next;
+        end
+    end
+
+    assign frame_enable = gate_frame | ~rst_n;
+
+    frd_clkgate u_gate_frame (
+        .clk         (clk),
+        .enable      (frame_enable),
+        .test_enable (test_mode),
+        .gclk        (frame_clk)
+    );
+
+    // Ramp phase
+    always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             rho <= '0;
         end else if (advance) begin
@@ -58,7 +86,16 @@ module frd_ramp_phase (
     // Table values of this sample
     assign index = rho[15:10];
 
-    always_ff @(posedge clk) begin
+    assign table_enable = load | ~rst_n;
+
+    frd_clkgate u_gate_table (
+        .clk         (clk),
+        .enable      (table_enable),
+        .test_enable (test_mode),
+        .gclk        (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
         if (load) begin
             ramp_cos <= sine64(index + 6'd16);
             ramp_sin <= sine64(index);

@@ -5,12 +5,14 @@
 module frd_slot_sched (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Samples
     input  logic        smp_valid,
     input  logic [6:0]  smp_chan,
     input  logic        smp_ramp,
     output logic [18:1] age,
+    output logic [18:1] age_next,
     output logic [6:0]  chan,
     output logic        ramp,
 
@@ -109,24 +111,67 @@ module frd_slot_sched (
     logic        host_coef_write;
     logic [31:0] host_track_data;
 
+    logic        sample_enable;
+    logic        sample_clk;
+    logic        late_enable;
+    logic        late_clk;
+    logic        gate_host;
+    logic        host_enable;
+    logic        host_clk;
+
     // ------------------------------------------------------------------------
     // Sample schedule
     // ------------------------------------------------------------------------
+
+    // The lane's clock gate enables are registered from age_next, the value
+    // that age takes at the next edge
+    assign age_next = {age[17:1], smp_valid};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             age <= '0;
         end else begin
-            age <= {age[17:1], smp_valid};
+            age <= age_next;
         end
     end
 
-    // Channel and ramp flag, moved on after 8 cycles for the write slots
-    always_ff @(posedge clk) begin
+    // ------------------------------------------------------------------------
+    // Channel and ramp flag
+    // ------------------------------------------------------------------------
+
+    // Every clock gate also opens while the reset is asserted. A reset that
+    // never falls still gets a clock edge to run the reset branches in
+    // simulation, and test_mode opens every gate for scan.
+
+    // Sample gate. Only the port knows of a sample one cycle ahead, so its
+    // enable is smp_valid itself, a top register timed by the input budget.
+    assign sample_enable = smp_valid | ~rst_n;
+
+    frd_clkgate u_gate_sample (
+        .clk         (clk),
+        .enable      (sample_enable),
+        .test_enable (test_mode),
+        .gclk        (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
         if (smp_valid) begin
             chan <= smp_chan;
             ramp <= smp_ramp;
         end
+    end
+
+    // Moved on after 8 cycles for the write slots
+    assign late_enable = age[8] | ~rst_n;
+
+    frd_clkgate u_gate_late (
+        .clk         (clk),
+        .enable      (late_enable),
+        .test_enable (test_mode),
+        .gclk        (late_clk)
+    );
+
+    always_ff @(posedge late_clk) begin
         if (age[8]) begin
             chan_late <= chan;
             ramp_late <= ramp;
@@ -226,9 +271,6 @@ module frd_slot_sched (
             host_read        <= '0;
             host_ack         <= 1'b0;
             host_done        <= 1'b0;
-            ramp_step        <= '0;
-            kf               <= '0;
-            kh               <= '0;
         end else begin
             if (!host_busy && host_req_held) begin
                 host_busy <= 1'b1;
@@ -254,8 +296,40 @@ module frd_slot_sched (
             host_track_write <= host_issue && host_sel_held == 2'd1 && host_we_held;
             host_coef        <= host_issue && host_sel_held == 2'd2;
             host_coef_write  <= host_issue && host_sel_held == 2'd2 && host_we_held;
+        end
+    end
 
-            // Lane registers
+    // ------------------------------------------------------------------------
+    // Lane registers and read data
+    // ------------------------------------------------------------------------
+
+    // Host gate, open for a lane register access (host_wait with
+    // host_lane_reg) and for read data (host_read[1]). host_wait is set only
+    // from host_req_held, so the decode one cycle ahead takes either of
+    // them, with host_sel ahead of its holding register.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_host <= 1'b0;
+        end else begin
+            gate_host <= host_read[0] || ((host_wait || host_req_held) && host_sel == 2'd3);
+        end
+    end
+
+    assign host_enable = gate_host | ~rst_n;
+
+    frd_clkgate u_gate_host (
+        .clk         (clk),
+        .enable      (host_enable),
+        .test_enable (test_mode),
+        .gclk        (host_clk)
+    );
+
+    always_ff @(posedge host_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ramp_step <= '0;
+            kf        <= '0;
+            kh        <= '0;
+        end else begin
             if (host_wait && host_lane_reg && host_we_held) begin
                 if (host_addr_held == 8'd0) begin
                     ramp_step <= host_wdata_held[15:0];
@@ -277,7 +351,7 @@ module frd_slot_sched (
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge host_clk) begin
         if (host_wait && host_lane_reg) begin
             host_rdata <= {32'd0, lane_reg_value};
         end else if (host_read[1]) begin

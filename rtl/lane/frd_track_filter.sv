@@ -4,6 +4,8 @@
 
 module frd_track_filter (
     input  logic               clk,
+    input  logic               rst_n,
+    input  logic               test_mode,
     input  logic               word_valid,
     input  logic               sum_load,
     input  logic               state_valid,
@@ -39,6 +41,8 @@ module frd_track_filter (
     logic signed [24:0] product;
     logic signed [23:0] correction;
     logic signed [8:0]  gain;
+    logic               state_enable;
+    logic               state_clk;
 
     // Words of this visit. The capture registers sit by the SRAMs, so each
     // word is copied before it is added. word_hold takes the tone phase and
@@ -66,12 +70,33 @@ module frd_track_filter (
     assign sin_byte_low  = {1'b0, ramp_sin[7:0]};
     assign sin_byte_high = {ramp_sin[15], ramp_sin[15:8]};
 
-    always_ff @(posedge clk) begin
+    // The gate also opens in reset, so that a reset without a falling edge
+    // still gets a clock edge in simulation. sin_low stays on the lane
+    // clock, because its path from coef_word had less than 0.3 ns of setup
+    // slack in release 1.2, and a gate on one end would split their clocks.
+    // The words, correction and results of this unit stay ungated for the
+    // same reason, in a chain of such paths that starts at the mixer's
+    // scaled, which loads every cycle.
+    assign state_enable = state_valid | ~rst_n;
+
+    frd_clkgate u_gate_state (
+        .clk         (clk),
+        .enable      (state_enable),
+        .test_enable (test_mode),
+        .gclk        (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
         if (state_valid) begin
             cos_low  <= a1 * cos_byte_low;
             cos_high <= a1 * cos_byte_high;
-            sin_low  <= b1 * sin_byte_low;
             sin_high <= b1 * sin_byte_high;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (state_valid) begin
+            sin_low <= b1 * sin_byte_low;
         end
     end
 

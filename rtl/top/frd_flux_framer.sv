@@ -5,6 +5,7 @@
 module frd_flux_framer (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             slot,
     input  logic             ramp_start,
     input  logic             flux_enable,
@@ -48,12 +49,29 @@ module frd_flux_framer (
     logic        request;
     logic [8:0]  request_word;
     logic [23:0] response;
+    logic        ramp_enable;
+    logic        ramp_clk;
+    logic        record_enable;
+    logic        record_clk;
 
     // Ramp events
     // A record that comes due with flux_enable low is skipped.
     assign due = slot & ~active_q & pending_q & (delay_q == 7'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Ramp gate
+    // The ramp registers load only on ramp_start and while a record is
+    // pending. Like every gate here it also opens during reset, so the reset
+    // branch runs on a clock edge where the reset net never falls.
+    assign ramp_enable = ramp_start | pending_q | ~rst_n;
+
+    frd_clkgate u_gate_ramp (
+        .clk         (clk),
+        .enable      (ramp_enable),
+        .test_enable (test_mode),
+        .gclk        (ramp_clk)
+    );
+
+    always_ff @(posedge ramp_clk or negedge rst_n) begin
         if (!rst_n) begin
             ramp_count_q <= '0;
             pending_q    <= 1'b0;
@@ -75,7 +93,19 @@ module frd_flux_framer (
     assign finish    = word_end & (stop_q | (word_q == WORD_COUNT));
     assign load_word = word_end & ~finish;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Record gate
+    // Every record and prefetch load falls in a cycle with a record pending
+    // or active, or with a flux word returning from a lane.
+    assign record_enable = active_q | pending_q | (|flux_valid) | ~rst_n;
+
+    frd_clkgate u_gate_record (
+        .clk         (clk),
+        .enable      (record_enable),
+        .test_enable (test_mode),
+        .gclk        (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             active_q  <= 1'b0;
             stop_q    <= 1'b0;
@@ -128,12 +158,18 @@ module frd_flux_framer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_q        <= '0;
+            req_q <= '0;
+        end else begin
+            req_q <= request ? (4'b0001 << request_word[1:0]) : 4'b0000;
+        end
+    end
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
             chan_q       <= '0;
             next_word_q  <= '0;
             next_ready_q <= 1'b0;
         end else begin
-            req_q <= request ? (4'b0001 << request_word[1:0]) : 4'b0000;
             if (request) begin
                 chan_q <= request_word[8:2];
             end

@@ -5,6 +5,7 @@
 module frd_merge (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic [3:0]       dealt,
     input  logic             dealt_first,
     input  logic [3:0]       tone_valid,
@@ -24,12 +25,23 @@ module frd_merge (
     logic        held_valid_q;
     logic        held_first_q;
     logic [23:0] held_data_q;
+    logic        flag_enable;
+    logic        flag_clk;
 
     // Frame flag of every sample in flight
     // Lanes return tones in the order the samples were dealt, so a small
     // FIFO of first-channel flags pairs each tone with its tx_frame bit
     // whatever the lane latency.
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign flag_enable = (|dealt) | ~rst_n;
+
+    frd_clkgate u_gate_flag (
+        .clk         (clk),
+        .enable      (flag_enable),
+        .test_enable (test_mode),
+        .gclk        (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             first_q <= '0;
             write_q <= '0;

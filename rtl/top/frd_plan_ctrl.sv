@@ -5,6 +5,7 @@
 module frd_plan_ctrl (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       test_mode,
     input  logic       ctrl_plan,
     input  logic       ctrl_arm,
     input  logic       ctrl_rx_enable,
@@ -35,6 +36,8 @@ module frd_plan_ctrl (
     logic       quiet;
     logic       direct;
     logic       drained;
+    logic       markers_enable;
+    logic       markers_clk;
 
     // RX status
     frd_sync2 #(
@@ -73,7 +76,6 @@ module frd_plan_ctrl (
             active_q  <= 1'b0;
             drain_q   <= 1'b0;
             clear_q   <= 1'b0;
-            markers_q <= '0;
         end else begin
             clear_q <= drained;
             if (direct || drained) begin
@@ -84,13 +86,28 @@ module frd_plan_ctrl (
             end else if (marker && ctrl_arm) begin
                 drain_q <= 1'b1;
             end
-            // ECO 1: the host's clear starts the count again, and a marker
-            // in the same cycle counts as the first
-            if (marker_clear) begin
-                markers_q <= {7'd0, marker & ~ctrl_arm};
-            end else if (marker && !ctrl_arm && markers_q != 8'hFF) begin
-                markers_q <= markers_q + 8'd1;
-            end
+        end
+    end
+
+    // Marker counter
+    // ECO 1: the host's clear starts the count again, and a marker in the
+    // same cycle counts as the first.
+    assign markers_enable = marker | marker_clear | ~rst_n;
+
+    frd_clkgate u_gate_markers (
+        .clk         (clk),
+        .enable      (markers_enable),
+        .test_enable (test_mode),
+        .gclk        (markers_clk)
+    );
+
+    always_ff @(posedge markers_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            markers_q <= '0;
+        end else if (marker_clear) begin
+            markers_q <= {7'd0, marker & ~ctrl_arm};
+        end else if (marker && !ctrl_arm && markers_q != 8'hFF) begin
+            markers_q <= markers_q + 8'd1;
         end
     end
 

@@ -66,6 +66,8 @@ module frd_regs (
     logic [15:0] wdata2_q;
     logic        clear_overflow;
     logic        clear_overrun;
+    logic        records_enable;
+    logic        records_clk;
 
     // ------------------------------------------------------------------------
     // Control
@@ -179,14 +181,28 @@ module frd_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overflow_q <= 1'b0;
-            records_q  <= '0;
             overrun_q  <= 1'b0;
         end else begin
             overflow_q <= (overflow_q & ~clear_overflow) | (overflow_event & ~rx_hold_q);
             overrun_q  <= (overrun_q & ~clear_overrun) | record_cut;
-            if (record_started) begin
-                records_q <= records_q + 15'd1;
-            end
+        end
+    end
+
+    // Record counter gate
+    assign records_enable = record_started | ~rst_n;
+
+    frd_clkgate u_gate_records (
+        .clk         (clk),
+        .enable      (records_enable),
+        .test_enable (test_mode),
+        .gclk        (records_clk)
+    );
+
+    always_ff @(posedge records_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            records_q <= '0;
+        end else if (record_started) begin
+            records_q <= records_q + 15'd1;
         end
     end
 

@@ -36,6 +36,8 @@ module frd_spi_slave (
     logic        read_event;
     logic [15:0] rdata_q;
     logic        ack_toggle_q;
+    logic        read_enable;
+    logic        read_clk;
 
     // ------------------------------------------------------------------------
     // SCK domain
@@ -142,7 +144,16 @@ module frd_spi_slave (
     assign reg_wdata = wdata_q;
 
     // Read data, held for the SCK domain
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    assign read_enable = read_event | ~core_rst_n;
+
+    frd_clkgate u_gate_read (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_mode),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             rdata_q      <= '0;
             ack_toggle_q <= 1'b0;

@@ -432,6 +432,7 @@ module tamarin_frd (
     frd_merge u_merge (
         .clk         (core_clk),
         .rst_n       (datapath_rst_n),
+        .test_mode   (test_mode_in),
         .dealt       (smp_valid),
         .dealt_first (smp_first),
         .tone_valid  (tone_valid),
@@ -445,6 +446,7 @@ module tamarin_frd (
     frd_flux_framer u_framer (
         .clk            (core_clk),
         .rst_n          (datapath_rst_n),
+        .test_mode      (test_mode_in),
         .slot           (slot),
         .ramp_start     (ramp_start),
         .flux_enable    (ctrl_flux_enable),
@@ -548,6 +550,7 @@ module tamarin_frd (
     frd_plan_ctrl u_plan (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .test_mode       (test_mode_in),
         .ctrl_plan       (ctrl_plan),
         .ctrl_arm        (ctrl_arm),
         .ctrl_rx_enable  (ctrl_rx_enable),
