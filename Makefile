@@ -163,6 +163,15 @@ check-negative: lane top
 	    env TOP_ODB=$(NEGATIVE)/top.odb openroad -no_init -exit flow/tamarin_frd/check_floorplan.tcl
 	$(EXPECT) $(NEGATIVE)/clock_mux.log "FAIL u_clkmux.u_gate_a.u_cell/GATE max" \
 	    env MODE=func_a SDC=tests/cases/bad_clock_mux.tcl $(MUX_CHECK) sta -no_init -exit sdc/check_clock_mux.tcl
+	$(foreach damage,pin spare, \
+	    GOOD_ODB=$(LANE_RESULTS)/3_place.odb BAD_ODB=$(NEGATIVE)/lane_$(damage).odb DAMAGE=$(damage) \
+	        openroad -no_init -exit tests/cases/bad_lane_spares.tcl > $(NEGATIVE)/lane_$(damage)_make.log 2>&1 || exit 1;)
+	$(EXPECT) $(NEGATIVE)/lane_pin_check.log "FAIL release pins" \
+	    env LANE_RESULTS=$(LANE_RESULTS) LANE_SETTINGS=$(LANE_BUILD)/settings.txt LANE_PLACED_ODB=$(NEGATIVE)/lane_pin.odb \
+	    openroad -no_init -exit flow/frd_lane/check_floorplan.tcl
+	$(EXPECT) $(NEGATIVE)/lane_spare_check.log "FAIL spare cells" \
+	    env LANE_RESULTS=$(LANE_RESULTS) LANE_SETTINGS=$(LANE_BUILD)/settings.txt LANE_PLACED_ODB=$(NEGATIVE)/lane_spare.odb \
+	    openroad -no_init -exit flow/frd_lane/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation checks
@@ -226,6 +235,10 @@ sim-negative: lane-placed
 	    openroad -no_init -exit tests/cases/bad_lane_scan.tcl > $(SIM_NEGATIVE)/lane_link_make.log 2>&1
 	$(EXPECT) $(SIM_NEGATIVE)/scan_link.log "lane chains broken" \
 	    env LANE_ODB=$(SIM_NEGATIVE)/lane_link.odb sim/scan.sh $(SIM_NEGATIVE)/scan_link lane
+	GOOD_ODB=$(SIM_LANE_ODB) BAD_ODB=$(SIM_NEGATIVE)/lane_spare.odb DAMAGE=spare \
+	    openroad -no_init -exit tests/cases/bad_lane_spares.tcl > $(SIM_NEGATIVE)/lane_spare_make.log 2>&1
+	$(EXPECT) $(SIM_NEGATIVE)/scan_spare.log "passes spare register" \
+	    env LANE_ODB=$(SIM_NEGATIVE)/lane_spare.odb sim/scan.sh $(SIM_NEGATIVE)/scan_spare lane
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -277,6 +290,7 @@ own-checks:
 	$(MAKE) -o lane -o top top-clock-report || status=1; \
 	$(MAKE) -o lane -o top check-floorplan || status=1; \
 	$(MAKE) -o lane -o top -o lane-placed sim-scan-chip sim-fourstate-netlist sim-switch $(FINAL_SIMS) || status=1; \
+	$(MAKE) -o lane -o top top-eco-negative || status=1; \
 	exit $$status
 
 # Flat timing in sta: both levels' sign-off netlists and parasitics, every
