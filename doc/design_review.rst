@@ -14,8 +14,9 @@ it and were given only the requirements and the plan. They worked
 concrete cases through it (area and pin counts against the floorplan,
 timing budgets across boundaries and corners, clock and power plans, and
 the design's own hazards) and reported only faults that a case shows. A
-second reading of the plan and the requirements added R14 to R16. Each
-fault was fixed in the specification as stated below.
+second reading of the plan and the requirements added R14 to R16, and
+the plan of release 2.0 was read in the same way, which added R22 to R26.
+Each fault was fixed in the specification as stated below.
 
 2 Findings
 ==========
@@ -186,6 +187,75 @@ that names a test still to be written says so.
        the plan, which then moves the mux without a marker.
      - Top testbench, plan_switch run (starts with RX closed while the
        card is already at plan B). Passing.
+   * - R22
+     - The lane's worst path (u_track.word_hold to u_track.phase_sum,
+       +0.048 ns at slow in release 1.2) joins registers that load at
+       different slot ages. Behind two gates its launch and capture
+       clocks split above both, and 5% OCV on two branches of about
+       0.5 ns costs about 0.05 ns. Separately built subtrees were left
+       0.40 to 0.44 ns apart in earlier runs.
+     - high
+     - Registers joined by a path with less than 0.3 ns of setup slack
+       in release 1.2 share one gate or stay ungated together
+       (specification, section 6.2). The tracking filter chain stays
+       ungated. The lane tree is built with balanced levels, and each
+       gated branch's mean insertion is reported against the ungated
+       mean.
+     - Lane sign-off setup at the slow corner, and the CTS clock report
+       of the gated branches. Run pending.
+   * - R23
+     - A gate whose enable comes only from a register stays closed in
+       reset. Where the core reset synchronizer powers up at 0, the lane
+       reset has no falling edge, so a gated register with an
+       asynchronous reset (u_ramp.rho, the ramp step and gains) keeps its
+       power-up value in gate simulation and the first frames' tones
+       differ.
+     - high
+     - Each gate enable is the registered decode ORed with the inverted
+       local reset, and the reset path to the enables is timed in every
+       mode. Gate simulation starts from random and all-ones values.
+     - ``make gate-check``: every bench run from zero, all-ones and
+       held-reset random starts, with every gate checked open in reset
+       and at every release 1.2 load. Passing on the RTL (55 runs).
+       ``make gate-check-reset-negative`` fails on a frame gate without
+       its reset term. Sign-off's gate simulation from random and
+       all-ones starts: run pending.
+   * - R24
+     - The lane floorplan sizes the lane from cell area at 56% and
+       spreads its pins across its width. Spares and gates grow it past
+       the locked 911,660 um2 and move pins by up to 4.5 um, and in a
+       fixed outline a start utilization of about 54.9% fails the
+       56 +/- 0.5% check.
+     - high
+     - The lane keeps release 1.2's outline, core and pin places, taken
+       from release 1.2 and not derived again. The floorplan check
+       compares them exactly and holds start utilization at or below
+       56.5%.
+     - ``make check-floorplan`` with its release-pin negative (a pin
+       moved by one track) in ``make check-negative``. Passing on a
+       placed lane with spares.
+   * - R25
+     - Scan stitching takes every cell with scan pins, and the floorplan
+       and scan shift checks require every scan register on a chain, so
+       a spare scan register either joins a chain or fails the checks.
+     - medium
+     - Spares are named spare_*, stitching skips them, and the checks
+       count them apart and require them off the chains with every
+       input tied.
+     - ``make check-floorplan`` and ``make sim-scan-lane`` and
+       ``sim-scan-chip``, with the spare negatives (a spare register
+       spliced into a lane chain) in ``make check-negative`` and
+       ``make sim-negative``. Passing.
+   * - R26
+     - The top already gates 141 of its 443 core sinks, so the chip's
+       saving must come from the lanes. With lanes at 9.5 mW the chip
+       would be about 59.3 mW, over a 58.0 mW goal, and a lane goal of
+       9.5 mW would pass with a quarter of the planned gates missing.
+     - medium
+     - Goals of at most 9.0 mW per lane and 57.5 mW for the chip, from
+       the register classification and release 1.2's per-instance
+       power (specification, section 9.3).
+     - Sign-off power at both levels against both goals. Run pending.
 
 3 Closure items
 ===============

@@ -238,10 +238,11 @@ wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 9 Open items
 ============
 
-Both levels are signed off (SIGNOFF PASS in the release run s23), every own check
-passes on the same databases, and the pending list is empty. ECO 1 and
-release 1.2 are in section 10 and in the ECO's run record. The items
-still open are listed below with their figures.
+Release 1.2 is signed off. ``make signoff TOP_RECORD= ECO1_RECORD=`` on a
+clean clone of f73ea2c with an empty build folder gave SIGNOFF PASS at
+frd_lane, tamarin_frd and the ECO configuration, with the committed rows
+compared. Release 2.0 is not yet signed off. The items still open are
+listed below with their figures.
 
 ===================================  ========================================  ====================
 Item                                 Figure                                    Run
@@ -257,25 +258,58 @@ Surviving mutants                    sign-off's mutant check passes with four  s
                                      section 2, and shown not to reach the
                                      pins by make survivors where the bench
                                      cannot catch it
-Lane fill stamp                      the stage's stamp holds the clone's       e2
-                                     absolute path: a build folder copied to
-                                     another clone makes the lane's fill and
-                                     GDS again, and the lane's sign-off must
-                                     then run again before the top's LVS
-Surviving mutants of the ECO         three of the patched RTL's draw (15, 24,  s25
-configuration                        108), release 1.1's survivors 15, 24 and
+Surviving mutants of the status      three of release 1.2's draw (15, 24,      s25
+clear                                108), release 1.1's survivors 15, 24 and
                                      107 under the new draw; the mutant in
                                      the clear decode (100) is caught
+rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  release 2.0 run
+                                     reset pins by 7.142 ns less a credit.     pending
+                                     flow/common/lane_credit.tcl reads the
+                                     lane's late clock insertion from its
+                                     slow view and adds a fixed 0.33 ns,
+                                     calibrated on run s20 (0.20 ns of
+                                     sign-off parasitics and input slew in
+                                     the lane, 0.13 ns between the ECO's and
+                                     sign-off's extraction). The 0.33 ns is
+                                     not measured on the new layout.
 ===================================  ========================================  ====================
 
-10 Releases and ECO 1
-=====================
+The items of release 1.x that release 2.0's flow settles are listed
+below.
 
-Release 1.1 is the chip of run s23. Release 1.2 is the same chip with
-ECO 1 (interface, section 11), which changes only the chip top's logic
-around STATUS and FLUX_COUNT: the die, the ring, every pin and its
-position, the lanes and the clock tree's cells stay as released. The
-views of each release are listed below.
+===================================  ====================================================================
+Item                                 Change
+===================================  ====================================================================
+Lane fill stamp                      flow/common/stage.sh stamps each stage by the content of its
+                                     inputs, each named without the clone's or the build folder's
+                                     path, so a build folder works in any clone.
+rst_n credit read by script          The fixed 1.45 ns credit is replaced by the lane view's clock
+                                     insertion plus the 0.33 ns term above.
+Hold in the ECO rounds               After every round the chip is extracted again and its hold is read
+                                     at the fast corner in func_a, func_b and shift, and the stage stops
+                                     on a negative hold (flow/tamarin_frd/top.mk). ``make
+                                     top-eco-negative`` shows the check failing with func_a's hold
+                                     uncertainty raised to 2 ns.
+Global routing above lane 3          The overflow left on release 1.2's top lay under the core grid's
+                                     TopMetal1 strap pair at x 1,435.8 to 1,447.8 um, whose via stacks
+                                     on every row rail across the spine take Metal3 and Metal5 tracks.
+                                     The top's Metal5 reserve for global routing is cut from 0.15 to
+                                     0.05 at that stage (flow/tamarin_frd/route_setup.tcl), and the
+                                     overflow on release 1.2's placed top then clears in 5 of the 30
+                                     passes instead of 28.
+===================================  ====================================================================
+
+10 Releases
+===========
+
+Release 1.1 is the chip of run s23. Release 1.2 is the same chip with the
+host clear of the sticky status (interface, section 11), added as ECO 1,
+which changes only the chip top's logic around STATUS and FLUX_COUNT.
+The die, the ring, every pin and its position, the lanes and the clock
+tree's cells stay as released. Release 1.2 is rebuilt from its own
+commit, f73ea2c, whose ECO stage makes its chip databases and hand-off
+views. HEAD no longer holds the ECO stage. The views of each release are
+listed below.
 
 ===================================  ==========================  =================================
 View                                 Release 1.1                 Release 1.2
@@ -283,7 +317,8 @@ View                                 Release 1.1                 Release 1.2
 Lane GDS, LEF, Liberty, netlist,     run s23                     run s23 (unchanged)
 SPEF
 Chip GDS, netlists, SPEF, Liberty    run s23                     ECO 1 databases and sign-off
-                                                                 (make eco1-handoff on run s25)
+                                                                 (make eco1-handoff at f73ea2c,
+                                                                 run s25)
 Chip LEF                             run s23                     written from the ECO chip; same
                                                                  outline and pins
 Pin list (doc/pinlist.rst)           run s23                     unchanged: make pinlist on the
@@ -297,3 +332,9 @@ Scan chain 19                        373 shifts                  370 shifts (thr
 A host program written for release 1.1 runs unchanged on release 1.2
 unless it writes STATUS or FLUX_COUNT with a clearing bit set. Release
 1.1 ignored such a write, and release 1.2 clears the selected fields.
+
+Release 2.0 is a new base-layer revision with the clear in its RTL, clock
+gates in the lanes and the top, and spare cells at both levels. It keeps
+release 1.2's die, lane outline, pins, pads, clocks, modes, names and
+function. Its hand-off views are written by ``make handoff`` from its
+own databases.

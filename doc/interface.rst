@@ -234,10 +234,10 @@ harmless because no register changes when it is read.
 
 The registers sit in the core domain. They are listed below with their
 values after ``rst_n``, and section 9 gives what the CTRL reset bits do
-to them. The write-1-to-clear access (W1C) of STATUS and FLUX_COUNT is
-ECO 1 of section 11 and applies from release 1.2; in release 1.1 both
-registers are read-only. Addresses 0x0C to 0x7F read as zero and ignore writes, and so do
-bits that a register does not list.
+to them. STATUS and FLUX_COUNT take write-1-to-clear writes (W1C) to
+their sticky fields, as section 11 describes. Addresses 0x0C to 0x7F
+read as zero and ignore writes, and so do bits that a register does not
+list.
 
 =======  ============  ======  ========  ====================================
 Address  Name          Access  Reset     Content
@@ -283,10 +283,10 @@ Bit    Field          Function
 1      armed          copy of CTRL.arm
 2      in frame       the RX writer is inside a frame
 3      FIFO overflow  sticky, set when the RX FIFO overflows, cleared by
-                      ``rst_n`` and, from release 1.2, by a write (section 11)
+                      ``rst_n`` and by a write of 1 (section 11)
 15:8   markers        markers dealt while CTRL.arm was 0, saturating at 255,
-                      cleared by ``rst_n`` and, from release 1.2, by a write
-                      (section 11)
+                      cleared by ``rst_n`` and by a write with any of these
+                      bits set (section 11)
 =====  =============  ========================================================
 
 HOST_CMD starts a host access when written and reports it when read, as
@@ -302,7 +302,7 @@ read       0      busy, 1 from the go until the access ends
 
 FLUX_COUNT holds a 15-bit count of records started (bits 14:0, wrapping)
 and in bit 15 a sticky flag set when a record is ended early. Both are
-cleared by ``rst_n``, and from release 1.2 a write clears bit 15 alone
+cleared by ``rst_n``, and a write of 1 to bit 15 clears the flag alone
 (section 11). HOST_RDATA0 to HOST_RDATA2 are loaded at the
 end of each host read and keep their value through CTRL.core_reset.
 
@@ -635,14 +635,15 @@ first cycle after a reset ends is covered by section 9.
    * - ``spi_cs_n`` high in mid-transaction
      - The transaction is aborted (section 5).
 
-11 ECO 1: host clear of the sticky status
-=========================================
+11 Host clear of the sticky status
+==================================
 
-ECO 1 applies from release 1.2. Release 1.1 clears STATUS[3], STATUS[15:8]
-and FLUX_COUNT[15] only by ``rst_n``, as sections 6 and 9 say. From
-release 1.2 the host can clear each of them on its own with a write,
-without a reset, so that an observation is not cut. Everything else in
-sections 1 to 10 holds unchanged, and the resets do what section 9 says.
+The host can clear STATUS[3], STATUS[15:8] and FLUX_COUNT[15], each on
+its own, with a write and without a reset, so that an observation is not
+cut by ``rst_n``, which would also reset the ramp count, the record
+count, the plan state and the lanes. The resets do what section 9 says.
+The clear was added to release 1.2 as ECO 1 and is part of the RTL from
+release 2.0. Release 1.1 clears the three fields only by ``rst_n``.
 
 11.1 Writes that clear
 ----------------------
@@ -663,7 +664,7 @@ FLUX_COUNT  bit 15 = 1    early-end flag, FLUX_COUNT[15]. The record count in
 ==========  ============  ===================================================
 
 One write may clear both STATUS fields. The access column of section 6
-reads R, W1C for both registers from release 1.2.
+reads R, W1C for both registers.
 
 11.2 Events against the clear
 -----------------------------
@@ -684,7 +685,7 @@ are counted against that cycle as below.
      - Kept: the flag reads 1, and a marker dealt while CTRL.arm is 0 in
        that cycle makes the count 1.
    * - event after the clearing cycle
-     - Shows as before ECO 1: the flag is set, the count counts it and
+     - Shows as without a clear: the flag is set, the count counts it and
        saturates at 255.
    * - FIFO overflow in the ``rx_clk`` domain before the clearing cycle
      - An overflow is an event in the core when it reaches the core,
@@ -701,13 +702,13 @@ are counted against that cycle as below.
 11.3 FIFO overflow as an event
 ------------------------------
 
-Before ECO 1, STATUS[3] followed a sticky overflow level of the
-``rx_clk`` domain, which a clear in the core could not end. From release
-1.2 the RX writer's drop toggle, which changes once for each frame
-dropped on a full FIFO, crosses into the core through a two-stage
-synchronizer, and each change of it is one overflow event. The core
-takes a change only while CTRL.rx_reset and CTRL.core_reset are both 0.
-Either reset bit returns the toggle to 0 in the ``rx_clk`` domain, which
+The RX writer's drop toggle, which changes once for each frame dropped
+on a full FIFO, crosses into the core through a two-stage synchronizer,
+and each change of it is one overflow event. The overflow is taken as
+events because a sticky level in the ``rx_clk`` domain could not be
+ended by a clear in the core. The core takes a change only while
+CTRL.rx_reset and CTRL.core_reset are both 0. Either reset bit returns
+the toggle to 0 in the ``rx_clk`` domain, which
 is a change without an overflow, and the core does not count it, whether
 ``rx_clk`` runs or not. An overflow whose change reaches the core after
 either reset bit has taken effect is not counted either, since the reset

@@ -222,7 +222,8 @@ cycle from the top three angle bits, a 32-entry table and threshold
 compares, with the result of section 3.4 unchanged.
 
 The arctangent unit has its own clock gate, which is open only for the
-samples of a ramp frame (cycles 4 to 14 of each such sample).
+samples of a ramp frame (cycles 4 to 14 of each such sample). Section 6.2
+gives the clock gates of the other lane registers.
 
 Every host access to a channel's words (``host_sel`` 0 to 2), reads and
 base-frequency writes included, waits while that channel is in flight,
@@ -341,8 +342,8 @@ Address  Name          Type  Fields
 0x01     CTRL          RW    [0] plan (0 = A, 1 = B); [1] arm; [2]
                              rx_enable; [3] rx_reset; [4] core_reset;
                              [5] flux_enable
-0x02     STATUS        R     [0] active plan; [1] armed; [2] RX in frame;
-                             [3] FIFO overflow (sticky); [15:8] ignored
+0x02     STATUS        R,    [0] active plan; [1] armed; [2] RX in frame;
+                       W1C   [3] FIFO overflow (sticky); [15:8] ignored
                              marker count
 0x03     HOST_ADDR     RW    [11:10] lane; [9:8] sel (0 tone, 1 track,
                              2 coef, 3 lane registers); [7:0] word
@@ -354,14 +355,14 @@ Address  Name          Type  Fields
 0x08     HOST_RDATA0   R     read data [15:0]
 0x09     HOST_RDATA1   R     read data [31:16]
 0x0A     HOST_RDATA2   R     read data [47:32]
-0x0B     FLUX_COUNT    R     [14:0] records started; [15] an overrun has
-                             occurred (sticky)
+0x0B     FLUX_COUNT    R,    [14:0] records started; [15] an overrun has
+                       W1C   occurred (sticky)
 =======  ============  ====  ===========================================
 
-Reads of unused addresses return zero and writes to them are ignored. From
-release 1.2, STATUS and FLUX_COUNT also take writes that clear their
-sticky fields (section 4.7).
-After reset CTRL is zero: plan A, RX closed, flux records off.
+Reads of unused addresses return zero and writes to them are ignored.
+STATUS and FLUX_COUNT take writes that clear their sticky fields (W1C,
+section 4.7). After reset CTRL is zero: plan A, RX closed, flux records
+off.
 
 On a read the register is sampled in the core once the address has been
 received, about three core cycles after the eighth rising edge. A go
@@ -420,17 +421,17 @@ both bits. CTRL, HOST_ADDR, the HOST_WDATA and HOST_RDATA registers,
 FLUX_COUNT, the FIFO overflow bit, the marker count and the active plan
 survive both bits.
 
-4.7 ECO 1: host clear of the sticky status
-------------------------------------------
+4.7 Host clear of the sticky status
+-----------------------------------
 
-From release 1.2 the host can clear the FIFO overflow bit, the marker
-count and the overrun flag of FLUX_COUNT between observations, without
-``rst_n``, which would also reset the ramp count, the record count, the
-plan state and the lanes. A write of STATUS with bit 3 set clears the
-overflow bit, a write of STATUS with any of bits 15:8 set clears the
-marker count, and a write of FLUX_COUNT with bit 15 set clears the
-overrun flag. A 0 changes nothing, and the record count and every other
-register keep their behaviour.
+The host can clear the FIFO overflow bit, the marker count and the
+overrun flag of FLUX_COUNT between observations without ``rst_n``, which
+would also reset the ramp count, the record count, the plan state and the
+lanes. A write of STATUS with bit 3 set clears the overflow bit, a write
+of STATUS with any of bits 15:8 set clears the marker count, and a write
+of FLUX_COUNT with bit 15 set clears the overrun flag. A 0 changes
+nothing, and the record count and every other register keep their
+behaviour.
 
 The clear acts in the core cycle in which the write takes effect. Events
 counted before that cycle are cleared, and events in that cycle or later
@@ -438,9 +439,12 @@ show afterwards. The FIFO overflow reaches the core as a change of the RX
 writer's drop toggle through a synchronizer, so an overflow in the
 rx_clk domain before the clear that reaches the core after it shows. A
 change of the toggle while CTRL.rx_reset or CTRL.core_reset holds the RX
-path in reset is not an overflow and is not counted. Release 1.1 has none
-of this: there the three fields are cleared only by ``rst_n``. The
-interface document, section 11, lists every outcome.
+path in reset is not an overflow and is not counted. The interface
+document, section 11, lists every outcome.
+
+The clear was added to release 1.2 as ECO 1 and is part of the RTL from
+release 2.0. In release 1.1 the three fields are cleared only by
+``rst_n``.
 
 5 Lane ports
 ============
@@ -582,7 +586,741 @@ net is buffered and scan paths are hold-repaired in each clock. After
 detailed routing, ECO rounds (eco.tcl) read the shift and func_a
 constraints one mode at a time at extracted parasitics and mend what the
 routed wires left: shift hold at both corners, func_a setup at the slow
-corner.
+corner. After every round the database is extracted again and its hold is
+read at the fast corner in func_a, func_b and shift, and the stage stops
+on a negative hold.
+
+6.2 Clock gating
+----------------
+
+A register group that loads in few of the core cycles is clocked through
+a gate, so that its clock pins and the tree below the gate switch only in
+the cycles of its loads. Every gate is an ``frd_clkgate``, a wrapper of
+the kit's latch-based integrated clock gate (sg13g2_slgcp_1) with a test
+enable. Gates are placed by the following rules.
+
+- A group of about 8 or more registers that loads in fewer than half of
+  the core cycles gets a gate. In the top a gate is added only where
+  release 1.2's power table shows a gain.
+- The gate enable is a registered decode, which is true in every cycle
+  of the group's loads, ORed with the inverted local reset. The
+  reset term keeps the gate open while the reset is asserted. Where a
+  reset synchronizer powers up asserted, its reset has no falling edge,
+  and an asynchronously reset register behind a closed gate would keep
+  its power-up value in simulation (review finding R23). The reset path to
+  the enables is timed in every mode.
+- ``test_mode`` drives the test enable of every gate, so every gate is
+  open while ``test_mode`` is 1.
+- Registers joined by a path with less than 0.3 ns of setup slack in
+  release 1.2 share one gate or stay ungated together, so that the launch
+  and capture clocks of such a path do not split above two gates (R22).
+- Every register keeps its release 1.2 load enable. A gate therefore
+  removes only clock edges at which the register holds its value.
+- No register loses its reset or its scan cell, and no timing exception
+  is added for the gates.
+
+The register pairs of the lane with less than 0.3 ns of setup slack in
+release 1.2 are listed below. They come from OpenSTA on release 1.2's
+lane sign-off database (final database, slow parasitics, the effective
+constraints of each mode). All lie in func_a at the slow corner, with 24
+endpoints and 50 bit pairs, and func_b has none. The top has no path with
+less than 0.3 ns of setup slack in either mode.
+
+======================  ======================  ==========  =========  ==============================
+Launch                  Capture                 Worst       Bit pairs  Handling
+                                                slack (ns)
+======================  ======================  ==========  =========  ==============================
+u_track.df_hold         u_track.phase_sum       0.048       7          both ungated
+u_track.word_hold       u_track.phase_sum       0.053       8          both ungated
+u_track.word_hold       u_track.phase_start     0.079       9          both ungated
+u_track.phase_sum       u_track.phase_start     0.094       6          both ungated
+coef_word               u_mixer.scaled          0.122       2          both ungated (both load every
+                                                                       cycle)
+u_atan.u_vector.back_y  u_atan.flux_new         0.205       8          both behind u_atan.u_gate
+coef_word               u_track.sin_low         0.256       2          both ungated
+u_sched.age             u_tone.u_rotate.        0.262       1          both ungated
+                        front_residual
+u_track.df_hold         u_track.df_new          0.269       1          both ungated
+u_mixer.scaled          u_track.correction      0.277       1          both ungated
+u_sched.age             u_tone.u_rotate.        0.280       1          both ungated
+                        back_residual
+u_track.correction      u_track.df_new          0.283       2          both ungated
+u_track.phase_start     u_track.theta_new       0.293       2          both ungated
+======================  ======================  ==========  =========  ==============================
+
+The tracking filter pairs form one chain, from u_mixer.scaled through
+correction, df_new, df_hold, phase_sum, word_hold and phase_start to
+theta_new. u_mixer.scaled loads in every cycle and cannot be gated, so
+every register of the chain stays ungated (216 bits). A gate shared by
+word_hold, df_hold, phase_sum and phase_start alone would be open in 4
+of 8 cycles.
+
+6.3 Lane register groups
+------------------------
+
+The lane's registers are listed below by load enable. Bits are
+flip-flops after synthesis at SHARE 8, 1,319 in all, of which 6 are the
+new gate enables. The loads per sample were measured on the sustained
+workload of the top testbench by ``make gate-check`` (sim/load_count.py),
+which counts the cycles in which each group's release 1.2 load enable is
+true. In that run each lane takes 3,840 samples in 302,442 core cycles,
+one every 78.76 cycles on average, while the lane schedule allows one
+every 8 cycles. A group that loads once per sample therefore loads in
+1/8 of the cycles at the full sample rate, as expected from the RTL
+schedule, and in 1.3% of the cycles of the workload. The figures are
+those of u_lane0. The other lanes give the same counts, except that
+u_sched.host_rdata loads 10 times (0.003 per sample) in u_lane2 and
+u_lane3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 22 12 20 16
+
+   * - Registers
+     - Bits
+     - Load enable (release 1.2)
+     - Loads per sample
+     - Gate
+     - Reason
+   * - u_sched.chan, ramp
+     - 8
+     - smp_valid
+     - 1.000
+     - u_sched.u_gate_sample
+     - once per sample
+   * - u_sched.chan_late, ramp_late
+     - 8
+     - age[8]
+     - 1.000
+     - u_sched.u_gate_late
+     - once per sample
+   * - u_sched.ramp_step
+     - 16
+     - host write of lane register 0
+     - 0.000 (1 load)
+     - u_sched.u_gate_host
+     - host writes only
+   * - u_sched.kf, kh
+     - 16
+     - host write of lane register 1
+     - 0.000 (1 load)
+     - u_sched.u_gate_host
+     - host writes only
+   * - u_sched.host_rdata
+     - 48
+     - lane register access or host_read[1]
+     - 0.002 (8 loads)
+     - u_sched.u_gate_host
+     - host reads only
+   * - u_ramp.rho
+     - 16
+     - advance (age[1] at local channel 0)
+     - 0.008
+     - u_ramp.u_gate_frame
+     - once per lane frame
+   * - u_ramp.ramp_cos, ramp_sin
+     - 32
+     - load (age[3])
+     - 1.000
+     - u_ramp.u_gate_table
+     - once per sample
+   * - u_mixer.sample_i, sample_q
+     - 24
+     - sample_load (smp_valid)
+     - 1.000
+     - u_mixer.u_gate_sample
+     - once per sample
+   * - u_track.cos_low, cos_high, sin_high
+     - 72
+     - state_valid (age[6])
+     - 1.000
+     - u_track.u_gate_state
+     - once per sample
+   * - u_project.coef_hold
+     - 48
+     - coef_valid (age[6])
+     - 1.000
+     - u_project.u_gate_coef
+     - once per sample
+   * - u_project.sum_c, sum_s, restart
+     - 49
+     - sums_valid (age[4])
+     - 1.000
+     - u_project.u_gate_sums
+     - once per sample
+   * - u_project.multiplicand
+     - 16
+     - prime, step[3], step[4]
+     - 3.000
+     - u_project.g_byte.u_gate_multiplicand
+     - three loads per sample
+   * - u_project.g_byte.low
+     - 17
+     - step[1], step[3]
+     - 2.000
+     - u_project.g_byte.u_gate_low
+     - two loads per sample
+   * - u_project.g_byte.pc
+     - 16
+     - step[2]
+     - 1.000
+     - u_project.u_gate_sums_new
+     - once per sample
+   * - u_project.sums_new
+     - 48
+     - step[2] (bits 47:24), step[4] (bits 23:0)
+     - 1.000 each half
+     - u_project.u_gate_sums_new
+     - once per sample
+   * - u_project.coef_new
+     - 48
+     - step[5] (bits 47:16), step[6] (bits 15:0)
+     - 1.000 each part
+     - u_project.u_gate_coef_new
+     - once per sample
+   * - u_atan.u_vector.front_x, front_y, front_z
+     - 68
+     - load or front_step[3:0]
+     - 0.334
+     - u_atan.u_gate (release 1.2)
+     - ramp frames only
+   * - u_atan.u_vector.back_x, back_y, back_z
+     - 68
+     - front_step[4] or back_step[3:0]
+     - 0.333
+     - u_atan.u_gate (release 1.2)
+     - ramp frames only
+   * - u_atan.phase, wraps, wraps_up, wraps_down
+     - 39
+     - capture (stage[1])
+     - 0.067
+     - u_atan.u_gate (release 1.2)
+     - ramp frames only
+   * - u_atan.flux_new
+     - 24
+     - back_step[4]
+     - 0.067
+     - u_atan.u_gate (release 1.2)
+     - ramp frames only
+   * - tone_word, track_word, coef_word
+     - 112
+     - every cycle
+     - 78.761
+     - none
+     - SRAM capture registers
+   * - u_sched.age
+     - 18
+     - every cycle
+     - 78.761
+     - none
+     - slot schedule
+   * - u_sched.host_req_held, host_we_held, host_sel_held,
+       host_addr_held, host_wdata_held
+     - 60
+     - every cycle
+     - 78.761
+     - none
+     - host input registers
+   * - u_sched.host_busy, host_wait, host_go, host_read, host_ack,
+       host_done and the SRAM strobes
+     - 13
+     - every cycle, or single-bit enables
+     - 78.761 (host_busy and host_wait 0.017)
+     - none
+     - single-bit control
+   * - u_sched.flux_wait, flux_go, flux_capture, flux_valid
+     - 4
+     - every cycle, or flux_req and flux_issue
+     - 78.761 (flux_wait 0.133)
+     - none
+     - single-bit control
+   * - u_sched.flux_chan_held
+     - 7
+     - flux_req
+     - 0.067
+     - none
+     - 7 bits, and only the port knows of the load
+   * - u_mixer.scaled
+     - 17
+     - every cycle
+     - 78.761
+     - none
+     - loads every cycle
+   * - u_track.harmonic
+     - 17
+     - every cycle
+     - 78.761
+     - none
+     - loads every cycle
+   * - u_project.g_byte.product
+     - 25
+     - every cycle
+     - 78.761
+     - none
+     - multiplier product, loads every cycle
+   * - u_project.multiplier
+     - 9
+     - prime or step[3:0]
+     - 5.000
+     - none
+     - 5 of 8 cycles at the full rate
+   * - u_tone.u_rotate.front_x, front_y, front_residual
+     - 50
+     - start or front_step[2:0]
+     - 4.000
+     - none
+     - 4 of 8 cycles at the full rate
+   * - u_tone.u_rotate.x, y, back_residual
+     - 50
+     - front_step[3] or back_step
+     - 5.000
+     - none
+     - 5 of 8 cycles at the full rate
+   * - u_atan.stage
+     - 10
+     - every cycle
+     - 78.761
+     - none
+     - drives the arctangent gate
+   * - u_track.sin_low
+     - 24
+     - state_valid (age[6])
+     - 1.000
+     - none
+     - path under 0.3 ns from coef_word
+   * - u_track.correction
+     - 24
+     - error_load (age[7])
+     - 1.000
+     - none
+     - path under 0.3 ns from u_mixer.scaled
+   * - u_track.df_new, theta_new
+     - 64
+     - result_load (age[8])
+     - 1.000
+     - none
+     - paths under 0.3 ns from correction and phase_start
+   * - u_track.df_hold
+     - 32
+     - word_valid (age[4])
+     - 1.000
+     - none
+     - paths under 0.3 ns to df_new and phase_sum
+   * - u_track.word_hold
+     - 32
+     - word_valid or state_valid
+     - 2.000
+     - none
+     - paths under 0.3 ns to phase_sum and phase_start
+   * - u_track.phase_sum
+     - 32
+     - sum_load (age[5])
+     - 1.000
+     - none
+     - paths under 0.3 ns from df_hold and word_hold
+   * - u_track.phase_start
+     - 32
+     - error_load (age[7])
+     - 1.000
+     - none
+     - paths under 0.3 ns to theta_new
+   * - u_sched.gate_host, u_ramp.gate_frame, u_project.gate_sums_new,
+       gate_coef_new, g_byte.gate_multiplicand, g_byte.gate_low
+     - 6
+     - every cycle (new in release 2.0)
+     - not counted
+     - none
+     - gate enables
+
+The 13 new gates clock 482 registers, and with the arctangent gate 681
+of the lane's 1,319 registers are gated. At the full sample rate the new
+gates are open in about one cycle in seven on average, weighted by bits,
+as expected from the RTL schedule.
+
+6.4 Top register groups
+-----------------------
+
+The top's own registers are listed below in the same way. A sample here
+is one chip sample. The workload run deals 15,360 samples in 302,442 core
+cycles, one every 19.69 cycles, and its rx_clk runs 75,609 cycles. The
+registers of the rx_clk falling edge, the RX capture and the spi_sck
+domain are not counted by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 22 12 20 16
+
+   * - Registers
+     - Bits
+     - Load enable (release 1.2)
+     - Loads per sample
+     - Gate
+     - Reason
+   * - u_framer.active_q, stop_q, overrun_q
+     - 3
+     - start, finish, ramp_start with active_q
+     - 0.000 (4 loads)
+     - u_framer.u_gate_record
+     - record registers, 81 bits in all
+   * - u_framer.shift_q
+     - 32
+     - start, finish, slot with active_q
+     - 0.802
+     - u_framer.u_gate_record
+     - one slot in two while a record is sent
+   * - u_framer.slots_q
+     - 4
+     - start, slot with active_q
+     - 0.802
+     - u_framer.u_gate_record
+     - as shift_q
+   * - u_framer.word_q
+     - 10
+     - start, load_word
+     - 0.067
+     - u_framer.u_gate_record
+     - once per flux word
+   * - u_framer.chan_q
+     - 7
+     - request
+     - 0.067
+     - u_framer.u_gate_record
+     - once per flux word
+   * - u_framer.next_word_q
+     - 24
+     - any flux_valid
+     - 0.067
+     - u_framer.u_gate_record
+     - once per flux word
+   * - u_framer.next_ready_q
+     - 1
+     - any flux_valid, load_word
+     - 0.133
+     - u_framer.u_gate_record
+     - twice per flux word
+   * - u_framer.ramp_count_q
+     - 15
+     - ramp_start
+     - 0.000 (2 loads)
+     - u_framer.u_gate_ramp
+     - once per ramp frame
+   * - u_framer.pending_q
+     - 1
+     - ramp_start, due
+     - 0.000 (4 loads)
+     - u_framer.u_gate_ramp
+     - twice per ramp frame
+   * - u_framer.delay_q
+     - 7
+     - ramp_start, countdown while pending
+     - 0.017
+     - u_framer.u_gate_ramp
+     - 129 cycles per ramp frame
+   * - u_regs.records_q
+     - 15
+     - record_started
+     - 0.000 (2 loads)
+     - u_regs.u_gate_records
+     - once per record
+   * - u_merge.first_q, write_q
+     - 21
+     - any dealt
+     - 1.000
+     - u_merge.u_gate_flag
+     - once per sample, at most one cycle in two
+   * - u_spi.rdata_q, ack_toggle_q
+     - 17
+     - read_event
+     - 0.004
+     - u_spi.u_gate_read
+     - SPI reads only
+   * - u_plan.markers_q
+     - 8
+     - marker_clear, or a marker with CTRL.arm clear
+     - 0.000 (no marker in the run)
+     - u_plan.u_gate_markers
+     - markers and STATUS clears only
+   * - u_regs.host_addr_q
+     - 12
+     - write_host[0]
+     - 0.008
+     - u_regs.g_host_gate[0] (release 1.2)
+     - host writes only
+   * - u_regs.wdata0_q, wdata1_q, wdata2_q
+     - 16 each
+     - write_host[1] to write_host[3]
+     - 0.007, 0.006, 0.003
+     - u_regs.g_host_gate[1] to [3] (release 1.2)
+     - host writes only
+   * - u_host.rdata_q
+     - 48
+     - capture
+     - 0.002
+     - u_host.u_gate_rdata (release 1.2)
+     - host reads only
+   * - u_dealer.smp_chan, smp_data, smp_ramp, smp_first
+     - 33
+     - deal
+     - 1.000
+     - u_dealer.u_gate_bus (release 1.2)
+     - once per sample
+   * - u_rx_fifo.g_entry[0..15].word_q (rx_clk)
+     - 16 x 54
+     - wr_en and the entry's pointer decode
+     - 0.500, all entries together
+     - u_rx_fifo.g_entry[0..15].u_gate (release 1.2)
+     - one entry in 16 per write
+   * - u_merge.held_valid_q, held_first_q, held_data_q
+     - 26
+     - every cycle
+     - 19.690
+     - none
+     - no load enable, and a gate would change what the register holds
+       between tones
+   * - u_merge.read_q
+     - 5
+     - any tone_valid
+     - 1.000
+     - none
+     - under 8 bits
+   * - u_dealer.running_q, channel_q, half_q, chain_q, rest_q
+     - 14
+     - flush, dropped and slot decodes
+     - 1.000 (chain_q 9.845, rest_q 0.000)
+     - none
+     - chain_q loads on every slot, half of the cycles
+   * - u_dealer.frame_ramp_q, tail_frame_q, tail_mark_q
+     - 3
+     - deal of a frame's first channel
+     - 0.002
+     - none
+     - under 8 bits
+   * - u_dealer.valid_q, ramp_start_q, marker_q, drop synchronizer,
+       drop_seen_q
+     - 9
+     - every cycle
+     - 19.690
+     - none
+     - no load enable
+   * - u_framer.req_q, started_q, cut_q
+     - 6
+     - every cycle
+     - 19.690
+     - none
+     - no load enable, under 8 bits
+   * - u_regs.ctrl_q, rx_hold_q
+     - 7
+     - write_ctrl, arm_clear
+     - 0.000 (1 load)
+     - none
+     - under 8 bits, and they make the datapath and RX resets
+   * - u_regs.overflow_q, overrun_q
+     - 2
+     - every cycle
+     - 19.690
+     - none
+     - no load enable
+   * - u_plan.active_q, drain_q, clear_q, open_q, status synchronizer
+     - 10
+     - every cycle, or a plan switch
+     - 19.690 (active_q and drain_q 0.000)
+     - none
+     - under 8 bits, and the synchronizer loads every cycle
+   * - u_host.busy_q, lane_q, we_q
+     - 4
+     - go while not busy, done
+     - 0.017 (busy_q), 0.008
+     - none
+     - under 8 bits
+   * - u_spi request synchronizer, request_seen_q
+     - 6
+     - every cycle
+     - 19.690
+     - none
+     - synchronizer
+   * - u_rx_fifo read side: rd_bin_q, rd_gray_q, rd_live_q, wr_seen_1_q
+       to wr_seen_4_q, synchronizers
+     - 43
+     - rd_pop, or every cycle
+     - 0.500 (rd_bin_q, rd_gray_q), 19.690
+     - none
+     - the pointer copies load every cycle, and rd_bin_q is 5 bits
+   * - u_rx_fifo.wr_bin_q, wr_gray_q, synchronizers (rx_clk)
+     - 20
+     - wr_en, or every cycle
+     - 0.500 (wr_bin_q, wr_gray_q)
+     - none
+     - write pointers and synchronizers
+   * - u_tx_div.launch_q, txclk_q
+     - 2
+     - every cycle
+     - 19.690, 9.845
+     - none
+     - clock divider
+   * - reset and clock mux synchronizers (all clocks)
+     - 12
+     - every cycle
+     - 19.690 (core reset synchronizer)
+     - none
+     - synchronizers
+   * - u_tx_out.tone_q, frame_q, flux_q (tx_clk_launch)
+     - 27
+     - every launch edge
+     - 9.845
+     - none
+     - no load enable, and the TX pins are driven from them
+   * - u_rx_fifo.tail_word_q (rx_clk falling edge)
+     - 25
+     - tail_en
+     - not counted
+     - none
+     - one edge per frame, but a gate needs its enable a whole rx_clk
+       cycle earlier
+   * - RX capture registers (rx_clk, both edges)
+     - 41
+     - every edge
+     - not counted
+     - none
+     - no load enable
+   * - SPI bit logic (spi_sck)
+     - 65
+     - SCK edges with CS_N low
+     - not counted
+     - none
+     - SCK runs only during accesses
+
+The six new gates move 165 of the top's 443 core clock sinks behind
+gates. With the 141 that release 1.2 already gated, about 137 stay on the
+free-running core clock.
+
+6.5 Clock gates and enables
+---------------------------
+
+The lane's gates and their enables are listed below. ``age_next`` is the
+value that u_sched registers into ``age`` at the next edge
+(``{age[17:1], smp_valid}``), and ``prime_next`` and ``step_next`` are
+its bits at the positions of ``prime`` and ``step``. Each registered
+decode is therefore true in the cycles of its registers' loads, and it
+is reset to 0 with the schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - Gate
+     - Enable
+     - Registered decode
+   * - u_sched.u_gate_sample
+     - ``smp_valid | ~rst_n``
+     - smp_valid, the top's u_dealer.valid_q at the lane port
+   * - u_sched.u_gate_late
+     - ``age[8] | ~rst_n``
+     - age[8]
+   * - u_sched.u_gate_host
+     - ``gate_host | ~rst_n``
+     - ``host_read[0] || ((host_wait || host_req_held) && host_sel == 3)``
+   * - u_ramp.u_gate_frame
+     - ``gate_frame | ~rst_n``
+     - ``age_next[1] && smp_chan == 0``
+   * - u_ramp.u_gate_table
+     - ``age[3] | ~rst_n``
+     - age[3]
+   * - u_mixer.u_gate_sample
+     - ``smp_valid | ~rst_n``
+     - smp_valid, as for u_sched.u_gate_sample
+   * - u_track.u_gate_state
+     - ``age[6] | ~rst_n``
+     - age[6]
+   * - u_project.u_gate_coef
+     - ``age[6] | ~rst_n``
+     - age[6]
+   * - u_project.u_gate_sums
+     - ``age[4] | ~rst_n``
+     - age[4]
+   * - u_project.u_gate_sums_new
+     - ``gate_sums_new | ~rst_n``
+     - ``step_next[2] || step_next[4]``
+   * - u_project.u_gate_coef_new
+     - ``gate_coef_new | ~rst_n``
+     - ``step_next[5] || step_next[6]``
+   * - u_project.g_byte.u_gate_multiplicand
+     - ``gate_multiplicand | ~rst_n``
+     - ``prime_next || step_next[3] || step_next[4]``
+   * - u_project.g_byte.u_gate_low
+     - ``gate_low | ~rst_n``
+     - ``step_next[1] || step_next[3]``
+   * - u_atan.u_gate (release 1.2)
+     - ``(load && ramp) || |stage``
+     - stage. Its registers have no reset, so the enable has no reset
+       term.
+
+The gated registers' own load enables stay as they were. u_sched.gate_host
+is open for more cycles than its loads need, because ``host_wait`` is set
+only from ``host_req_held`` and the decode takes either of them.
+
+The top's gates are listed below. Their enables are built from flops of
+the core clock: active_q and pending_q of the framer, the lanes'
+flux_valid outputs (registered in frd_slot_sched), ramp_start
+(u_dealer.ramp_start_q), record_started (u_framer.started_q), dealt
+(u_dealer.valid_q) and marker (u_dealer.marker_q). Two enables are
+decodes of flops. read_event is the XOR of the SPI request synchronizer's
+output and its delayed copy, and marker_clear is the STATUS write decode
+of the SPI write event. A decode one cycle ahead would need the
+synchronizer's first stage, which frd_sync2 does not bring out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Gate
+     - Enable
+   * - u_framer.u_gate_record
+     - ``active_q | pending_q | (|flux_valid) | ~rst_n``
+   * - u_framer.u_gate_ramp
+     - ``ramp_start | pending_q | ~rst_n``
+   * - u_regs.u_gate_records
+     - ``record_started | ~rst_n``
+   * - u_merge.u_gate_flag
+     - ``(|dealt) | ~rst_n``
+   * - u_spi.u_gate_read
+     - ``read_event | ~core_rst_n``
+   * - u_plan.u_gate_markers
+     - ``marker | marker_clear | ~rst_n``
+   * - u_regs.g_host_gate[0..3] (release 1.2)
+     - ``write_host[i] | ~rst_n``
+   * - u_host.u_gate_rdata (release 1.2)
+     - ``done & ~we_q | ~rst_n``
+   * - u_dealer.u_gate_bus (release 1.2)
+     - ``deal | ~rst_n``
+   * - u_rx_fifo.g_entry[0..15].u_gate (release 1.2, rx_clk)
+     - wr_en and the entry's pointer decode
+
+The two gates of the core clock mux, u_clkmux.u_gate_a and u_gate_b, are
+described in section 6 and clock no register group of their own.
+
+6.6 Gates in the clock tree
+---------------------------
+
+The lane's clock tree is built through the gates. A gated group's
+registers follow the SRAM bit columns across the lane, so one gate would
+feed a subtree as wide as the lane and sit late against the ungated
+leaves. Before the tree is built, flow/frd_lane/gate_clones.tcl splits
+each gate's registers in half along the wider side of their bounding box
+until each part spans at most 300 um (half perimeter, GATE_SPAN_UM) or
+holds fewer than 32 registers (twice GATE_MIN_SINKS). Every part beyond
+the first gets a copy of the gate with the same clock, enable and test
+enable, and each gate is placed at the middle of its part. The tree
+builder runs with -balance_levels, so the gated branches are built as
+deep as the free ones. The CTS clock report (4_cts_clock.rpt, written
+again after global routing and at the end of the flow) gives each gated
+branch's mean insertion against the mean of the ungated registers, with
+the branch's spread.
+
+In the top, the gate tap of flow/tamarin_frd/clock_tree.tcl takes every
+cell whose master matches sg13g2_*lgcp_*, so the new gates join that tap,
+and clock_balance.tcl balances each gated branch as it does the release
+1.2 gates. Core insertion (at most 6.0 ns) and skew (at most 0.6 ns) are
+measured in both functional modes as before.
 
 7 Latency budget
 ================
@@ -667,6 +1405,79 @@ Die (``tamarin_frd``)                              2,737 x 2,931 um
 Die aspect                                         1.071
 Channel between neighbouring lanes                 29.28 um
 =================================================  =====================
+
+Release 2.0 keeps this outline with release 1.2's core and pin places,
+which flow/frd_lane/release_floorplan.tcl holds as taken from release
+1.2's layout. They are not derived again from the cell area. The
+floorplan check compares outline, core and pins with release 1.2 exactly,
+and utilization at the start of placement must stay at or below 56.5%
+in the fixed outline.
+
+8.1 Spare cells
+---------------
+
+Both levels carry spare cells for later metal-only changes. They are
+placed in groups and fixed (placement status LOCKED, dont_touch) before
+global placement, by the hook that runs ahead of it
+(flow/frd_lane/spares.tcl and flow/tamarin_frd/spares.tcl, with the
+shared code in flow/common/spares.tcl). The lane's groups lie between the
+SRAM column and the pin edge and beside the column, and the top's lie
+along the spine. The number of groups is 1% of the level's logic cells at
+the start of placement (ties, spares and scan stitching cells not
+counted), divided by the nine spares of a group and rounded.
+
+Each group holds the cells below, named ``spare_gNN_KIND``.
+
+========  =================  ==================================
+Kind      Cell               Function
+========  =================  ==================================
+nand2     sg13g2_nand2_1     two-input NAND
+nor2      sg13g2_nor2_1      two-input NOR
+and2      sg13g2_and2_1      two-input AND
+or2       sg13g2_or2_1       two-input OR
+inv       sg13g2_inv_1       inverter
+mux2      sg13g2_mux2_1      two-input multiplexer
+buf1      sg13g2_buf_1       buffer
+buf4      sg13g2_buf_4       buffer, strength 4
+scanreg   sg13g2_sdfrbpq_1   the level's scan register
+========  =================  ==================================
+
+Every input is tied low through the group's own sg13g2_tielo cells
+(``spare_gNN_tieK``), with at most eight pins on each tie, the Liberty
+fanout limit. Every output is left open. No spare is on a scan chain.
+Scan stitching skips every instance named spare_*, and the floorplan
+checks and the scan shift simulation count the spares apart and require
+them off the chains with every input tied. Sign-off's logic check lists
+them as allowed constant outputs, with the reason.
+
+Trial placements gave the counts below. The final counts of release 2.0
+are given in its run record.
+
+===========  =========================  ======  ===========  ===============
+Level        Logic cells at the start   Groups  Spare cells  Spare registers
+             of placement
+===========  =========================  ======  ===========  ===============
+frd_lane     17,792                     20      180          20
+tamarin_frd  4,748                      5       45           5
+===========  =========================  ======  ===========  ===============
+
+The clock, reset, data, scan data and scan enable pins of a spare
+register are all tied low. Its clock never toggles and its reset is held
+asserted, so its output stays at 0. It draws no clock power and is not a
+sink of any clock tree.
+
+A metal-only change that uses a spare register must cut its clock pin
+from the tie and join it to a nearby leaf net of the level's clock tree
+(the lane's clk tree, or the top branch that clocks the logic it joins),
+and join its reset pin to the local reset. That adds one sink to the
+leaf net, so the leaf and every register on it see more load and more
+insertion delay. The leaf chosen must have fewer than eight sinks, the
+fanout limit. The change's timing rounds must time setup and hold again
+in every mode and at every corner, with the skew against the other
+leaves, and hold may then need spare buffers. A spare register that is
+not stitched into a chain stays a non-scan register, and the change must
+state the loss of scan coverage. The change's script must clear
+dont_touch on the spare cells and tie nets before it rewires a pin.
 
 9 Power
 =======
@@ -821,11 +1632,92 @@ keeps its eight slots east of the centre. The core ring is fed from the
 north and west edges only, so the core supply pads stand on two sides
 rather than the four that section 9 first planned.
 
+9.3 Power consumption
+---------------------
+
+Power is measured by sign-off at the typical corner in func_a, with the
+activity of the top testbench's sustained workload. Release 1.2's
+sign-off gave the figures below, summed by part from the power table of
+each level (power/instances.tsv).
+
+================  =========  ============
+Part              Lane (mW)  Top own (mW)
+================  =========  ============
+Clock network     6.45       4.34
+Registers         6.21       3.68
+Combinational     0.40       1.18
+SRAMs             0.05       none
+Pads              none       12.90
+Total             13.12      22.09
+================  =========  ============
+
+The chip, four lanes and the top's own logic, draws 74.58 mW. In release
+1.2 every lane register is clocked on every core cycle, while a lane
+takes one sample in 8 cycles at most, and only the arctangent unit has a
+clock gate. Release 2.0 gates the lane and top registers as section 6.2
+describes, and its power must meet the goals below, which are locked
+limits of sign-off.
+
+===========  ================  =====================
+Level        Goal (power_mw)   Release 1.2
+===========  ================  =====================
+frd_lane     at most 9.0 mW    13.12 mW
+tamarin_frd  at most 57.5 mW   74.58 mW (the chip)
+===========  ================  =====================
+
+The chip goal allows four lanes at 9.0 mW and 21.5 mW for the top's own
+logic. The pads stay at about 12.9 mW, because the board's 10 pF loads
+set them.
+
+The SRAM figure rests on the macros' Liberty views, which give an energy
+for each rising edge of a port clock, chosen by the state of the port's
+enables at that edge, and no energy for the falling edge. The values of
+the typical views (1.20 V, 25 C) are listed below, in pJ per edge, which
+is also uW per MHz of the port clock. A port that reads in every core
+cycle at 140 MHz would draw 3.64 mW on a 2P macro and 5.29 mW on the 1P
+macro. A port whose enables are all low draws no internal power, only
+the macro's leakage.
+
+=============================  ==================  ==================
+Port state at the clock edge   2P 256x32           1P 256x48
+=============================  ==================  ==================
+Read (MEN, REN)                26.006 pJ           37.820 pJ
+Write (MEN, WEN)               33.450 pJ           48.443 pJ
+MEN, WEN and REN               37.728 pJ           55.142 pJ
+WEN without MEN                0.504 pJ            0.515 pJ
+REN without MEN                0.302 pJ            0.306 pJ
+WEN and REN without MEN        1.136 pJ            1.538 pJ
+No enable                      0                   0
+Leakage of the macro           159.45 nW           148.51 nW
+=============================  ==================  ==================
+
+Sign-off reads the typical views only. The kit ships slow (1.08 V,
+125 C), typical and fast (1.32 V, -55 C) views with values of their own
+(a 2P read is 21.95, 26.01 and 34.03 pJ), and each value is a scalar
+with no dependence on slew or load, so the SRAM figure is an estimate at
+the typical corner and says nothing of the other corners.
+
+The figure is also lower than the access count gives. In release 1.2's
+sign-off activity each lane's SRAM ports are enabled in 1.3% to 2.5% of
+the core cycles (the 1P macro reads in 2.54% and writes in 2.54%). With
+the energies above these rates give about 0.57 mW for a lane's three
+macros, while sign-off's table gives 0.053 mW (u_sram_coef 33.5 uW,
+u_sram_track 11.0 uW, u_sram_tone 8.4 uW). The difference has not been
+traced. The SRAM figure is therefore taken as an estimate that may be
+low by up to about 0.5 mW per lane.
+
+9.4 Release 2.0 figures
+-----------------------
+
+The power by part of the release 2.0 run, for both levels before and
+after the change, is given in the run record of that run (runs/).
+
 10 Test
 =======
 
-Every register is a scan register, and every clock gate has a test
-enable driven by ``test_mode``. Each lane has four chains and the top has
+Every register except the spare registers (section 8.1) is a scan
+register, and every clock gate has a test enable driven by
+``test_mode``. Each lane has four chains and the top has
 four, 20 in all, with scan_in on ``rx_data[19:0]`` and scan_out on
 ``tx_tone[19:0]`` while ``test_mode`` is 1. No chain ends on a
 synchronizer's first stage, and lockup latches separate clock domains and

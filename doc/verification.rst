@@ -35,6 +35,9 @@ host_race     tone-phase writes at every cycle from 24 before to 24 after a
               visit, reads around another visit, other words read back
 ============  ===============================================================
 
+From release 2.0 the bench also holds the three runs of the status
+clear (clear_status, clear_resets and clear_switch, section 3.1).
+
 The workload run measured 70.01 MS/s and a worst loop latency of 26.39
 core cycles (commit c851f3e, and again with the full-width workload).
 
@@ -342,14 +345,14 @@ the scan shift simulation (make sim-scan-lane, sim-scan-chip). Review
 findings R9 to R13 are timing and layout results and are covered by the
 constraint checks and sign-off, not by the testbench.
 
-3.1 ECO 1 bench
----------------
+3.1 Status clear runs
+---------------------
 
-ECO 1's runs are part of the bench only in the patched copy
-(eco/eco1/tb.patch applied under build/eco1/tree), since the release's
-bench is locked. They are listed below. Each starts in plan B with all
-channel words zero, so tones are checked for amplitude only, and makes
-an overflow by sending one frame at the plan A rate.
+The runs of the status clear were written for ECO 1 in release 1.2 and
+are part of the bench from release 2.0 (design.json). They are listed
+below. Each starts in plan B with all channel words zero, so tones are
+checked for amplitude only, and makes an overflow by sending one frame
+at the plan A rate.
 
 ============  ===============================================================
 Run           Checks
@@ -373,9 +376,10 @@ patched RTL they pass, and the eight release runs pass on the patched
 RTL with the patched bench. The checks were written from interface
 section 11 without reading the ECO's RTL. Their weaknesses are these.
 Release 1.1 ignores every clearing write, so each run fails there at its
-first clear, and the reset case on its own is shown by the configuration's
-fault eco1_reset_toggle_counted instead (mask removed: clear_resets fails
-with 6 errors). From the pins an event is placed only to within about
+first clear, and the reset case on its own is shown by a fault of the
+top's sign-off configuration instead (reset_toggle_counted, named
+eco1_reset_toggle_counted in release 1.2: with the mask removed,
+clear_resets failed with 6 errors). From the pins an event is placed only to within about
 two core cycles, so losing an event in exactly the clearing cycle would
 look like a clearing cycle one later. The overflow sweep accepts either
 outcome in a window of about 48 core cycles between the last transfer
@@ -383,7 +387,32 @@ taken and the short TX frame's last tone, so an overflow launched before
 the clear that reaches the core after it is exercised but not asserted.
 Saturation at 255 and its clear, a clear during a host access, ``rst_n``
 against a clear and netlist runs are not tested by these runs (gate
-simulation runs them on the ECO's netlists in sign-off).
+simulation runs them on the netlists in sign-off). In release 2.0 the
+three runs pass on the RTL in ``make gate-check`` from all five starts
+(section 5.1).
+
+3.2 Clock gates
+---------------
+
+The gate checks have the following known weaknesses.
+
+- The held-reset start is run on the RTL only. Sign-off's gate
+  simulation starts the netlists from random and all-ones values, in
+  which a reset synchronizer can start released, so no netlist run is
+  sure to hold every reset from time zero.
+- The release 1.2 load enables in tb/frd_load_count.sv are written by
+  hand from release 1.2's RTL, and the check is only as good as that
+  transcription.
+- The negatives damage exact RTL lines. A rewritten line leaves the sed
+  script without effect, and the target then fails on its ``cmp`` step
+  rather than passing unseen, so the script must be written again.
+- Two top gate enables, read_event of u_spi and marker_clear of u_plan,
+  are decodes of flops rather than a single registered decode, so a
+  little logic lies between their flops and the gate.
+- The lane's two sample gates (u_sched.u_gate_sample and
+  u_mixer.u_gate_sample) take smp_valid from the lane port, a register
+  of the top, because no lane flop knows of a sample one cycle ahead.
+  Their enables are timed through the lane's input budget.
 
 4 RTL runs from random starts
 =============================
@@ -434,3 +463,122 @@ logic is unchanged. With the fix the reset_chip run passes from seeds 1 to
 sign-off pass (99.07% of lines, 97.25% of branches). The final netlists
 are not run from random starts here, because gate simulation in sign-off
 covers them and a netlist carries no assertions.
+
+5 Clock gate checks
+===================
+
+5.1 Gate-open check
+-------------------
+
+``make gate-check`` (sim/gate_check.sh) builds the top testbench on the
+RTL with Verilator, as ``make rtl-random`` does, with three check
+modules bound in: tb/frd_load_count.sv, tb/frd_gate_check.sv and
+tb/frd_reset_start.sv. It runs every bench run of design.json from five
+starts and judges the gates over all runs together (sim/gate_report.py).
+
+tb/frd_gate_check.sv maps every gate to the registers that its clock
+drives in the gated RTL and to their release 1.2 load enables. At every
+rising clock edge at which one of those enables is true, the gate's
+enable or test enable must be true. Where the registers have an
+asynchronous reset, the gate must also be open at every edge in reset,
+so that the reset branch runs on a reset net that never falls. Load
+terms are judged only after their domain has been through a reset. The
+check fails when a gate is closed on a checked edge, when a gate is
+never checked on a load, or when an frd_clkgate instance of the design
+is neither mapped nor exempted with a reason (the two gates of the core
+clock mux are exempt). A bench run counts only when it prints BENCH PASS
+and ends at its own ``$finish``.
+
+The starts are listed below.
+
+==========  ==================================================================
+Start       Register and memory values at time zero
+==========  ==================================================================
+zeros       all zero
+ones        all one
+held1 to 3  random (seeds 1 to 3), with every reset synchronizer asserted
+            from time zero (+reset_held_start), so that no reset falls
+==========  ==================================================================
+
+In the held starts tb/frd_reset_start.sv sets both stages of every
+frd_reset_sync to 0 at time zero. Registers behind a gate then leave
+their start values only on a clock edge through an open gate, which is
+the case of review finding R23. ``make gate-check-random`` runs the same
+check from the random starts of ``make rtl-random`` (seeds 1, 17, 19
+and 28) and is not part of CI.
+
+On the RTL of release 2.0 ``make gate-check`` passed all 55 runs (11
+bench runs from each of the five starts) with every one of 84 gates
+checked and none closed on a checked edge, 2 gates exempt and 86 gate
+instances in all. The build took 97 s and the runs 44 s on four cores.
+
+5.2 Negatives
+-------------
+
+Each negative copies design.json and the RTL, damages one line with a
+sed script of tests/cases, and expects the check to fail with a given
+message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Target
+     - Damage
+     - Expected failure
+   * - ``make gate-check-negative``
+     - The lane host gate loses its read data term ``host_read[0]``
+       (tests/cases/gate_check_host_term.sed). Runs workload and
+       host_race from the zero start.
+     - ``GATE CHECK FAIL: u_lane0.u_sched.u_gate_host: closed on``
+   * - ``make gate-check-reset-negative``
+     - The lane frame gate loses its ``~rst_n`` term
+       (tests/cases/gate_check_ramp_reset.sed). Runs workload from held1.
+     - The workload run fails from held1 (u_ramp.rho keeps its start
+       value, so the tones of the first frames differ), and the gate
+       check reports u_lane0.u_ramp.u_gate_frame closed.
+
+Both negatives failed as expected. CI runs ``gate-check``,
+``gate-check-negative`` and ``gate-check-reset-negative`` (mk/gate_check.mk
+adds them to ``make ci``).
+
+5.3 Load counts
+---------------
+
+tb/frd_load_count.sv counts, for every register group of the lanes and
+the top, the clock edges at which its release 1.2 load enable is true,
+and sim/load_count.py turns the workload run of the first start into a
+table (load_count.txt in the check's build folder) of cycles, fraction
+of cycles and loads per sample. The lane and top tables of the
+specification (sections 6.3 and 6.4) take their loads per sample from
+it. In the workload run each lane takes 3,840 samples in 302,442 core
+cycles, and the top deals 15,360. The table counts RTL bits, 1,326 in
+each lane, which is 13 more than the 1,313 flip-flops that synthesis
+keeps of release 1.2's lane (the specification's tables give
+flip-flops). Of the 1,326 bits, 871 load once per sample or less and 273
+on half the cycles or more.
+
+5.4 Spare checks
+----------------
+
+The lane's floorplan check (flow/frd_lane/check_floorplan.tcl) requires
+the planned number of spare groups (1% of the logic cells at the start
+of placement, nine cells a group), every spare fixed with its inputs
+tied and its outputs open, and no spare on a scan chain. It counts the
+spare registers apart from the scan flops that the chains must hold. The
+top's check (flow/tamarin_frd/check_floorplan.tcl) does the same and
+requires every spare inside the spine. The scan shift simulation
+(sim/scan.sh, ``make sim-scan-lane`` and ``sim-scan-chip``) fails when a
+traced chain passes a spare register, when a level has no spare
+register, or when a spare register's input is not tied.
+
+The negatives use tests/cases/bad_lane_spares.tcl on the placed lane.
+With DAMAGE=spare it splices spare_g00_scanreg into chain 2 after its
+100th flop, scan enable included. ``make check-negative`` expects the
+floorplan check to fail with ``FAIL spare cells``, and ``make
+sim-negative`` expects the scan simulation to fail with ``passes spare
+register``. With DAMAGE=pin it moves flux_chan[3] one Metal2 track
+(0.48 um) east along the south edge, which the edge check still passes,
+and ``make check-negative`` expects ``FAIL release pins``. On a trial
+placement of the lane with spares the floorplan check, both scan
+simulations and the three negatives behaved as expected.

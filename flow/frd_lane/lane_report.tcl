@@ -37,8 +37,9 @@ proc gated_registers { gate } {
 }
 
 # Late arrival of the clock at every register and SRAM clock pin (the slow
-# corner), the tool's latency and skew for each scene, and the worst hold at
-# the SRAM inputs for each scene.
+# corner), each gated branch against the ungated registers, the tool's
+# latency and skew for each scene, and the worst hold at the SRAM inputs for
+# each scene. Spare registers have their clocks tied and are left out.
 proc lane_clock_report { file } {
   set channel [open $file w]
   set block [ord::get_db_block]
@@ -60,6 +61,9 @@ proc lane_clock_report { file } {
   set branches [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if { [string match spare_* [$inst getName]] } {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set pin_name [[$iterm getMTerm] getName]
       if { [$iterm getNet] == "NULL" } {
