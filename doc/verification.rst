@@ -330,6 +330,87 @@ the slice on a u_rst_a that never asserts outside test mode
 (tests/cases/clkmux_slice_no_reset.sed). Neither target is part of CI.
 Top mutant 107 is simulated in the lane miter, and its copy changes all
 four lanes, of which the draw took u_lane2.
+2.5 Survivors of release 2.0
+----------------------------
+
+The top's mutant check on the release 2.0 RTL (``make mutants``, CI run
+at 34acaf9) catches 27 of 30 mutants and 18 of 20 control mutants,
+against bars of 85% and 70%. Two more in each draw were proved
+equivalent. Its five survivors and their answers are listed below.
+
+======  =================================  ==================================
+Mutant  Change                             Answer
+======  =================================  ==================================
+14      u_project.sum_c[7] set at every    Not visible. u_gate_sums opens
+        sums clock edge without            only with sums_valid or in reset,
+        sums_valid                         so the bit is set only in reset,
+                                           and sum_c is loaded again before
+                                           a pass uses it (frd_projection.sv,
+                                           line 131).
+16      u_rx_fifo u_sync_live second       As mutant 15 of release 1.1.
+        stage never reset
+24      u_rst_a passes no reset in test    As in release 1.1.
+        mode (frd_reset_sync.sv:26)
+98      ramp advance on every sample, not  Not visible. u_gate_frame opens
+        only channel 0 (frd_lane.sv:190)   only in the cycles of the
+                                           channel 0 advance and in reset,
+                                           where rho is held by its reset.
+111     frame gate enable ORed with rst_n  Caught by the gate-open check
+        instead of its inverse             (review finding R23). The gate is
+        (frd_ramp_phase.sv:68)             closed in reset, and from a held
+                                           reset start the workload's first
+                                           frame tones differ.
+======  =================================  ==================================
+
+Mutants 14 and 98 change a register only at clock edges that their gate
+removes while ``test_mode`` is 0. With ``test_mode`` at 1 every gate is
+open, and a lane miter run with both lanes in test mode showed both
+mutants at the lane pins. Capture in test mode is not timed and no test
+patterns are handed off, so it has no specified outcome.
+
+Top mutant 99 of release 1.2 (b_valid stuck at 1) is now caught by the
+status clear run, which reports an overflow that reached the core before
+the clear and was not cleared. Lane mutant 10 of release 1.2 (ramp tables
+loaded in every cycle but the load cycle) changes the lane outputs on the
+release 2.0 RTL, because the tables are clocked through u_gate_table only
+on a load or in reset. The lane's own mutant draw on the release 2.0 RTL
+runs only in the lane's sign-off and is reported in the run record.
+
+The lane miter holds ``test_mode`` at 0 in both lanes, and its resets
+open every gate through the reset term of the enable.
+sim/lane_miter_probe.sv counts the cycles in which the ramp advance, the
+ramp phase and the projection's cosine sum differ between the two lanes,
+because the miter's own count does not cover registers behind the new
+gates. The results over three seeds of 200,000 cycles, with 236 to 333
+clock edges in reset per seed, are given below.
+
+========  =====================================  ===========================
+Mutant    Run                                    Result
+========  =====================================  ===========================
+lane 0    lane miter                             acts in 6,772 to 6,833
+                                                 cycles, 0 output differences
+lane 111  lane miter                             acts in 495 to 537 cycles, 0
+top 107   lane miter                             acts in 90 to 130 cycles, 0
+top 14    lane miter                             sum_c differs in 772 to
+                                                 1,168 cycles, 0
+top 98    lane miter                             advance differs in 16,633
+                                                 to 16,795 cycles, rho in 0,
+                                                 0 output differences
+top 24    clock mux slice, 3 x 2,000 episodes    enable_a differs in 6,093
+                                                 cycles, core clock and plan
+                                                 identical
+top 16    chip bench, eleven runs                identical pins
+top 111   gate-open check, workload from held1   fails as required
+                                                 (make survivors-frame-reset)
+========  =====================================  ===========================
+
+``make survivors-negative`` shows each check failing on a bad input: the
+bench on lane mutant 91 (collision), top mutant 12 (latency) and top
+mutant 99 (status clear run), the lane miter on lane mutant 93, and the
+slice on a u_rst_a that never asserts. The sed files of release 1.x's
+survivors were moved to the lines that the same mutations hit in the
+release 2.0 RTL.
+
 
 3 Known weaknesses
 ==================

@@ -75,7 +75,7 @@ lane)
     changed_copy $lane
     # RTL checks stay live in the unchanged lane, to show that the inputs
     # are legal, and are only counted in the copy
-    build "$out" lane_miter_tb --no-stop-fail "$out/cells.v" sim/clock_gate.sv $bench_srams $lane "$out"/changed/*.sv sim/lane_miter_tb.sv
+    build "$out" lane_miter_tb --no-stop-fail "$out/cells.v" sim/clock_gate.sv $bench_srams $lane "$out"/changed/*.sv sim/lane_miter_tb.sv sim/lane_miter_probe.sv
     failed=0
     for seed in ${SEEDS:-1 2 3}; do
         log=$out/runs/seed$seed.log

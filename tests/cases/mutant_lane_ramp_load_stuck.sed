@@ -1,3 +1,3 @@
 # rtl/lane/frd_ramp_phase.sv, lane mutant 111: the ramp cosine and sine load
 # in every cycle.
-62s/if (load) begin/if (1'b1) begin/
+99s/if (load) begin/if (1'b1) begin/
