@@ -1447,8 +1447,10 @@ Every input is tied low through the group's own sg13g2_tielo cells
 fanout limit. Every output is left open. No spare is on a scan chain.
 Scan stitching skips every instance named spare_*, and the floorplan
 checks and the scan shift simulation count the spares apart and require
-them off the chains with every input tied. Sign-off's logic check lists
-them as allowed constant outputs, with the reason.
+them off the chains with every input tied. Sign-off's structure check
+reports no finding on the spares (lane sign-off of run r1), so the
+sign-off configurations list none of them, since a listed name that
+matches no finding fails that check.
 
 Trial placements gave the counts below. The final counts of release 2.0
 are given in its run record.

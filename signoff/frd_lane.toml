@@ -91,12 +91,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces the flip-flops with scan flip-flops and stitches the four chains between scan_in and scan_out, which the RTL ties low"
-
-# ---------------------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare gates and scan registers for later metal-only changes, placed and fixed before global placement with every input tied low and the output left open until a change wires them in"

@@ -169,11 +169,6 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches of the top's scan chains, each open while its sending register's clock is low, where a chain passes from one clock tree to another on the same edge"
 
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "spare gates and scan registers along the spine for later metal-only changes, placed and fixed before global placement with every input tied low and the output left open until a change wires them in"
-
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["rx_data*"]
