@@ -7,11 +7,12 @@ source [file join [file dirname [info script]] lane_report.tcl]
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Ungated leaves
+# Ungated trunks and leaves
 # -----------------------------------------------------------------------------
 
-# Walk the tree from the clock port through its buffers. The walk stops at
-# the arctangent's clock gate, so the SRAMs never land behind it.
+# Walk the tree from the clock port through its buffers, sorting its nets
+# into trunks, which drive buffers, and leaves, which drive only registers.
+# The walk stops at the clock gates, so the SRAMs never land behind one.
 proc is_buffer { inst } {
   set inputs 0
   set outputs 0
@@ -29,17 +30,20 @@ proc is_buffer { inst } {
 }
 
 set leaves {}
+set trunks {}
 set nets [list [$block findNet $::env(LANE_CLOCK_NET)]]
 while { [llength $nets] > 0 } {
   set next {}
   foreach net $nets {
     set registers 0
+    set buffers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { ![$iterm isInputSignal] } {
         continue
       }
       if { [is_buffer $inst] } {
+        incr buffers
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend next [$output getNet]
@@ -49,7 +53,9 @@ while { [llength $nets] > 0 } {
         incr registers
       }
     }
-    if { $registers > 0 } {
+    if { $buffers > 0 } {
+      lappend trunks $net
+    } elseif { $registers > 0 } {
       lappend leaves $net
     }
   }
@@ -57,12 +63,9 @@ while { [llength $nets] > 0 } {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins
+# Nearest leaf
 # -----------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the nearest ungated leaf that stays within the
-# Liberty fanout limit of 8, so the macros are clocked with the registers
-# around them.
 set fanout_limit 8
 
 proc driver_xy { net } {
@@ -79,6 +82,57 @@ proc sinks { net } {
   return [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
 }
 
+proc nearest_leaf { leaves x y fanout_limit } {
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    if { [sinks $leaf] >= $fanout_limit } {
+      continue
+    }
+    lassign [driver_xy $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# -----------------------------------------------------------------------------
+# Registers on the trunk
+# -----------------------------------------------------------------------------
+
+# The builder hangs a few registers straight on trunk nets, whose far ends
+# are slow: in r1 track_word[13] on a buf_16 trunk net saw 182 ps at the
+# typical corner, over the 150 ps clock slew limit. Each such register moves
+# to the nearest leaf that stays within the Liberty fanout limit of 8.
+set moved 0
+foreach trunk $trunks {
+  foreach iterm [$trunk getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [string match *gcp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [nearest_leaf $leaves $pin_x $pin_y $fanout_limit] best best_distance
+    if { $best eq "" } {
+      error "no clock leaf for [$inst getName]"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+puts "Registers moved from trunk nets to leaves: $moved"
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the nearest ungated leaf that stays within the
+# Liberty fanout limit of 8, so the macros are clocked with the registers
+# around them.
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -88,19 +142,7 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-      if { [sinks $leaf] >= $fanout_limit } {
-        continue
-      }
-      lassign [driver_xy $leaf] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf $leaves $pin_x $pin_y $fanout_limit] best best_distance
     if { $best eq "" } {
       error "no clock leaf for [$inst getName]/[[$iterm getMTerm] getName]"
     }
