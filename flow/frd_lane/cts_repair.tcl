@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 # Walk the tree from the clock port through its buffers, sorting its nets
-# into trunks, which drive buffers, and leaves, which drive only registers.
-# The walk stops at the clock gates, so the SRAMs never land behind one.
+# into trunks, which drive buffers or clock gates, and leaves, which drive
+# only registers. The walk stops at the clock gates, so the SRAMs never land
+# behind one.
 proc is_buffer { inst } {
   set inputs 0
   set outputs 0
@@ -42,7 +43,9 @@ while { [llength $nets] > 0 } {
       if { ![$iterm isInputSignal] } {
         continue
       }
-      if { [is_buffer $inst] } {
+      if { [string match *gcp* [[$inst getMaster] getName]] } {
+        incr buffers
+      } elseif { [is_buffer $inst] } {
         incr buffers
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
@@ -103,10 +106,12 @@ proc nearest_leaf { leaves x y fanout_limit } {
 # Registers on the trunk
 # -----------------------------------------------------------------------------
 
-# The builder hangs a few registers straight on trunk nets, whose far ends
-# are slow: in r1 track_word[13] on a buf_16 trunk net saw 182 ps at the
-# typical corner, over the 150 ps clock slew limit. Each such register moves
-# to the nearest leaf that stays within the Liberty fanout limit of 8.
+# The builder hangs a few registers straight on trunk nets. Their far ends
+# are slow (in r1 track_word[13] on a buf_16 trunk net saw 182 ps at the
+# typical corner, over the 150 ps clock slew limit), and the nets that feed
+# the clock gates are a level above the leaves (in r3 three registers there
+# were 0.5 ns early). Each such register moves to the nearest leaf that
+# stays within the Liberty fanout limit of 8.
 set moved 0
 foreach trunk $trunks {
   foreach iterm [$trunk getITerms] {

@@ -19,8 +19,3 @@ set_global_routing_layer_adjustment Metal5 0.15
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
 
-# Setup repair after global routing leaves out the rebuffer move. In run r1
-# it strung 27 rebuffer cells (2.9 ns) between u_track.word_hold and
-# u_track.phase_sum[16], and the ECO rounds ended at -0.185 ns on that path.
-# The top leaves the move out for the same reason.
-set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"

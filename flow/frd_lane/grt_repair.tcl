@@ -5,6 +5,49 @@
 source [file join [file dirname [info script]] lane_report.tcl]
 
 # -----------------------------------------------------------------------------
+# Rebuffer chains
+# -----------------------------------------------------------------------------
+
+# The stock setup repair can string dozens of rebuffer cells along one net
+# and stop on it: in r1, 27 of them (2.9 ns) between u_track.word_hold and
+# phase_sum[16], whose ECO rounds then ended at -0.185 ns. Left out of the
+# stock repair, the move cost the lane 0.45 ns at global routing (r3). Every
+# rebuffer cell that drives or is driven by another one alone is removed
+# here, and setup is repaired again without the move.
+set block [ord::get_db_block]
+
+proc single_sink { net } {
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  return [expr {[llength $sinks] == 1 ? [[lindex $sinks 0] getInst] : ""}]
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+  if { ![string match rebuffer* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set next [single_sink $output]
+  set input [[$inst findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  set previous [expr {$driver == "NULL" ? "" : [$driver getInst]}]
+  if { ($next ne "" && [string match rebuffer* [$next getName]])
+       || ($previous ne "" && [string match rebuffer* [$previous getName]] && [single_sink $input] ne "") } {
+    lappend chained [$inst getName]
+  }
+}
+puts "Rebuffer cells in chains: [llength $chained]"
+if { [llength $chained] > 0 } {
+  global_route -start_incremental
+  remove_buffers {*}$chained
+  set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  detailed_placement
+  global_route -end_incremental
+}
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 
