@@ -374,12 +374,13 @@ the clear and was not cleared. Lane mutant 10 of release 1.2 (ramp tables
 loaded in every cycle but the load cycle) changes the lane outputs on the
 release 2.0 RTL, because the tables are clocked through u_gate_table only
 on a load or in reset. The lane's own mutant draw on the release 2.0 RTL
-runs only in the lane's sign-off and is reported in the run record.
+runs only in the lane's sign-off, and section 2.6 gives its survivors.
 
 The lane miter holds ``test_mode`` at 0 in both lanes, and its resets
 open every gate through the reset term of the enable.
 sim/lane_miter_probe.sv counts the cycles in which the ramp advance, the
-ramp phase and the projection's cosine sum differ between the two lanes,
+ramp phase, the projection's cosine sum, the ramp flag and the
+projection's low product differ between the two lanes,
 because the miter's own count does not cover registers behind the new
 gates. The results over three seeds of 200,000 cycles, with 236 to 333
 clock edges in reset per seed, are given below.
@@ -410,6 +411,73 @@ mutant 99 (status clear run), the lane miter on lane mutant 93, and the
 slice on a u_rst_a that never asserts. The sed files of release 1.x's
 survivors were moved to the lines that the same mutations hit in the
 release 2.0 RTL.
+
+2.6 Survivors of the lane draw
+------------------------------
+
+The lane's own mutant check on the release 2.0 RTL (sign-off run r1 at
+dcfbe42, whose lane RTL is unchanged at HEAD) passed with four survivors.
+Their answers are listed below.
+
+======  =================================  ==================================
+Mutant  Change                             Answer
+======  =================================  ==================================
+0       host tone read strobe on every     As lane mutant 0 of release 1.2
+        host read (frd_slot_sched.sv,      (mutant_lane_tone_read.sed).
+        line 293)
+6       clock of u_project.g_byte.         Not visible in zero-delay
+        u_gate_low inverted                simulation. Static timing shows
+        (frd_clkgate.sv, line 12)          it as half-cycle paths.
+93      host access let into a channel's   As lane mutant 93 of release 1.2,
+        arrival cycle (frd_slot_sched.sv,  shown by the lane miter in make
+        line 246)                          survivors-negative.
+109     ramp flag loaded at every sample   Not visible. u_gate_sample opens
+        clock edge (frd_slot_sched.sv,     without a sample only in reset,
+        line 158)                          and the reset clears the slot
+                                           ages, so the flag is loaded again
+                                           before a slot reads it.
+======  =================================  ==================================
+
+With mutant 6 the register low loads on the falling edge. The product
+register changes only on rising edges, so in zero-delay simulation low
+takes the same value half a cycle earlier than the RTL does. The passes
+read low one cycle after its load, and the half-cycle difference is never
+sampled. In the lane miter, low differed after the falling edge in 33,580
+to 33,957 half cycles per seed and after none of the 33,331 to 33,739
+rising edges at which the RTL loads it.
+
+In silicon the same change makes every path into and out of low a
+half-cycle path. A timing run on the r1 routed lane (func_a, slow corner,
+r1 parasitics) with an inverter at the gate's CLK pin timed low on the
+falling clock. The worst setup slack fell from -0.261 ns to -3.128 ns
+(low[9] to sums_new[9], +0.457 ns as built). The path into low from
+u_sched.age[11] had -0.515 ns, and the total negative slack fell from
+-0.604 ns to -158.386 ns. This run was made once by hand and is not part
+of sign-off.
+
+For mutant 109 the lane miter sets smp_ramp at random in every cycle
+without a sample, reset cycles included, because the dealer resets
+smp_ramp with the lanes. sim/lane_miter_probe.sv also counts the cycles
+in which u_sched.ramp and u_project.g_byte.low differ. The results over
+three seeds of 200,000 cycles, with 236 to 333 clock edges in reset per
+seed, are given below.
+
+========  =====================================  ===========================
+Mutant    Run                                    Result
+========  =====================================  ===========================
+lane 0    lane miter                             acts in 6,772 to 6,833
+                                                 cycles, 0 output differences
+lane 6    lane miter                             low early in 33,580 to
+                                                 33,957 half cycles, equal
+                                                 after every load, 0
+lane 109  lane miter                             ramp differs in 456 to 756
+                                                 cycles, 0
+lane 93   lane miter (survivors-negative)        13,812 to 18,317 cycles
+                                                 differ, as required
+========  =====================================  ===========================
+
+``make survivors`` at HEAD passed every entry (7 min 13 s on two cores)
+and ``make survivors-negative`` failed each damaged case as required.
 
 
 3 Known weaknesses

@@ -12,13 +12,19 @@ SURVIVORS_FRAME    ?= $(SURVIVORS_OUT)/frame_reset
 # every cycle, the core clock of the clock mux slice, and the chip's pins in
 # every bench run stay as in the unchanged RTL. Top mutants 14 and 98 act
 # only behind a lane clock gate that is closed in every cycle in which they
-# would change a register.
+# would change a register. Lane mutant 109 loads the ramp flag without a
+# sample only in reset, and no slot reads it before the next sample loads
+# it again. Lane mutant 6 clocks low on the falling edge, and in zero-delay
+# simulation it takes the same product there as at the next rising edge,
+# half a cycle before any pass reads it.
 survivors: survivors-frame-reset
 	sim/survivors.sh lane $(SURVIVORS_OUT)/lane_tone_read tests/cases/mutant_lane_tone_read.sed
 	sim/survivors.sh lane $(SURVIVORS_OUT)/lane_ramp_load_stuck tests/cases/mutant_lane_ramp_load_stuck.sed
 	sim/survivors.sh lane $(SURVIVORS_OUT)/top_tone_read_reset tests/cases/mutant_top_tone_read_reset.sed
 	sim/survivors.sh lane $(SURVIVORS_OUT)/top_sum_hold tests/cases/mutant_top_sum_hold.sed
 	sim/survivors.sh lane $(SURVIVORS_OUT)/top_frame_advance tests/cases/mutant_top_frame_advance.sed
+	sim/survivors.sh lane $(SURVIVORS_OUT)/lane_ramp_flag_load tests/cases/mutant_lane_ramp_flag_load.sed
+	sim/survivors.sh lane $(SURVIVORS_OUT)/lane_low_clock tests/cases/mutant_lane_low_clock.sed
 	sim/survivors.sh slice $(SURVIVORS_OUT)/top_rst_a_bypass tests/cases/mutant_top_rst_a_bypass.sed
 	sim/survivors.sh bench $(SURVIVORS_OUT)/top_sync_live tests/cases/mutant_top_sync_live.sed
 
