@@ -202,7 +202,9 @@ that names a test still to be written says so.
        gated branch's mean insertion is reported against the ungated
        mean.
      - Lane sign-off setup at the slow corner, and the CTS clock report
-       of the gated branches. Run pending.
+       of the gated branches. Run r4: +0.102 ns at slow in func_a, on a
+       tracking filter path as in release 1.2, and every gated branch
+       within -0.041 to +0.060 ns of the ungated mean.
    * - R23
      - A gate whose enable comes only from a register stays closed in
        reset. Where the core reset synchronizer powers up at 0, the lane
@@ -219,7 +221,8 @@ that names a test still to be written says so.
        and at every release 1.2 load. Passing on the RTL (55 runs).
        ``make gate-check-reset-negative`` fails on a frame gate without
        its reset term. Sign-off's gate simulation from random and
-       all-ones starts: run pending.
+       all-ones starts passed at both levels in run r4 (16 and 22
+       items).
    * - R24
      - The lane floorplan sizes the lane from cell area at 56% and
        spreads its pins across its width. Spares and gates grow it past
@@ -232,8 +235,9 @@ that names a test still to be written says so.
        compares them exactly and holds start utilization at or below
        56.5%.
      - ``make check-floorplan`` with its release-pin negative (a pin
-       moved by one track) in ``make check-negative``. Passing on a
-       placed lane with spares.
+       moved by one track) in ``make check-negative``. Passing in run
+       r4: 212 pins, outline and core equal to release 1.2's, start
+       utilization 56.34% of the lane.
    * - R25
      - Scan stitching takes every cell with scan pins, and the floorplan
        and scan shift checks require every scan register on a chain, so
@@ -255,7 +259,8 @@ that names a test still to be written says so.
      - Goals of at most 9.0 mW per lane and 57.5 mW for the chip, from
        the register classification and release 1.2's per-instance
        power (specification, section 9.3).
-     - Sign-off power at both levels against both goals. Run pending.
+     - Sign-off power at both levels against both goals. Run r4: lane
+       8.63 mW, chip 53.75 mW.
 
 3 Closure items
 ===============

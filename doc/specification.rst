@@ -1452,8 +1452,9 @@ reports no finding on the spares (lane sign-off of run r1), so the
 sign-off configurations list none of them, since a listed name that
 matches no finding fails that check.
 
-Trial placements gave the counts below. The final counts of release 2.0
-are given in its run record.
+Trial placements gave the counts below. In run r4 the lane carried 20
+groups (180 cells, 20 registers, 1% of 17,792 logic cells) and the top 5
+groups (45 cells).
 
 ===========  =========================  ======  ===========  ===============
 Level        Logic cells at the start   Groups  Spare cells  Spare registers
@@ -1711,8 +1712,24 @@ low by up to about 0.5 mW per lane.
 9.4 Release 2.0 figures
 -----------------------
 
-The power by part of the release 2.0 run, for both levels before and
-after the change, is given in the run record of that run (runs/).
+Sign-off's power of release 2.0 (run r4) in func_a at the typical
+corner on the sustained workload is given below by part, with release
+1.2's figures (run s25, whose chip is the ECO 1 chip) beside it.
+
+=============  =============  ===============  =============  ===============
+Part           Lane 1.2 (mW)  Top own 1.2      Lane 2.0 (mW)  Top own 2.0
+                              (mW)                            (mW)
+=============  =============  ===============  =============  ===============
+Clock network  6.45           4.34             4.52           2.50
+Registers      6.21           3.66             3.65           2.73
+Combinational  0.40           1.18             0.41           1.08
+SRAMs          0.05           -                0.05           -
+Pads           0.00           12.90            0.00           12.91
+Total          13.12          22.08            8.63           19.21
+=============  =============  ===============  =============  ===============
+
+The chip is 53.75 mW against the 57.5 mW goal (74.56 mW in release 1.2),
+and the lane 8.63 mW against 9.0 mW.
 
 10 Test
 =======
