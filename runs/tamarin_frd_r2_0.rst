@@ -217,3 +217,17 @@ compares them, ``make signoff`` from an empty build folder at one
 commit, has not been made yet. r4 itself started from r3's placed lane,
 not from an empty build folder.
 
+
+9 Hand-off views
+================
+
+On r4's databases ``make handoff`` wrote the hand-off views with a
+manifest of 38 files, and ``make handoff-check`` read them back with 37
+of 37 sessions passing. ``make reports`` read every report
+(runs/tamarin_frd_r2_0_reports.rst, written while r4's recorded rows
+were not yet committed, hence its note of local changes). ``make
+pinlist`` passed, and the pin list from r4's final DEF equals
+doc/pinlist.rst, release 1.2's, line for line. ``make switch-record``
+wrote runs/tamarin_frd_switch.rst from r4's plan switch run: its
+figures equal release 1.1's (shortest phase 3.571 ns, no sample lost
+or repeated in 60 switches).
