@@ -241,8 +241,10 @@ wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 Release 1.2 is signed off. ``make signoff TOP_RECORD= ECO1_RECORD=`` on a
 clean clone of f73ea2c with an empty build folder gave SIGNOFF PASS at
 frd_lane, tamarin_frd and the ECO configuration, with the committed rows
-compared. Release 2.0 is not yet signed off. The items still open are
-listed below with their figures.
+compared. Release 2.0 passed sign-off at both levels in run r4, which
+recorded its rows, and the run that compares them from an empty build
+folder has not been made yet. The items still open are listed below with
+their figures.
 
 ===================================  ========================================  ====================
 Item                                 Figure                                    Run
@@ -251,19 +253,17 @@ IO supply pads at the TX edges       one pair for four drivers; bond wire and  s
                                      lead of each IO supply pad at most
                                      1.3 nH; no package chosen and no
                                      transistor-level simulation run
-Surviving mutants                    sign-off's mutant check passes with four  s23
-                                     survivors at the top (15, 24, 99, 107)
-                                     and four at the lane (0, 10, 93, 111),
-                                     each answered in doc/verification.rst,
-                                     section 2, and shown not to reach the
-                                     pins by make survivors where the bench
-                                     cannot catch it
-Surviving mutants of the status      three of release 1.2's draw (15, 24,      s25
-clear                                108), release 1.1's survivors 15, 24 and
-                                     107 under the new draw; the mutant in
-                                     the clear decode (100) is caught
-rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  release 2.0 run
-                                     reset pins by 7.142 ns less a credit.     pending
+Surviving mutants                    sign-off's mutant check passes with five  r4
+                                     survivors at the top (14, 16, 24, 98,
+                                     111) and four at the lane (0, 6, 93,
+                                     109), each answered in
+                                     doc/verification.rst, sections 2.5 and
+                                     2.6, and shown not to reach the pins by
+                                     make survivors where the bench cannot
+                                     catch it (top 111 is caught by the
+                                     gate-open check)
+rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  r4
+                                     reset pins by 7.142 ns less a credit.
                                      flow/common/lane_credit.tcl reads the
                                      lane's late clock insertion from its
                                      slow view and adds a fixed 0.33 ns,
@@ -271,7 +271,9 @@ rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  r
                                      sign-off parasitics and input slew in
                                      the lane, 0.13 ns between the ECO's and
                                      sign-off's extraction). The 0.33 ns is
-                                     not measured on the new layout.
+                                     not measured on the new layout. In r4
+                                     the credit was 1.455 ns and flat shift
+                                     timing passed at +0.813 ns setup.
 ===================================  ========================================  ====================
 
 The items of release 1.x that release 2.0's flow settles are listed
