@@ -49,6 +49,11 @@ ECO 1 s25            ef89033   signoff    +0.387    0         +0.192     0      
 frd_lane s26         6067268   signoff    +0.048    0         +0.077     0         0       911,660     tamarin_frd_eco1.rst
 tamarin_frd s26      6067268   signoff    +0.387    0         +0.190     0         0       8,022,147   tamarin_frd_eco1.rst
 ECO 1 s26            6067268   signoff    +0.387    0         +0.192     0         0       8,022,147   tamarin_frd_eco1.rst
+frd_lane 2.0 r1      dcfbe42   signoff    -0.261    -0.604    +0.031     0         0       911,660     tamarin_frd_r2_0.rst
+tamarin_frd 2.0 r1   dcfbe42   signoff    +0.565    0         +0.125     0         0       8,022,147   tamarin_frd_r2_0.rst
+frd_lane 2.0 r3      79b775a   global rt  -0.784    n/a       n/a        0         n/a     911,660     tamarin_frd_r2_0.rst
+frd_lane 2.0 r4      d82fe66   signoff    +0.102    0         +0.033     0         0       911,660     tamarin_frd_r2_0.rst
+tamarin_frd 2.0 r4   d82fe66   signoff    +0.618    0         +0.067     0         0       8,022,147   tamarin_frd_r2_0.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -92,3 +97,11 @@ figures were not kept. s26 is ``make signoff TOP_RECORD= ECO1_RECORD=``
 from an empty build folder on a clean clone of 6067268, which holds the
 ECO's row: all three sign-offs passed with their rows compared, and its
 final DEFs equal s25's.
+
+The release 2.0 runs r1 to r4 are numbered apart from the top's early
+runs of c851f3e. r1 is ``make signoff RECORD=--record`` from an empty
+build folder, r3 the same at 79b775a stopped after global routing, and
+r4 the same at d82fe66 from r3's placed lane: SIGNOFF PASS at both
+levels with both power goals met (lane 8.63 mW, chip 53.75 mW) and
+every own check passing. r1's top row gives its sign-off's slack, whose
+lane had failed.
