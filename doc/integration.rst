@@ -241,9 +241,9 @@ wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 Release 1.2 is signed off. ``make signoff TOP_RECORD= ECO1_RECORD=`` on a
 clean clone of f73ea2c with an empty build folder gave SIGNOFF PASS at
 frd_lane, tamarin_frd and the ECO configuration, with the committed rows
-compared. Release 2.0 passed sign-off at both levels in run r4, which
-recorded its rows, and the run that compares them from an empty build
-folder has not been made yet. The items still open are listed below with
+compared. Release 2.0 is signed off: run r4 recorded its rows, and run
+r5, ``make signoff`` from an empty build folder at cc56021, compared
+them and passed at both levels with every own check. The items still open are listed below with
 their figures.
 
 ===================================  ========================================  ====================

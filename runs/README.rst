@@ -54,6 +54,8 @@ tamarin_frd 2.0 r1   dcfbe42   signoff    +0.565    0         +0.125     0      
 frd_lane 2.0 r3      79b775a   global rt  -0.784    n/a       n/a        0         n/a     911,660     tamarin_frd_r2_0.rst
 frd_lane 2.0 r4      d82fe66   signoff    +0.102    0         +0.033     0         0       911,660     tamarin_frd_r2_0.rst
 tamarin_frd 2.0 r4   d82fe66   signoff    +0.618    0         +0.067     0         0       8,022,147   tamarin_frd_r2_0.rst
+frd_lane 2.0 r5      cc56021   signoff    +0.102    0         +0.033     0         0       911,660     tamarin_frd_r2_0.rst
+tamarin_frd 2.0 r5   cc56021   signoff    +0.618    0         +0.067     0         0       8,022,147   tamarin_frd_r2_0.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -103,5 +105,7 @@ runs of c851f3e. r1 is ``make signoff RECORD=--record`` from an empty
 build folder, r3 the same at 79b775a stopped after global routing, and
 r4 the same at d82fe66 from r3's placed lane: SIGNOFF PASS at both
 levels with both power goals met (lane 8.63 mW, chip 53.75 mW) and
-every own check passing. r1's top row gives its sign-off's slack, whose
+every own check passing. r5 is ``make signoff`` from an empty build
+folder at cc56021, comparing r4's rows: the same figures and final DEFs.
+r1's top row gives its sign-off's slack, whose
 lane had failed.

@@ -27,6 +27,8 @@ r3    79b775a  stopped after global routing at -0.784 ns (no rebuffer move)
 r4    d82fe66  SIGNOFF PASS at both levels, every goal met (lane 8.63 mW,
                chip 53.75 mW), every own check passing; rows of
                runs/signoff.csv written
+r5    cc56021  empty build folder, rows compared and not rewritten:
+               SIGNOFF PASS at both levels, every own check passing
 ====  =======  ==============================================================
 
 2 Findings of r1
@@ -212,10 +214,17 @@ credit negatives. The lock was not applicable in the run's clone, which
 has no locked folder beside it; the checkout's copies pass ``signoff
 lock``.
 
-r4 wrote the rows of runs/signoff.csv for both levels. The run that
-compares them, ``make signoff`` from an empty build folder at one
-commit, has not been made yet. r4 itself started from r3's placed lane,
-not from an empty build folder.
+r4 wrote the rows of runs/signoff.csv for both levels. r4 itself
+started from r3's placed lane, not from an empty build folder. Run r5,
+``make signoff`` from an empty build folder on a clean clone of cc56021,
+which holds those rows, compared them and left the file unchanged::
+
+    SIGNOFF PASS frd_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tamarin_frd: 31 passed; not applicable: lock, frozen, rebuilt
+
+with record 17 of 17 at the lane and 18 of 18 at the top, and every own
+check passed as in r4. The final DEFs of both levels equal r4's byte for
+byte. The run took about 2 h 37 min on four flow threads.
 
 
 9 Hand-off views
