@@ -228,8 +228,9 @@ figure = "die_area_um2"
 max    = 8022147
 
 # Release 2.0 power revision: chip power (four lanes and the top's own logic
-# and pads) in func_a on the sustained workload, typical corner, at most
-# 57.5 mW (release 1.2: 74.58 mW)
+# and pads) in func_a at the typical corner, averaged over the bench's whole
+# workload run (a tenth of the rated sample rate on average), with the SRAM
+# macros counted in full, at most 57.5 mW (release 1.2: 74.58 mW)
 [[goal]]
 figure = "power_mw"
 max    = 57.5

@@ -4,9 +4,14 @@
 
 module frd_cordic_rotate (
     input  logic               clk,
+    input  logic               rst_n,
+    input  logic               test_mode,
     input  logic               start,
     input  logic [3:0]         front_step,
     input  logic [3:0]         back_step,
+    input  logic               start_next,
+    input  logic [3:0]         front_step_next,
+    input  logic [3:0]         back_step_next,
     input  logic [15:0]        angle,
     output logic signed [16:0] x,
     output logic signed [16:0] y
@@ -103,6 +108,48 @@ module frd_cordic_rotate (
     logic signed [16:0] back_y_shift;
     logic [15:0]        back_angle;
 
+    logic               gate_front;
+    logic               front_enable;
+    logic               front_clk;
+    logic               gate_back;
+    logic               back_enable;
+    logic               back_clk;
+
+    // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    // Each half's vector registers load on their own steps. The registered
+    // enables take the steps of the next cycle, and both gates also open
+    // while the reset is asserted. front_residual and back_residual stay on
+    // clk, as each has a path from u_sched.age with under 0.3 ns of slack.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_front <= 1'b0;
+            gate_back  <= 1'b0;
+        end else begin
+            gate_front <= start_next || |front_step_next[2:0];
+            gate_back  <= front_step_next[3] || |back_step_next;
+        end
+    end
+
+    assign front_enable = gate_front | ~rst_n;
+    assign back_enable  = gate_back | ~rst_n;
+
+    frd_clkgate u_gate_front (
+        .clk         (clk),
+        .enable      (front_enable),
+        .test_enable (test_mode),
+        .gclk        (front_clk)
+    );
+
+    frd_clkgate u_gate_back (
+        .clk         (clk),
+        .enable      (back_enable),
+        .test_enable (test_mode),
+        .gclk        (back_clk)
+    );
+
     // ------------------------------------------------------------------------
     // Start: iterations 0 to 3
     // ------------------------------------------------------------------------
@@ -157,16 +204,21 @@ module frd_cordic_rotate (
     assign front_y_next        = front_residual[15] ? front_y - front_x_shift : front_y + front_x_shift;
     assign front_residual_next = front_residual[15] ? front_residual + front_angle : front_residual - front_angle;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge front_clk) begin
         if (start) begin
-            front_x        <= start_table[{angle[15:13], turn2, turn3}][33:17];
-            front_y        <= start_table[{angle[15:13], turn2, turn3}][16:0];
-            front_residual <= residual_four;
+            front_x <= start_table[{angle[15:13], turn2, turn3}][33:17];
+            front_y <= start_table[{angle[15:13], turn2, turn3}][16:0];
         end else if (|front_step[2:0]) begin
-            front_x        <= front_x_next;
-            front_y        <= front_y_next;
-            front_residual <= front_residual_next;
+            front_x <= front_x_next;
+            front_y <= front_y_next;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start)
+            front_residual <= residual_four;
+        else if (|front_step[2:0])
+            front_residual <= front_residual_next;
     end
 
     // ------------------------------------------------------------------------
@@ -191,16 +243,21 @@ module frd_cordic_rotate (
 
     // Iteration 7 of the front half writes the back half, which then holds
     // the tone until the next sample reaches it
-    always_ff @(posedge clk) begin
+    always_ff @(posedge back_clk) begin
         if (front_step[3]) begin
-            x             <= front_x_next;
-            y             <= front_y_next;
-            back_residual <= front_residual_next;
+            x <= front_x_next;
+            y <= front_y_next;
         end else if (|back_step) begin
-            x             <= back_residual[15] ? x + back_y_shift : x - back_y_shift;
-            y             <= back_residual[15] ? y - back_x_shift : y + back_x_shift;
-            back_residual <= back_residual[15] ? back_residual + back_angle : back_residual - back_angle;
+            x <= back_residual[15] ? x + back_y_shift : x - back_y_shift;
+            y <= back_residual[15] ? y - back_x_shift : y + back_x_shift;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (front_step[3])
+            back_residual <= front_residual_next;
+        else if (|back_step)
+            back_residual <= back_residual[15] ? back_residual + back_angle : back_residual - back_angle;
     end
 
 endmodule

@@ -230,12 +230,17 @@ module frd_lane #(
     );
 
     frd_tone_gen u_tone (
-        .clk        (clk),
-        .start      (age[ROTATE_AGE]),
-        .front_step (age[ROTATE_AGE+1 +: 4]),
-        .back_step  (age[ROTATE_AGE+5 +: 4]),
-        .theta      (theta_new),
-        .tone       (tone_data)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .test_mode       (test_mode),
+        .start           (age[ROTATE_AGE]),
+        .front_step      (age[ROTATE_AGE+1 +: 4]),
+        .back_step       (age[ROTATE_AGE+5 +: 4]),
+        .start_next      (age_next[ROTATE_AGE]),
+        .front_step_next (age_next[ROTATE_AGE+1 +: 4]),
+        .back_step_next  (age_next[ROTATE_AGE+5 +: 4]),
+        .theta           (theta_new),
+        .tone            (tone_data)
     );
 
     assign tone_valid = age[TONE_AGE];
