@@ -1,6 +1,20 @@
-# tamarin_frd sign-off settings shared by the release and its ECOs
+# tamarin_frd sign-off settings shared by the release and its power windows
 
-include = "signoff/tamarin_frd.limits.toml"
+include  = "signoff/tamarin_frd.limits.toml"
+design   = "design.json"
+patience = 4
+
+# The flow's results and the lane's views. A run on another build of the
+# same sources names its folders with -D.
+[vars]
+top_results = "build/tamarin_frd/flow/results/ihp-sg13g2/tamarin_frd/base"
+lane_views  = "build/frd_lane/views"
+lane_gds    = "build/frd_lane/flow/results/ihp-sg13g2/frd_lane/base/6_final.gds"
+
+[files]
+synth = "$top_results/1_2_yosys.v"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 # The lane SRAMs run on the kit's behavioural cores inside own models, which
 # let the testbench load and read whole arrays without reaching into the design

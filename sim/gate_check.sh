@@ -81,17 +81,10 @@ liberty_models "$out/cells.v" > "$out/models.log" 2>&1 \
 
 # As rtl-random builds the bench, with the two bound check modules added.
 # Every register and memory takes the start that the run asks for.
-bench_srams="$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-             $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-             $repo/tb/sram_models.sv"
 checks="$repo/tb/frd_load_count.sv $repo/tb/frd_gate_check.sv $repo/tb/frd_reset_start.sv"
 begin=$SECONDS
-verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --x-initial unique --x-assign unique --top-module "$bench_top" -Mdir "$out/obj" \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    "$out/cells.v" "$here/clock_gate.sv" $bench_srams $design $checks \
-    > "$out/build.log" 2>&1 \
-    || { grep "%Error" "$out/build.log" | head -10; verdict "FAIL (Verilator build, see $out/build.log)" 1; }
+bench_build "$out" "$bench_top" $design $checks \
+    || verdict "FAIL (Verilator build, see $out/build.log)" 1
 echo "build $((SECONDS - begin)) s" > "$out/times.txt"
 
 # ----------------------------------------------------------------------------

@@ -72,19 +72,9 @@ liberty_models "$out/cells.v" > "$out/models.log" 2>&1 \
 # Build
 # ----------------------------------------------------------------------------
 
-# Every register and memory starts from the seed's random value, and every
-# assertion stays live. The lane SRAMs are the testbench's own models around
-# the kit's behavioural cores, as sign-off runs them.
-bench_srams="$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-             $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-             $repo/tb/sram_models.sv"
 start=$SECONDS
-verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --x-initial unique --x-assign unique --top-module "$bench_top" -Mdir "$out/obj" \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    "$out/cells.v" "$here/clock_gate.sv" $bench_srams $design \
-    > "$out/build.log" 2>&1 \
-    || { grep "%Error" "$out/build.log" | head -10; verdict "FAIL (Verilator build, see $out/build.log)" 1; }
+bench_build "$out" "$bench_top" $design \
+    || verdict "FAIL (Verilator build, see $out/build.log)" 1
 echo "build $((SECONDS - start)) s" > "$out/times.txt"
 
 # ----------------------------------------------------------------------------

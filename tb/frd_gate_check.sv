@@ -180,6 +180,31 @@ module frd_lane_gate_check (
         .load  ({u_load_count.track_partials})
     );
 
+    // Tone rotation
+    frd_gate_row #(
+        .GATE      ("u_tone.u_rotate.u_gate_front"),
+        .REGISTERS ("u_tone.u_rotate.front_x front_y"),
+        .TERMS     (1)
+    ) u_rotate_front_gate (
+        .clk   (u_tone.u_rotate.u_gate_front.clk),
+        .rst_n (rst_n),
+        .open  (u_tone.u_rotate.u_gate_front.enable || u_tone.u_rotate.u_gate_front.test_enable),
+        .reset (1'b0),
+        .load  ({u_load_count.rotate_front})
+    );
+
+    frd_gate_row #(
+        .GATE      ("u_tone.u_rotate.u_gate_back"),
+        .REGISTERS ("u_tone.u_rotate.x y"),
+        .TERMS     (1)
+    ) u_rotate_back_gate (
+        .clk   (u_tone.u_rotate.u_gate_back.clk),
+        .rst_n (rst_n),
+        .open  (u_tone.u_rotate.u_gate_back.enable || u_tone.u_rotate.u_gate_back.test_enable),
+        .reset (1'b0),
+        .load  ({u_load_count.rotate_back})
+    );
+
     // Projection
     frd_gate_row #(
         .GATE      ("u_project.u_gate_coef"),

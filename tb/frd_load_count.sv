@@ -144,8 +144,10 @@ module frd_lane_load_count (
     // Tone rotation
     // ------------------------------------------------------------------------
 
-    `LOAD(rotate_front,      "u_tone.u_rotate.front_x front_y front_residual",         50, u_tone.u_rotate.start || |u_tone.u_rotate.front_step[2:0])
-    `LOAD(rotate_back,       "u_tone.u_rotate.x y back_residual",                      50, u_tone.u_rotate.front_step[3] || |u_tone.u_rotate.back_step)
+    `LOAD(rotate_front,      "u_tone.u_rotate.front_x front_y",                        34, u_tone.u_rotate.start || |u_tone.u_rotate.front_step[2:0])
+    `LOAD(rotate_front_residual, "u_tone.u_rotate.front_residual",                     16, u_tone.u_rotate.start || |u_tone.u_rotate.front_step[2:0])
+    `LOAD(rotate_back,       "u_tone.u_rotate.x y",                                    34, u_tone.u_rotate.front_step[3] || |u_tone.u_rotate.back_step)
+    `LOAD(rotate_back_residual, "u_tone.u_rotate.back_residual",                       16, u_tone.u_rotate.front_step[3] || |u_tone.u_rotate.back_step)
 
     // ------------------------------------------------------------------------
     // Projection (8-bit digit)

@@ -3,12 +3,14 @@
 # release_tables.py : power, timing and size tables of sign-off runs
 # ============================================================================
 
-"""Usage: release_tables.py LABEL LANE_REPORT TOP_REPORT [LABEL LANE_REPORT TOP_REPORT ...]
+"""Usage: release_tables.py [--power] LABEL LANE_REPORT TOP_REPORT [LABEL LANE_REPORT TOP_REPORT ...]
 
 Prints three RST tables from sign-off's report.json files, a pair of columns
 (lane, top) for each labelled run: power by part (the top's own figures are
 the chip's less its four lanes, the macro figure), setup and hold slack by
-mode and corner, and size and clock figures.
+mode and corner, and size and clock figures. With --power, for runs of the
+power check alone, only the first table is printed, with the simulated time
+that each figure averages over.
 """
 
 import json
@@ -56,6 +58,9 @@ def table(header, rows):
 
 
 def main(arguments):
+    power_only = arguments[:1] == ["--power"]
+    if power_only:
+        arguments = arguments[1:]
     if len(arguments) == 0 or len(arguments) % 3 != 0:
         sys.exit(__doc__)
     runs = []
@@ -85,7 +90,14 @@ def main(arguments):
     for _, _, top, _, top_path in runs:
         row += ["", f"{value(top, 'power_mw', top_path):.2f}"]
     rows.append(row)
+    if power_only:
+        row = ["Averaged over (us)"]
+        for _, lane, top, lane_path, top_path in runs:
+            row += [f"{value(lane, 'workload_ns', lane_path) / 1000:.1f}", f"{value(top, 'workload_ns', top_path) / 1000:.1f}"]
+        rows.append(row)
     print(table([cell.replace("Top,", "Top own,") for cell in header], rows))
+    if power_only:
+        return
     print()
 
     rows = []
