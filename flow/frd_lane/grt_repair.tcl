@@ -4,6 +4,73 @@
 
 source [file join [file dirname [info script]] lane_report.tcl]
 
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Detoured nets
+# -----------------------------------------------------------------------------
+
+# Incremental global routing can leave a short net on a route of several
+# millimetres: in d1, coef_word[2] (23 um between its pins) had 11.3 mm of
+# guides and u_track's _05005_ 6.3 mm, which cost 1.3 ns of setup. A complete
+# global route gave them their direct paths. The detours came with the
+# incremental route around the removal of rebuffer chains. After each
+# incremental block, nets whose guides exceed twenty times their pins'
+# bounding box plus 300 um are counted, and the whole lane is routed again if
+# any is found. Band nets that go round the SRAM column stay below nine times.
+proc detoured_nets { block } {
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set iterms [$net getITerms]
+    if { [llength $iterms] < 2 } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr { [$box dx] + [$box dy] }]
+    }
+    if { $length > 20 * $span + 300000 } {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# A setup repair made on the detours' parasitics is undone by the complete
+# route (d1: -0.376 ns left at global routing), so setup is repaired once
+# more on the new routes, and the count is taken again.
+proc reroute_detours { block step } {
+  set found [detoured_nets $block]
+  puts "Detoured nets after $step: [llength $found] [lrange $found 0 9]"
+  for { set round 1 } { [llength $found] > 0 && $round <= 3 } { incr round } {
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+    puts "Detoured nets after complete global route $round: [llength [detoured_nets $block]]"
+    global_route -start_incremental
+    repair_timing_helper -setup
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set found [detoured_nets $block]
+    puts "Detoured nets after setup repair $round: [llength $found] [lrange $found 0 9]"
+  }
+}
+
+reroute_detours $block "the stock repair"
+
 # -----------------------------------------------------------------------------
 # Rebuffer chains
 # -----------------------------------------------------------------------------
@@ -14,8 +81,6 @@ source [file join [file dirname [info script]] lane_report.tcl]
 # stock repair, the move cost the lane 0.45 ns at global routing (r3). Every
 # rebuffer cell that drives or is driven by another one alone is removed
 # here, and setup is repaired again without the move.
-set block [ord::get_db_block]
-
 proc single_sink { net } {
   set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   return [expr {[llength $sinks] == 1 ? [[lindex $sinks 0] getInst] : ""}]
@@ -45,6 +110,7 @@ if { [llength $chained] > 0 } {
   repair_timing_helper -setup
   detailed_placement
   global_route -end_incremental
+  reroute_detours $block "the rebuffer chains"
 }
 
 # -----------------------------------------------------------------------------
@@ -72,9 +138,19 @@ repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental
 
+reroute_detours $block "electrical and hold repair"
+
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 global_connect
 estimate_parasitics -global_routing
+if { [llength [detoured_nets $block]] > 0 } {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+}
+set left [detoured_nets $block]
+if { [llength $left] > 0 } {
+  error "detoured nets left after global routing: $left"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_grt_antennas.log
 
 # -----------------------------------------------------------------------------
