@@ -15,8 +15,9 @@ concrete cases through it (area and pin counts against the floorplan,
 timing budgets across boundaries and corners, clock and power plans, and
 the design's own hazards) and reported only faults that a case shows. A
 second reading of the plan and the requirements added R14 to R16, and
-the plan of release 2.0 was read in the same way, which added R22 to R26.
-Each fault was fixed in the specification as stated below.
+the plans of releases 2.0 and 2.1 were read in the same way, which added
+R22 to R26 and R27 to R31. Each fault was fixed in the specification as
+stated below.
 
 2 Findings
 ==========
@@ -261,6 +262,87 @@ that names a test still to be written says so.
        power (specification, section 9.3).
      - Sign-off power at both levels against both goals. Run r4: lane
        8.63 mW, chip 53.75 mW.
+   * - R27
+     - A power window set in the release configuration makes the goal's
+       figure the rated-rate one, and the lane then fails 9.0 mW. A
+       second configuration that includes the release one cannot set
+       other SRAM values, because an included setting cannot be changed,
+       and it inherits the goal. The top counts a lane from the newest
+       report on the same lane GDS in the sign-off folder, so a window
+       run of the lane there is counted four times in the next top run,
+       or the top's window counts the lanes at their whole-run figure
+       (chip low by 42 mW in the traffic window on release 2.0's
+       figures).
+     - high
+     - The release configurations keep their settings in a shared
+       include (signoff/frd_lane.common.toml,
+       signoff/tamarin_frd.common.toml). Each window is a configuration
+       of its own, run with ``--only power`` and an ``--out`` outside the
+       release's sign-off folder, with its own SRAM values and, at the
+       top, ``power.macro_mw.frd_lane`` at the lane's figure for the
+       same window. The windows are fixed times stated in the
+       specification (section 9.6).
+     - ``make power-windows`` into build/windows, and
+       ``power-windows-negative``, which fails on a lane report without
+       a power figure. Run p20 on release 2.0's databases: lane 19.68 mW
+       and chip 163.68 mW in the traffic window. In the release 2.1
+       run, still to be made: the release run's power and record items
+       unchanged by the window runs, and the window reports named in the
+       run record.
+   * - R28
+     - ``power.macro_mw`` is added on top of the timer's own figure, so
+       adding the full Liberty count counts the timer's part twice, and
+       taking the higher of the 2P master's two instances counts track
+       at tone's rate. The lane would be 9.24 mW instead of 9.18 mW on
+       the whole run, and its SRAMs 7.89 mW instead of 5.65 mW at the
+       rated rate.
+     - medium
+     - Each master's value is the count less the timer's own clock-pin
+       figure from the same activities by the product rule, and the 2P
+       master takes the mean of its two instances (specification,
+       section 9.5).
+     - ``make sram-power`` (values equal to the committed files) and
+       ``sram-power-negative`` (a wrong energy table), the target
+       passing and the negative failing as expected. The script's
+       figures against the lane's instance table in the run record.
+   * - R29
+     - A gate on the rotation CORDIC's x, y and back_residual (50 bits,
+       0.5 mW) takes back_residual, which has a +0.280 ns path from
+       u_sched.age and must stay ungated under the 0.3 ns rule. x and y
+       alone save about 0.3 mW and leave the lane at about 8.96 mW, a
+       margin of 0.045 mW.
+     - medium
+     - The new layout gates x, y and front_x, front_y (about 0.3 mW each
+       on the whole run) on two gates of their own, and both residuals
+       stay on the lane clock (specification, sections 6.2 and 6.3).
+       Each gain is stated for the whole run and the rated rate.
+     - Lane sign-off power against 9.0 mW with the SRAMs counted in
+       full, in the release 2.1 run, still to be made (its figure is
+       given from that run).
+       ``make gate-check`` passing on the RTL with the new gates, and
+       ``gate-check-rotate-negative`` failing as expected.
+   * - R30
+     - The plan said that the rest of the workload run waits for flux
+       records. The run is 73% SPI programming, 10% traffic and 16% SPI
+       read-back, and the second record ends before the traffic does,
+       so there is no quiet stretch.
+     - medium
+     - The phases are stated with their times, and the window with no
+       samples is the read-back, stated as what it contains
+       (specification, section 9.6).
+     - The phase report of ``make sram-power`` on the workload run, and
+       the window times in the specification, which the target checks
+       against the committed files.
+   * - R31
+     - A small case of one SRAM macro read by sign-off's power commands
+       would be a test of sign-off's own check on a reduced stand-in,
+       which the project does not write.
+     - medium
+     - The cause is shown from the lane's own sign-off outputs: the
+       activities on each macro's enable pins and the macros' rows of
+       the instance table, which the product rule reproduces.
+     - The run record's SRAM section (``make sram-power-evidence`` on
+       run r5's sign-off folder).
 
 3 Closure items
 ===============

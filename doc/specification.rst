@@ -600,8 +600,12 @@ the kit's latch-based integrated clock gate (sg13g2_slgcp_1) with a test
 enable. Gates are placed by the following rules.
 
 - A group of about 8 or more registers that loads in fewer than half of
-  the core cycles gets a gate. In the top a gate is added only where
-  release 1.2's power table shows a gain.
+  the core cycles at the full sample rate gets a gate. In the top a gate
+  is added only where release 1.2's power table shows a gain. Release 2.1
+  also gates the rotation CORDIC's vector registers (front_x, front_y and
+  x, y). They load in 4 and 5 of 8 cycles at the full rate, but without
+  these gates the lane misses its power goal on the workload run once the
+  SRAMs are counted in full (section 9.5).
 - The gate enable is a registered decode, which is true in every cycle
   of the group's loads, ORed with the inverted local reset. The
   reset term keeps the gate open while the reset is asserted. Where a
@@ -655,19 +659,38 @@ every register of the chain stays ungated (216 bits). A gate shared by
 word_hold, df_hold, phase_sum and phase_start alone would be open in 4
 of 8 cycles.
 
+front_residual and back_residual each have a path from u_sched.age with
+less than 0.3 ns of slack, so both stay on the lane clock, and the
+rotation CORDIC's vector registers get gates of their own. On release
+2.0's final lane database (slow corner and parasitics), the worst setup
+path into each gated vector register also starts at u_sched.age. None
+of the four has a path under 0.3 ns in either functional mode, and no
+release 2.0 register pair under 0.3 ns involves the rotation CORDIC. The
+worst slacks are listed below.
+
+==========  ==================  ==================
+Capture     func_a slack (ns)   func_b slack (ns)
+==========  ==================  ==================
+front_x     0.439               2.175
+front_y     0.457               2.193
+x           0.480               2.216
+y           0.528               2.264
+==========  ==================  ==================
+
 6.3 Lane register groups
 ------------------------
 
 The lane's registers are listed below by load enable. Bits are
-flip-flops after synthesis at SHARE 8, 1,319 in all, of which 6 are the
-new gate enables. The loads per sample were measured on the sustained
-workload of the top testbench by ``make gate-check`` (sim/load_count.py),
+flip-flops after synthesis at SHARE 8, 1,321 in all, of which 8 are gate
+enables (6 from release 2.0 and 2 from release 2.1). The loads per
+sample were measured on the workload run of the top testbench (section
+9.6) by ``make gate-check`` (sim/load_count.py),
 which counts the cycles in which each group's release 1.2 load enable is
-true. In that run each lane takes 3,840 samples in 302,442 core cycles,
-one every 78.76 cycles on average, while the lane schedule allows one
+true. In that run each lane takes 3,840 samples in 302,442 core cycles
+out of reset, one every 78.76 cycles on average, while the lane schedule allows one
 every 8 cycles. A group that loads once per sample therefore loads in
 1/8 of the cycles at the full sample rate, as expected from the RTL
-schedule, and in 1.3% of the cycles of the workload. The figures are
+schedule, and in 1.3% of the cycles of the workload run. The figures are
 those of u_lane0. The other lanes give the same counts, except that
 u_sched.host_rdata loads 10 times (0.003 per sample) in u_lane2 and
 u_lane3.
@@ -778,6 +801,18 @@ u_lane3.
      - 1.000 each part
      - u_project.u_gate_coef_new
      - once per sample
+   * - u_tone.u_rotate.front_x, front_y
+     - 34
+     - start or front_step[2:0]
+     - 4.000
+     - u_tone.u_rotate.u_gate_front
+     - 4 of 8 cycles at the full rate (release 2.1)
+   * - u_tone.u_rotate.x, y
+     - 34
+     - front_step[3] or back_step
+     - 5.000
+     - u_tone.u_rotate.u_gate_back
+     - 5 of 8 cycles at the full rate (release 2.1)
    * - u_atan.u_vector.front_x, front_y, front_z
      - 68
      - load or front_step[3:0]
@@ -864,18 +899,18 @@ u_lane3.
      - 5.000
      - none
      - 5 of 8 cycles at the full rate
-   * - u_tone.u_rotate.front_x, front_y, front_residual
-     - 50
+   * - u_tone.u_rotate.front_residual
+     - 16
      - start or front_step[2:0]
      - 4.000
      - none
-     - 4 of 8 cycles at the full rate
-   * - u_tone.u_rotate.x, y, back_residual
-     - 50
+     - path under 0.3 ns from u_sched.age
+   * - u_tone.u_rotate.back_residual
+     - 16
      - front_step[3] or back_step
      - 5.000
      - none
-     - 5 of 8 cycles at the full rate
+     - path under 0.3 ns from u_sched.age
    * - u_atan.stage
      - 10
      - every cycle
@@ -925,17 +960,21 @@ u_lane3.
      - none
      - paths under 0.3 ns to theta_new
    * - u_sched.gate_host, u_ramp.gate_frame, u_project.gate_sums_new,
-       gate_coef_new, g_byte.gate_multiplicand, g_byte.gate_low
-     - 6
-     - every cycle (new in release 2.0)
+       gate_coef_new, g_byte.gate_multiplicand, g_byte.gate_low,
+       u_tone.u_rotate.gate_front, gate_back
+     - 8
+     - every cycle (new in releases 2.0 and 2.1)
      - not counted
      - none
      - gate enables
 
-The 13 new gates clock 482 registers, and with the arctangent gate 681
-of the lane's 1,319 registers are gated. At the full sample rate the new
-gates are open in about one cycle in seven on average, weighted by bits,
-as expected from the RTL schedule.
+Release 2.0's 13 gates clock 482 registers and release 2.1's two gates
+clock 68, so with the arctangent gate 749 of the lane's 1,321 registers
+are gated. At the full sample rate the 15 gates added since release 1.2
+are open in about one cycle in five on average, weighted by bits (0.14
+for release 2.0's gates alone). The two new gates are open in 5.1% and
+6.3% of the workload run's cycles, and in 4 and 5 of 8 cycles at the
+full rate, as expected from the RTL schedule.
 
 6.4 Top register groups
 -----------------------
@@ -1198,10 +1237,12 @@ free-running core clock.
 
 The lane's gates and their enables are listed below. ``age_next`` is the
 value that u_sched registers into ``age`` at the next edge
-(``{age[17:1], smp_valid}``), and ``prime_next`` and ``step_next`` are
-its bits at the positions of ``prime`` and ``step``. Each registered
-decode is therefore true in the cycles of its registers' loads, and it
-is reset to 0 with the schedule.
+(``{age[17:1], smp_valid}``). ``prime_next`` and ``step_next`` are its
+bits at the positions of ``prime`` and ``step``, and ``start_next``,
+``front_step_next`` and ``back_step_next`` its bits at the positions of
+the rotation CORDIC's ``start``, ``front_step`` and ``back_step``. Each
+registered decode is therefore true in the cycles of its registers'
+loads, and it is reset to 0 with the schedule.
 
 .. list-table::
    :header-rows: 1
@@ -1249,6 +1290,12 @@ is reset to 0 with the schedule.
    * - u_project.g_byte.u_gate_low
      - ``gate_low | ~rst_n``
      - ``step_next[1] || step_next[3]``
+   * - u_tone.u_rotate.u_gate_front
+     - ``gate_front | ~rst_n``
+     - ``start_next || |front_step_next[2:0]``
+   * - u_tone.u_rotate.u_gate_back
+     - ``gate_back | ~rst_n``
+     - ``front_step_next[3] || |back_step_next``
    * - u_atan.u_gate (release 1.2)
      - ``(load && ramp) || |stage``
      - stage. Its registers have no reset, so the enable has no reset
@@ -1639,9 +1686,12 @@ rather than the four that section 9 first planned.
 ---------------------
 
 Power is measured by sign-off at the typical corner in func_a, with the
-activity of the top testbench's sustained workload. Release 1.2's
-sign-off gave the figures below, summed by part from the power table of
-each level (power/instances.tsv).
+activity of the top testbench's workload run averaged over the whole
+run (2,160.25 us). Most of that run is SPI programming and read-back
+(section 9.6), so each lane takes one sample in 78.8 core cycles on
+average, against one in 8 at the rated rate. Release 1.2's sign-off gave
+the figures below on this activity, summed by part from the power table
+of each level (power/instances.tsv).
 
 ================  =========  ============
 Part              Lane (mW)  Top own (mW)
@@ -1669,8 +1719,11 @@ tamarin_frd  at most 57.5 mW   74.58 mW (the chip)
 ===========  ================  =====================
 
 The chip goal allows four lanes at 9.0 mW and 21.5 mW for the top's own
-logic. The pads stay at about 12.9 mW, because the board's 10 pF loads
-set them.
+logic. The pads stay at about 12.9 mW on the whole run, because the
+board's 10 pF loads set them. The goals stay on the whole workload run,
+the activity on which release 1.2 was measured. From release 2.1 they
+apply with the SRAMs counted in full (section 9.5). The power of the two
+windows of section 9.6 is stated beside them and is not a goal.
 
 The SRAM figure rests on the macros' Liberty views, which give an energy
 for each rising edge of a port clock, chosen by the state of the port's
@@ -1700,21 +1753,18 @@ Sign-off reads the typical views only. The kit ships slow (1.08 V,
 with no dependence on slew or load, so the SRAM figure is an estimate at
 the typical corner and says nothing of the other corners.
 
-The figure is also lower than the access count gives. In release 1.2's
-sign-off activity each lane's SRAM ports are enabled in 1.3% to 2.5% of
-the core cycles (the 1P macro reads in 2.54% and writes in 2.54%). With
-the energies above these rates give about 0.57 mW for a lane's three
-macros, while sign-off's table gives 0.053 mW (u_sram_coef 33.5 uW,
-u_sram_track 11.0 uW, u_sram_tone 8.4 uW). The difference has not been
-traced. The SRAM figure is therefore taken as an estimate that may be
-low by up to about 0.5 mW per lane.
+Sign-off's own SRAM figure is also far lower than the access counts
+give, 0.053 mW against 0.575 mW for a lane's three macros on the whole
+run. Section 9.5 gives the cause and the part that is added to each
+macro from release 2.1 on.
 
 9.4 Release 2.0 figures
 -----------------------
 
 Sign-off's power of release 2.0 (run r4) in func_a at the typical
-corner on the sustained workload is given below by part, with release
-1.2's figures (run s25, whose chip is the ECO 1 chip) beside it.
+corner on the whole workload run, with sign-off's own SRAM figure, is
+given below by part, with release 1.2's figures (run s25, whose chip is
+the ECO 1 chip) beside it.
 
 =============  =============  ===============  =============  ===============
 Part           Lane 1.2 (mW)  Top own 1.2      Lane 2.0 (mW)  Top own 2.0
@@ -1730,6 +1780,166 @@ Total          13.12          22.08            8.63           19.21
 
 The chip is 53.75 mW against the 57.5 mW goal (74.56 mW in release 1.2),
 and the lane 8.63 mW against 9.0 mW.
+
+Release 2.0 was measured again in run p20, which is sign-off's power
+check alone (``--only power``) on the final databases and gate-level
+activity of release 2.0's run r5 (cc56021), with the configurations that
+``make power-windows`` writes. With the timer's own SRAM figure, p20
+gives release 2.0's 8.63 mW and 53.75 mW on the whole run again. With
+the SRAMs counted in full (section 9.5), on the whole run and in the two
+windows of section 9.6, it gives the figures below. The top counts each
+lane at the lane's figure for the same window.
+
+==================  ===============  ==================  =============  ================  ===============  ==================
+Figure              Lane, whole run  Top own, whole run  Lane, traffic  Top own, traffic  Lane, read-back  Top own, read-back
+==================  ===============  ==================  =============  ================  ===============  ==================
+Clock network (mW)  4.52             2.50                5.09           3.04              4.46             2.44
+Registers (mW)      3.65             2.73                4.80           3.53              3.82             2.71
+Combinational (mW)  0.41             1.08                3.89           2.32              0.01             0.96
+SRAMs (mW)          0.60             -                   5.90           -                 0.00             -
+Pads (mW)           0.00             12.91               0.00           76.07             0.00             5.83
+Total (mW)          9.18             19.21               19.68          84.96             8.29             11.94
+Chip (mW)                            55.94                              163.68                             45.11
+Averaged over (us)  2160.3           2160.3              219.6          219.6             355.0            355.0
+==================  ===============  ==================  =============  ================  ===============  ==================
+
+Counted in full, release 2.0's lane is 9.18 mW on the whole run, over
+the 9.0 mW goal, and the chip is 55.94 mW. Release 2.0 therefore met
+its goals only on sign-off's own SRAM figure, which release 2.1
+corrects. In the traffic window, which holds the rated sample rate, the
+lane draws 19.68 mW and the chip 163.68 mW, of which the pads take
+76.07 mW (12.91 mW on the whole run). With the timer's SRAM figure the
+same window gives 15.91 mW and 148.58 mW. In the read-back window, which
+holds no sample, the lane draws 8.29 mW, almost all of it in its clock
+network and registers, and the chip 45.11 mW. The SRAM figures rest on
+the typical views and are estimates (section 9.3).
+
+9.5 SRAM power counted in full
+------------------------------
+
+The macros' energy sits on their port clocks, in groups chosen by
+``when`` conditions on the port's MEN, WEN and REN pins (section 9.3).
+The timer takes the probability of such a condition as the product of
+its pins' high fractions, as if the pins were independent. The lane
+drives A_MEN and A_REN of each 2P macro from its read enable and B_MEN
+and B_WEN from its write enable, and the 1P macro's A_REN is
+``en & ~we``, so the timer counts a read at 2.54% of the cycles at about
+0.065%. Sign-off's own figure for the three macros is therefore low, and
+the missing part is added to each macro instance through sign-off's
+``power.macro_mw`` setting, which is added on top of the timer's figure.
+
+The value of each master is generated by ``flow/reports/sram_power.py``
+(``make sram-power``) from a workload run of the top testbench on the
+RTL with a monitor bound into every macro (``tb/frd_sram_count.sv``,
+run by ``sim/sram_power.sh``). The monitor counts each port's state
+{MEN, WEN, REN} at every rising edge of its clock. The full figure is
+the sum over states of the count times the energy of the group whose
+condition holds. The timer's figure is the same clock-pin groups
+evaluated by the product rule on the high fractions from the same
+counts. The value is the full figure less the timer's, divided by the
+window's length, so that nothing is counted twice. The 2P master takes
+the mean of its two instances (tone and track), so the lane's sum is
+exact.
+
+Lane 0's counts over the whole workload run (302,471 edges on each port
+clock, 2,160,253.191 ns) are listed below. A_WEN and B_REN of the 2P
+macros are tied low, and no other state occurs.
+
+=============  =========  ===========  ===========  ===========  ===========
+Instance       Master     Reads        Writes       Full (mW)    Timer (mW)
+=============  =========  ===========  ===========  ===========  ===========
+u_sram_coef    1P 256x48  7,682        7,688        0.30689      0.01829
+u_sram_tone    2P 256x32  7,682        3,848        0.15206      0.00504
+u_sram_track   2P 256x32  4,354        4,104        0.11596      0.00316
+Total                                               0.57492      0.02649
+=============  =========  ===========  ===========  ===========  ===========
+
+The generated values of the whole run are committed in
+``signoff/frd_lane.power_run.toml``, which the lane's release
+configuration (``signoff/frd_lane.toml``) includes beside the shared
+settings of ``signoff/frd_lane.common.toml``. They are listed below.
+
+===================================  ================
+Master                               power.macro_mw
+===================================  ================
+RM_IHPSG13_1P_256x48_c2_bm_bist      0.28860 mW
+RM_IHPSG13_2P_256x32_c2_bm_bist      0.12991 mW
+===================================  ================
+
+They add 0.548 mW to a lane. Release 2.0's lane, 8.63 mW on sign-off's
+SRAM figure, is 9.18 mW with the SRAMs counted in full (section 9.4).
+The generator fails on a view whose clock-pin groups do not cover the
+eight port states exactly once, and on counts whose states do not add
+up to the clock edges. The figures rest on the typical views and are
+estimates at the typical corner.
+
+9.6 Workload phases and power windows
+-------------------------------------
+
+The workload run programs the chip over SPI, deals 30 frames at the
+full rate and reads back over SPI. The locked testbench prints no figure
+at the edges between these phases, so they are read at the chip's pins
+by the phase monitor of ``tb/frd_sram_count.sv`` on the same workload
+run (``make sram-power``, which prints them as its phase report). The
+traffic runs from the RX edge that carries channel 0 of the first frame
+the chip takes to the TX edge of the last tone. The SPI phases run from
+``spi_cs_n`` falling in the first transaction to ``spi_cs_n`` rising in
+the last, before and after the traffic. The phases are listed below.
+
+===========  ==================  ==================  ===========  ============  ============
+Phase        From (ns)           To (ns)             Length (us)  Share of run  SPI
+                                                                                transactions
+===========  ==================  ==================  ===========  ============  ============
+Programming  504.076             1,583,959.013       1,583.45     73.3%         470
+Traffic      1,585,575.737       1,805,152.191       219.58       10.2%         1
+Read-back    1,805,152.191       2,160,152.191       355.00       16.4%         106
+Run          0                   2,160,253.191       2,160.25     100%          577
+===========  ==================  ==================  ===========  ============  ============
+
+The traffic holds 30 RX frames, 30 TX frames and 15,360 tones, and one
+SPI transaction falls within it. Over the whole run each lane takes
+3,840 samples in 302,471 cycles, one sample in 78.8 core cycles, against
+one in 8 at the rated rate.
+
+Power is also stated over two windows of the run. The windows are fixed
+times, the traffic and read-back phases rounded outward to whole
+nanoseconds, and they stand as ``from_ns`` and ``to_ns`` in the
+generated files ``signoff/frd_lane.power_frames.toml`` and
+``signoff/frd_lane.power_readback.toml``, with the SRAM values generated
+for each window. The windows are listed below.
+
+==========  ===========  ===========  ==========  =================  =================
+Window      from_ns      to_ns        Samples     1P macro_mw        2P macro_mw
+==========  ===========  ===========  ==========  =================  =================
+Traffic     1,585,575    1,805,153    3,840       1.62813 mW         1.07433 mW
+Read-back   1,805,152    2,160,153    0           0.00021 mW         0.00014 mW
+==========  ===========  ===========  ==========  =================  =================
+
+The traffic window holds every sample of the run in 30,745 cycles, one
+in 8.01, so it shows the rated rate. There the lane's SRAMs draw
+5.65 mW in full (u_sram_coef 3.017, u_sram_tone 1.495, u_sram_track
+1.139 mW), or 323 pJ per sample at 17.5 MS/s, of which the timer gives
+1.87 mW. The read-back window holds no sample and two host reads per
+macro, and its SRAMs draw 0.5 uW.
+
+Each window is a sign-off configuration of its own, run with
+``--only power`` and an ``--out`` outside the release's sign-off folder
+(``make power-windows``, outputs in build/windows/LEVEL.WINDOW.SRAM/).
+The release configurations keep their settings in
+``signoff/frd_lane.common.toml`` and ``signoff/tamarin_frd.common.toml``,
+which the window configurations include. The lane's two window
+configurations are also committed, as ``signoff/frd_lane_frames.toml``
+and ``signoff/frd_lane_readback.toml``. The top's window configurations
+are written at run time by ``flow/reports/window_config.py`` with
+``power.macro_mw.frd_lane`` set to the lane's figure for the same
+window, so the top never counts a lane from a report under
+build/signoff.
+
+9.7 Release 2.1 figures
+-----------------------
+
+Release 2.1's figures follow from its sign-off run and its window runs,
+which have not been made yet.
 
 10 Test
 =======

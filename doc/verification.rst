@@ -656,10 +656,10 @@ the case of review finding R23. ``make gate-check-random`` runs the same
 check from the random starts of ``make rtl-random`` (seeds 1, 17, 19
 and 28) and is not part of CI.
 
-On the RTL of release 2.0 ``make gate-check`` passed all 55 runs (11
-bench runs from each of the five starts) with every one of 84 gates
-checked and none closed on a checked edge, 2 gates exempt and 86 gate
-instances in all. The build took 97 s and the runs 44 s on four cores.
+On the RTL of release 2.1 ``make gate-check`` passed all 55 runs (11
+bench runs from each of the five starts) with every one of 92 gates
+checked and none closed on a checked edge, 2 gates exempt and 94 gate
+instances in all. The build took 89 s and the runs 44 s on four cores.
 
 5.2 Negatives
 -------------
@@ -686,10 +686,19 @@ message.
      - The workload run fails from held1 (u_ramp.rho keeps its start
        value, so the tones of the first frames differ), and the gate
        check reports u_lane0.u_ramp.u_gate_frame closed.
+   * - ``make gate-check-rotate-negative``
+     - The x/y gate of the rotation CORDIC loses its ``front_step[3]``
+       term, on which iteration 7 writes x and y
+       (tests/cases/gate_check_rotate_term.sed). Runs workload from the
+       zero start.
+     - ``GATE CHECK FAIL: u_lane0.u_tone.u_rotate.u_gate_back: closed on``
 
-Both negatives failed as expected. CI runs ``gate-check``,
-``gate-check-negative`` and ``gate-check-reset-negative`` (mk/gate_check.mk
-adds them to ``make ci``).
+All three negatives failed as expected. With the damaged x/y gate each
+lane's gate was closed on 3,073 of 15,365 checked edges, which are the
+front_step[3] loads, and the workload run failed as well. CI runs
+``gate-check`` and the three negatives (mk/gate_check.mk adds them to
+``make ci``). Each negative takes about 1.7 minutes, most of it the
+Verilator build.
 
 5.3 Load counts
 ---------------
@@ -731,3 +740,98 @@ register``. With DAMAGE=pin it moves flux_chan[3] one Metal2 track
 and ``make check-negative`` expects ``FAIL release pins``. On a trial
 placement of the lane with spares the floorplan check, both scan
 simulations and the three negatives behaved as expected.
+
+6 Power checks
+==============
+
+6.1 SRAM power count
+--------------------
+
+``make sram-power`` runs the workload run of the top testbench on the
+RTL (``sim/sram_power.sh``, Verilator at 7.142 ns) with
+tb/frd_sram_count.sv bound into every SRAM macro and at the chip's pins.
+The monitor counts each port's state {MEN, WEN, REN} at every rising
+edge of its clock, over the whole run and over the two power windows,
+and reports the workload's phases (specification, section 9.6).
+flow/reports/sram_power.py then computes each master's
+``power.macro_mw`` (specification, section 9.5) and compares it with the
+committed signoff/frd_lane.power_run.toml, power_frames.toml and
+power_readback.toml. The target fails when a value or a window time
+differs from the committed one, when a window no longer matches the
+phase report, when the traffic window does not hold every sample of the
+run or the read-back window holds one, and when the generator fails.
+The build takes about 100 s and the run about 5 s.
+
+The generator refuses a Liberty view whose clock-pin groups do not cover
+the eight port states exactly once, a view of another master or corner,
+and counts whose states do not add up to the clock edges or whose edges
+differ from the lane's cycle count. Its negatives are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Target
+     - Damage
+     - Expected failure
+   * - ``make sram-power-negative``
+     - The 1P view's read group names the idle state
+       (tests/cases/sram_power_read_group.sed), so that two groups of
+       pin A_CLK hold in one state.
+     - ``SRAM POWER FAIL: ... pin A_CLK: groups ... both hold in state
+       100``
+   * - ``make sram-power-count-negative``
+     - One edge is added to a port count of the run's log
+       (tests/cases/sram_power_count.sed).
+     - ``SRAM POWER FAIL: u_lane0.u_sram_coef.u_macro port A (run):
+       states add up to 302472, edges 302471``
+
+On release 2.1's RTL ``make sram-power`` found the values equal to the
+committed files, and both negatives failed as expected. mk/sram_power.mk adds
+the three targets to ``make ci``. ``make sram-power-evidence`` prints
+the enable activities and the macros' rows of a finished sign-off power
+run beside the product rule's figures, and is not part of CI.
+
+6.2 Power windows
+-----------------
+
+``make power-windows`` writes a configuration for each level, window
+(WINDOWS, frames and readback by default) and SRAM setting
+(WINDOW_SRAMS, full by default, or timer for sign-off's own SRAM
+figure) with flow/reports/window_config.py. It runs sign-off's power
+check alone on each into build/windows/LEVEL.WINDOW.SRAM/, and tabulates
+the figures with flow/reports/release_tables.py. The top's configuration
+takes the lane's ``power_mw`` from the lane's report of the same window
+and setting. A window run must end with ``SIGNOFF PARTIAL`` from the
+power check.
+
+``make power-windows-negative`` gives window_config.py a lane report
+without a power figure and expects ``no power_mw in``. It failed as
+expected, and mk/power_windows.mk adds it to ``make ci``.
+
+6.3 Release 2.1 review findings
+-------------------------------
+
+Review findings R27 to R31 (doc/design_review.rst) are covered by the
+tests and runs below.
+
+=====  ==================================================================
+Row    Test or run
+=====  ==================================================================
+R27    ``make power-windows`` on the final databases of both levels,
+       outputs outside build/signoff; the release run's power and record
+       items compared unchanged; the window reports named in the run
+       record
+R28    ``make sram-power`` (values equal to the committed files),
+       ``sram-power-negative`` and ``sram-power-count-negative``; the
+       script's figures against the lane's instance table in the run
+       record
+R29    Lane sign-off power against 9.0 mW with the SRAMs counted in full
+       (release 2.1 run); ``make gate-check`` and
+       ``gate-check-rotate-negative`` on the new gates
+R30    The phase report of ``make sram-power``, whose windows must match
+       the committed ``from_ns`` and ``to_ns`` (specification,
+       section 9.6)
+R31    The run record's SRAM section, from the lane's own sign-off
+       outputs (``make sram-power-evidence``)
+=====  ==================================================================

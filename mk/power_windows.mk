@@ -19,8 +19,13 @@ ci: power-windows-negative
 
 window_runs = $(foreach window,$(WINDOWS),$(foreach sram,$(WINDOW_SRAMS),$(WINDOWS_OUT)/$(1).$(window).$(sram)/report.json))
 
+# Each run's reports are kept, though make takes the lane's for an
+# intermediate file of the top's
+.PRECIOUS: $(WINDOWS_OUT)/frd_lane.%/report.json $(WINDOWS_OUT)/tamarin_frd.%/report.json
+
 power-windows: $(call window_runs,tamarin_frd)
-	python3 flow/reports/release_tables.py --power $(foreach run,$(call window_runs,frd_lane),$(notdir $(patsubst %/,%,$(dir $(run)))) $(run) \
+	python3 flow/reports/release_tables.py --power \
+	    $(foreach run,$(call window_runs,frd_lane),$(patsubst frd_lane.%,%,$(notdir $(patsubst %/,%,$(dir $(run))))) $(run) \
 	    $(subst frd_lane.,tamarin_frd.,$(run))) > $(WINDOWS_OUT)/power.rst
 	cat $(WINDOWS_OUT)/power.rst
 
