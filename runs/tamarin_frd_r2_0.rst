@@ -65,8 +65,9 @@ check, which fails an entry that matches nothing, so they were removed.
 3 Power by part
 ===============
 
-Sign-off's power in func_a at the typical corner on the sustained
-workload is given below by part, for release 1.2 (run s25: the lane,
+Sign-off's power in func_a at the typical corner on the workload run,
+averaged over the whole run and with sign-off's own SRAM figure, is
+given below by part, for release 1.2 (run s25: the lane,
 and the ECO 1 chip of that run) and release 2.0 (run r4). The top's own
 figures are the chip's less its four lanes. The tables were made by
 flow/reports/release_tables.py from the two runs' report.json files.

@@ -88,7 +88,7 @@ def main():
             "=" * len(title), title, "=" * len(title), ""]
     out += [f"Run: {args.run}, commit {args.commit}. Zero-delay simulation (Verilator) of the",
             "top's and the lane's netlists written from the final databases",
-            f"({pathlib.Path(databases['top']).name} of each level), under the sustained workload, with",
+            f"({pathlib.Path(databases['top']).name} of each level), under the plan-switch bench's traffic, with",
             "the plan switched at random phases of the idle clock. Each seed is a",
             "case of its own (sim/switch_case.py).", ""]
     verdicts = []

@@ -160,8 +160,9 @@ lappend out [table {Mode Corner "Setup (ns)" "Hold (ns)" "Insertion (ns)" "Skew 
 
 lappend out "3 Power" "=======" ""
 lappend out {*}[paragraph "Power is given at the typical corner (1.20 V, 25 C) with the typical\
-parasitics. In func_a the toggle rates of the testbench's sustained workload\
-are used as sign-off recorded them. The workload runs plan A only, so func_b\
+parasitics. In func_a the toggle rates of the testbench's workload run,\
+averaged over the whole run, are used as sign-off recorded them, with the\
+lane SRAMs counted in full (specification, sections 9.5 and 9.6). The workload runs plan A only, so func_b\
 takes the same rates scaled by the ratio of the core periods, and shift takes\
 0.5 toggles per shift cycle on every input, carried along the chains by sta.\
 Both are estimates. The chip is the top's own logic and pads with four times\
