@@ -290,6 +290,7 @@ own-checks:
 	$(MAKE) -o lane -o top top-clock-report || status=1; \
 	$(MAKE) -o lane -o top check-floorplan || status=1; \
 	$(MAKE) -o lane -o top -o lane-placed sim-scan-chip sim-fourstate-netlist sim-switch $(FINAL_SIMS) || status=1; \
+	$(MAKE) -o lane -o top -o lane-placed sim-held-netlist sim-held-netlist-negative $(FINAL_SIMS) || status=1; \
 	$(MAKE) -o lane -o top top-eco-negative || status=1; \
 	$(MAKE) -o lane -o top hold-classes hold-classes-negative || status=1; \
 	$(MAKE) -o lane -o top rst-credit rst-credit-negative || status=1; \
