@@ -45,6 +45,31 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(LANE_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -verbose
 
+# A macro output over its capacitance limit at sign-off's parasitics gets a
+# buffer beside its pin (d1: u_sram_coef A_DOUT[35], 72.6 fF against 64 fF,
+# to coef_word[35] 711 um away). The resizer can't size a macro pin, and
+# repair_design on read parasitics left the pin as it was.
+with_output_to_variable capacitance { report_check_types -max_capacitance -violators }
+set index 0
+foreach line [split $capacitance \n] {
+  if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> owner pin] } {
+    continue
+  }
+  set inst [$block findInst [string map {\\ {}} $owner]]
+  if { $inst == "NULL" || ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
+  set y [expr { [$box yMin] / 1000.0 - 3.0 }]
+  incr index
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name eco_capacitance_$index -net_name eco_capacitance_net_$index
+  puts "ECO: buffered $owner/$pin at $x $y"
+}
+
 # Changed cells are legalized with every other cell locked in place.
 set touched {}
 set locked {}
