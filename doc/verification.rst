@@ -479,6 +479,93 @@ lane 93   lane miter (survivors-negative)        13,812 to 18,317 cycles
 ``make survivors`` at HEAD passed every entry (7 min 13 s on two cores)
 and ``make survivors-negative`` failed each damaged case as required.
 
+2.7 Survivors of release 2.1
+----------------------------
+
+The gates of the rotation CORDIC's x, y, front_x and front_y registers
+changed the lane RTL, so both mutant draws moved. The lane's sign-off in
+run d1 at 4e778ea caught 28 of 30 mutants and 18 of 20 control mutants,
+with 2 and 5 more proved equivalent. The top's mutant check in CI (``make
+mutants`` at 4e778ea) caught 27 of 30 and 17 of 20, with 2 and 4 more
+proved equivalent. The bars are 85% and 70%, and the RTL of both runs is
+unchanged at HEAD. Every survivor is a mutant answered before, with the
+same file, line, expression and change in mutants.csv of each run as in
+release 2.0's draw, except top 113 (below). The survivors are mapped to
+their earlier numbers and to their cases (tests/cases/mutant_NAME.sed) in
+the following table.
+
+========  ===================================  ===============  ==========================
+Mutant    Change                               Earlier number   Case
+========  ===================================  ===============  ==========================
+lane 0    host tone read strobe on every       lane 0, 2.0      lane_tone_read
+          host read (frd_slot_sched.sv:293)
+lane 6    clock of u_project.g_byte.           lane 6, 2.0      lane_low_clock
+          u_gate_low inverted
+          (frd_clkgate.sv:12)
+lane 93   host access let into a channel's     lane 93, 2.0     lane_chan_busy, in make
+          arrival cycle                                         survivors-negative
+          (frd_slot_sched.sv:246)
+lane 108  ramp flag loaded at every sample     lane 109, 2.0    lane_ramp_flag_load
+          clock edge (frd_slot_sched.sv:158)
+top 14    u_lane3 sum_c[7] set without         top 14, 2.0      top_sum_hold
+          sums_valid (frd_projection.sv:131)
+top 16    u_rx_fifo u_sync_live second stage   top 16, 2.0      top_sync_live
+          never reset (frd_sync2.sv:17)
+top 24    u_rst_a passes no reset in test      top 24, 2.0      top_rst_a_bypass
+          mode (frd_reset_sync.sv:26)
+top 97    u_lane0 ramp advance on every        top 98, 2.0      top_frame_advance
+          sample (frd_lane.sv:190)
+top 111   u_lane3 frame gate enable ORed with  top 111, 2.0     top_frame_reset, in make
+          rst_n (frd_ramp_phase.sv:68)                          survivors-frame-reset
+top 113   u_lane2 host_tone_read never reset   top 107, 1.2     top_tone_read_reset
+          (frd_slot_sched.sv:260)
+========  ===================================  ===============  ==========================
+
+Top mutant 113 was not in release 2.0's draw. It is release 1.2's top
+mutant 107 (section 2.3), whose always block moved from line 215 to line
+260, and its case has stayed in ``make survivors`` since. The runs below
+show that the answers of sections 2.3, 2.5 and 2.6 still hold. The draws'
+other mutants in frd_cordic_rotate.sv were caught by the bench (lane 4, 16
+and 25, top 6) or proved equivalent (lane 113 in front_x, top 104 and 112
+in the enables of the new gates).
+
+``make survivors survivors-negative`` was run at a0d0f97 with four
+threads. The lane miter's three seeds of 200,000 cycles, with 236 to 333
+clock edges in reset per seed, gave the results below.
+
+========  =====================================  ===========================
+Mutant    Run                                    Result
+========  =====================================  ===========================
+lane 0    lane miter                             acts in 6,772 to 6,833
+                                                 cycles, 0 output differences
+lane 6    lane miter                             low early in 33,580 to
+                                                 33,957 half cycles, equal
+                                                 after every load, 0
+lane 108  lane miter                             ramp differs in 456 to 756
+                                                 cycles, 0
+top 14    lane miter                             sum_c differs in 772 to
+                                                 1,168 cycles, 0
+top 97    lane miter                             advance differs in 16,633
+                                                 to 16,795 cycles, rho in 0,
+                                                 0 output differences
+top 113   lane miter, 90 to 130 resets in a      acts in 90 to 130 cycles, 0
+          host tone read
+lane 111  lane miter (release 1.2's case,        acts in 495 to 537 cycles, 0
+          ramp tables loaded in every cycle)
+top 24    clock mux slice, 3 x 2,000 episodes    enable_a differs in 6,093
+                                                 cycles, core clock and
+                                                 plan identical
+top 16    chip bench, eleven runs                identical pins
+top 111   gate-open check, workload from held1   fails as required
+lane 93   lane miter (survivors-negative)        13,812 to 18,317 cycles
+                                                 differ, as required
+========  =====================================  ===========================
+
+``make survivors`` passed every entry in 6 min 32 s, and ``make
+survivors-negative`` failed each of its five damaged cases as required in
+6 min 26 s. The figures equal release 2.0's. The lane miter's seeds and
+inputs are unchanged, and no survivor lies in the rotation CORDIC.
+
 
 3 Known weaknesses
 ==================

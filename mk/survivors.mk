@@ -10,9 +10,9 @@ SURVIVORS_FRAME    ?= $(SURVIVORS_OUT)/frame_reset
 
 # Survivors that no legal input shows at the pins: the lane's outputs in
 # every cycle, the core clock of the clock mux slice, and the chip's pins in
-# every bench run stay as in the unchanged RTL. Top mutants 14 and 98 act
+# every bench run stay as in the unchanged RTL. Top mutants 14 and 97 act
 # only behind a lane clock gate that is closed in every cycle in which they
-# would change a register. Lane mutant 109 loads the ramp flag without a
+# would change a register. Lane mutant 108 loads the ramp flag without a
 # sample only in reset, and no slot reads it before the next sample loads
 # it again. Lane mutant 6 clocks low on the falling edge, and in zero-delay
 # simulation it takes the same product there as at the next rising edge,
