@@ -285,10 +285,12 @@ that names a test still to be written says so.
      - ``make power-windows`` into build/windows, and
        ``power-windows-negative``, which fails on a lane report without
        a power figure. Run p20 on release 2.0's databases: lane 19.68 mW
-       and chip 163.68 mW in the traffic window. In the release 2.1
-       run, still to be made: the release run's power and record items
-       unchanged by the window runs, and the window reports named in the
-       run record.
+       and chip 163.68 mW in the traffic window. Run w21 on release
+       2.1's t2 databases: lane 19.84 mW and chip 164.36 mW in the
+       traffic window, reports under build/windows named in the run
+       record (runs/tamarin_frd_r2_1.rst, section 4); the release run's
+       power and record items were made before them, in t2, and run r21
+       compared the record.
    * - R28
      - ``power.macro_mw`` is added on top of the timer's own figure, so
        adding the full Liberty count counts the timer's part twice, and
@@ -317,8 +319,8 @@ that names a test still to be written says so.
        stay on the lane clock (specification, sections 6.2 and 6.3).
        Each gain is stated for the whole run and the rated rate.
      - Lane sign-off power against 9.0 mW with the SRAMs counted in
-       full, in the release 2.1 run, still to be made (its figure is
-       given from that run).
+       full: 8.80 mW in run t2 (front_x, front_y gain 0.163 mW and x, y
+       0.165 mW on the whole run, 0.058 and 0.040 mW at the rated rate).
        ``make gate-check`` passing on the RTL with the new gates, and
        ``gate-check-rotate-negative`` failing as expected.
    * - R30

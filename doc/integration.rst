@@ -241,10 +241,10 @@ wrong outline and on a chip Liberty whose hold arcs were made setup arcs.
 Release 1.2 is signed off. ``make signoff TOP_RECORD= ECO1_RECORD=`` on a
 clean clone of f73ea2c with an empty build folder gave SIGNOFF PASS at
 frd_lane, tamarin_frd and the ECO configuration, with the committed rows
-compared. Release 2.0 is signed off: run r4 recorded its rows, and run
-r5, ``make signoff`` from an empty build folder at cc56021, compared
-them and passed at both levels with every own check. The items still open are listed below with
-their figures.
+compared. Release 2.0 passed sign-off on sign-off's own SRAM figure (runs
+r4 and r5); with the SRAMs counted in full its lane is 9.18 mW (run p20).
+Release 2.1's rows come from run t2, and run r21 compared them (README,
+Status). The items still open are listed below with their figures.
 
 ===================================  ========================================  ====================
 Item                                 Figure                                    Run
@@ -253,27 +253,34 @@ IO supply pads at the TX edges       one pair for four drivers; bond wire and  s
                                      lead of each IO supply pad at most
                                      1.3 nH; no package chosen and no
                                      transistor-level simulation run
-Surviving mutants                    sign-off's mutant check passes with five  r4
-                                     survivors at the top (14, 16, 24, 98,
-                                     111) and four at the lane (0, 6, 93,
-                                     109), each answered in
-                                     doc/verification.rst, sections 2.5 and
-                                     2.6, and shown not to reach the pins by
-                                     make survivors where the bench cannot
-                                     catch it (top 111 is caught by the
-                                     gate-open check)
-rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  r4
-                                     reset pins by 7.142 ns less a credit.
-                                     flow/common/lane_credit.tcl reads the
-                                     lane's late clock insertion from its
-                                     slow view and adds a fixed 0.33 ns,
-                                     calibrated on run s20 (0.20 ns of
-                                     sign-off parasitics and input slew in
-                                     the lane, 0.13 ns between the ECO's and
-                                     sign-off's extraction). The 0.33 ns is
-                                     not measured on the new layout. In r4
-                                     the credit was 1.455 ns and flat shift
-                                     timing passed at +0.813 ns setup.
+Surviving mutants                    sign-off's mutant check passes with six   t2, CI
+                                     survivors at the top (14, 16, 24, 97,
+                                     111, 113) and four at the lane (0, 6,
+                                     93, 108), each the same mutant as one
+                                     answered before (doc/verification.rst,
+                                     section 2.7)
+rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  t2
+                                     reset pins by 7.142 ns less a credit:
+                                     the lane view's insertion plus a fixed
+                                     0.33 ns. ``make rst-credit`` measures
+                                     the credit needed flat: 0.984 ns per
+                                     lane against 1.411 ns given, so the
+                                     term measures -0.097 ns (r5: -0.144 ns)
+                                     and the bound is 0.427 ns stricter than
+                                     needed. The term is kept.
+SRAM power                           counted in full from RTL counts and the   specification 9.5
+                                     typical views alone; estimates
+Tone and track SRAM clock pins       +0.093 ns after the lane's register mean  t2
+                                     (a clock net that detours round the
+                                     band); no path is short of slack, left
+                                     as it is (runs/tamarin_frd_r2_1.rst,
+                                     section 7)
+Held-reset start on the RTL          gate_check.sh's held start sees a         damaged-RTL probe
+                                     spurious time-zero reset in Verilator:
+                                     its reset negative fails from held1
+                                     alone. The netlist check
+                                     (``make sim-held-netlist``) guards its
+                                     cell models and fails on its negative.
 ===================================  ========================================  ====================
 
 The items of release 1.x that release 2.0's flow settles are listed

@@ -1938,8 +1938,66 @@ build/signoff.
 9.7 Release 2.1 figures
 -----------------------
 
-Release 2.1's figures follow from its sign-off run and its window runs,
-which have not been made yet.
+Release 2.1 gates the rotation CORDIC's vector registers (section 6.2)
+and counts the SRAMs in full. Its sign-off run t2 (``make signoff
+RECORD=--record`` at a0d0f97) and its window runs w21 on t2's final
+databases give the figures below, in func_a at the typical corner, with
+release 2.0 counted the same way (run p20) beside them.
+
+==================  ==========  ===========  ==========  ===========
+Figure              Lane, 2.0   Top own,     Lane, 2.1   Top own,
+                    (p20)       2.0 (p20)    (t2)        2.1 (t2)
+==================  ==========  ===========  ==========  ===========
+Clock network (mW)  4.52        2.50         4.47        2.47
+Registers (mW)      3.65        2.73         3.32        2.72
+Combinational (mW)  0.41        1.08         0.41        1.12
+SRAMs (mW)          0.60        -            0.60        -
+Pads (mW)           0.00        12.91        0.00        12.90
+Total (mW)          9.18        19.21        8.80        19.21
+Chip (mW)                       55.94                    54.41
+==================  ==========  ===========  ==========  ===========
+
+On the whole workload run the lane is 8.80 mW against the 9.0 mW goal
+and the chip 54.41 mW against 57.5 mW, both with the SRAMs counted in
+full. The windows of section 9.6 give the figures below (run w21). The
+top counts each lane at the lane's figure for the same window.
+
+==================  =============  ================  ===============  ==================
+Figure              Lane, traffic  Top own, traffic  Lane, read-back  Top own, read-back
+==================  =============  ================  ===============  ==================
+Clock network (mW)  5.30           3.02              4.37             2.41
+Registers (mW)      4.69           3.50              3.42             2.70
+Combinational (mW)  3.94           2.41              0.01             1.00
+SRAMs (mW)          5.90           -                 0.00             -
+Pads (mW)           0.00           76.08             0.00             5.83
+Total (mW)          19.84          85.01             7.80             11.93
+Chip (mW)                          164.36                             43.14
+Averaged over (us)  219.6          219.6             355.0            355.0
+==================  =============  ================  ===============  ==================
+
+At the rated rate (the traffic window) the chip draws 164.36 mW, of
+which the pads take 76.08 mW and the lanes' SRAMs 23.6 mW. These window
+figures are not goals.
+
+The gain of each new gate is taken from the instance tables of p20 and
+t2 (``flow/reports/gate_gain.py``): the power of the gated registers in
+release 2.0 against that of the same registers, their gate and its
+enable register in release 2.1. The clock buffers of the gated branch
+are not attributed, so the lane's totals differ from the sum.
+
+==========================  =============  =============  =============
+Group                       Whole run      Traffic        Read-back
+                            gain (mW)      gain (mW)      gain (mW)
+==========================  =============  =============  =============
+front_x, front_y            0.163          0.058          0.199
+x, y                        0.165          0.040          0.199
+==========================  =============  =============  =============
+
+On the whole run the lane's timer-only figure falls from 8.63 mW to
+8.25 mW. In the traffic window, where the two groups load in 4 and 5 of
+8 cycles, the gates save 0.10 mW on their registers, while the new
+layout's clock network draws 0.21 mW more than release 2.0's, so the
+lane is 0.16 mW higher there (19.84 against 19.68 mW).
 
 10 Test
 =======

@@ -914,7 +914,7 @@ R28    ``make sram-power`` (values equal to the committed files),
        script's figures against the lane's instance table in the run
        record
 R29    Lane sign-off power against 9.0 mW with the SRAMs counted in full
-       (release 2.1 run); ``make gate-check`` and
+       (8.80 mW in run t2); ``make gate-check`` and
        ``gate-check-rotate-negative`` on the new gates
 R30    The phase report of ``make sram-power``, whose windows must match
        the committed ``from_ns`` and ``to_ns`` (specification,
