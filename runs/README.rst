@@ -109,3 +109,14 @@ every own check passing. r5 is ``make signoff`` from an empty build
 folder at cc56021, comparing r4's rows: the same figures and final DEFs.
 r1's top row gives its sign-off's slack, whose
 lane had failed.
+
+The release 2.1 runs are recorded in runs/tamarin_frd_r2_1.rst. p20 is
+sign-off's power check alone on r5's final databases (release 2.0 with
+the SRAMs counted in full, and its two windows). d1 is the development
+layout of 30e3831 with the detour repair of 753c339, t1 ``make signoff
+RECORD=--record`` at 4e778ea on d1's build (lane electrical failed on
+one SRAM output), and t2 the same at a0d0f97 with the lane ECO redone:
+SIGNOFF PASS at both levels, lane 8.80 mW and chip 54.41 mW with the
+SRAMs counted in full, every own check passing. w21 is ``make
+power-windows`` on t2's databases, and r21 ``make signoff`` from an
+empty build folder at 7979b0d comparing t2's rows.

@@ -410,3 +410,32 @@ time-zero reset in Verilator: its reset negative fails from held1 alone,
 and held2 to held4 pass on the damaged RTL. The netlist check guards its
 cell models against time-zero events; the RTL check is left as it is and
 listed in verification.
+
+11 Hand-off and reports
+=======================
+
+On t2's databases ``make handoff`` wrote the hand-off views (38 files and
+the manifest). ``make handoff-check`` read them back with 34 of 37
+sessions passing. The three that failed are the lane's hand-off view in
+the chip at the slow corner in func_a, func_b and shift: the path from
+u_lane2/flux_data[16] to u_framer.next_word_q[16] reads 1.637 ns of setup
+slack on the hand-off view against 1.837 ns in sign-off, 0.2004 ns apart
+against the check's 0.2 ns tolerance. The hand-off views are written from
+sign-off's parasitics of each corner, while the lane views that the top's
+flow and sign-off read are written from the flow's own extraction
+(6_final.spef, the platform's single RC model). The lane's output arcs
+are therefore 0.16 to 0.20 ns faster in the flow's views at the slow
+corner (flux_data[16] rise 2.839 against 2.996 ns). In release 2.0 the
+same difference stayed under the tolerance. Flat timing, which reads
+both netlists with sign-off's parasitics, passed every case in t2, and
+the top's paths from lane outputs keep at least 1.6 ns of slack on the
+hand-off view, so no path fails. The check stays failing as a listed
+miss, and the tolerance is not changed. Writing the lane views from the
+kit's extraction of each corner needs a new top layout and is left to
+the next release.
+
+``make reports`` read every report (runs/tamarin_frd_r2_1_reports.rst),
+``make pinlist`` found the pin list equal to the committed one (release
+1.2's), and ``make switch-record`` wrote runs/tamarin_frd_switch.rst from
+t2's plan-switch run (0 samples lost or repeated in 60 switches, shortest
+core-clock phase 3.571 ns).
