@@ -35,7 +35,7 @@ w21   a0d0f97  ``make power-windows`` on t2's final databases
 r21   7979b0d  ``make signoff`` from an empty build folder, comparing t2's
                rows: SIGNOFF PASS frd_lane (30, record 17 of 17) and
                tamarin_frd (32, record 18 of 18), lock applied, final DEFs
-               of both levels equal to t2's
+               of both levels equal to t2's, every own check passing
 ====  =======  ==============================================================
 
 2 Findings of d1 and t1
