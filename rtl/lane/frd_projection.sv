@@ -245,9 +245,12 @@ module frd_projection #(
             if (step[0]) begin
                 multiplier <= {ramp_sin[15], ramp_sin};
             end
+            // kh loads once, so that a1 and b1 take the same kh in a visit
+            if (step[1]) begin
+                multiplier <= {1'b0, 8'd0, kh};
+            end
             if (step[1] || step[2]) begin
                 multiplicand <= projected;
-                multiplier   <= {1'b0, 8'd0, kh};
             end
         end
 
