@@ -111,6 +111,10 @@ module tamarin_frd (
     logic [23:0]       slot_data;
     logic              merge_empty;
     logic [1:0]        flux_bits;
+    logic              tx_valid_q;
+    logic              tx_first_q;
+    logic [23:0]       tx_data_q;
+    logic [1:0]        tx_flux_q;
     logic              record_started;
     logic              record_cut;
 
@@ -462,13 +466,32 @@ module tamarin_frd (
     // The top's own scan chains are stitched by the flow, which drives these
     assign top_scan_out = 4'b0000;
 
+    // TX data hold
+    // slot_valid, slot_first, slot_data and flux_bits change on the core
+    // edges where launch_q rises, which are tx_clk_launch's own edges. These
+    // core-clock registers take them on the core edges where launch_q falls,
+    // so that u_tx_out's inputs are stable at each of its clock edges.
+    always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+        if (!datapath_rst_n) begin
+            tx_valid_q <= 1'b0;
+            tx_first_q <= 1'b0;
+            tx_data_q  <= '0;
+            tx_flux_q  <= '0;
+        end else if (tx_clk_launch) begin
+            tx_valid_q <= slot_valid;
+            tx_first_q <= slot_first;
+            tx_data_q  <= slot_data;
+            tx_flux_q  <= flux_bits;
+        end
+    end
+
     frd_tx_out u_tx_out (
         .clk        (tx_clk_launch_mux),
         .rst_n      (datapath_rst_n),
-        .slot_valid (slot_valid),
-        .slot_first (slot_first),
-        .slot_data  (slot_data),
-        .flux_bits  (flux_bits),
+        .slot_valid (tx_valid_q),
+        .slot_first (tx_first_q),
+        .slot_data  (tx_data_q),
+        .flux_bits  (tx_flux_q),
         .scan_en    (scan_en_in),
         .scan_out   ({top_scan_out, scan_out[15:0]}),
         .tx_tone    (tx_tone_out),
