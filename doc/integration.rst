@@ -41,10 +41,13 @@ The core clock is a glitch-free mux of ``clk_a`` and ``clk_b``, and
 ``clk_a`` and ``clk_b`` are asynchronous to each other. Both must run
 whenever a plan switch can take place, because if the newly selected clock
 is stopped the core clock stops and only ``rst_n`` brings the core back to
-``clk_a``. The ``rx_clk`` domain leaves reset only on ``rx_clk`` edges, so
-``rx_clk`` must run for RX to leave any reset, and it must keep running
-while RX is open. ``tx_clk`` pauses only while the core clock changes
-plan, between frames.
+``clk_a``. ``clk_b`` must rest low if it stops while it is the core clock,
+and while it does not run at power-up. Resting high, its clock gate can
+hold the core clock high, and ``rst_n`` then returns the core to ``clk_a``
+only once ``clk_b`` falls or runs. The ``rx_clk`` domain leaves reset only
+on ``rx_clk`` edges, so ``rx_clk`` must run for RX to leave any reset, and
+it must keep running while RX is open. ``tx_clk`` pauses only while the
+core clock changes plan, between frames.
 
 3 Reset
 =======
@@ -61,7 +64,9 @@ Reset              Clears                                    Keeps
 =================  ========================================  ============================
 ``rst_n``          every register, CTRL (plan A, RX closed,  SRAM contents
                    flux records off), the clock mux (to
-                   ``clk_a``), TX pins and ``tx_clk``
+                   ``clk_a`` once ``clk_b`` is low or
+                   running, section 2), TX pins and
+                   ``tx_clk``
 CTRL.rx_reset      RX capture, both halves of the RX FIFO,   lanes, TX, flux records,
                    the frame being dealt                     host access, SPI registers
 CTRL.core_reset    as rx_reset, and the dealer, the lanes'   SRAM contents, SPI registers
@@ -87,8 +92,8 @@ device on its MISO line. After power-up the host brings the chip up in
 these steps:
 
 #. Hold ``rst_n`` low with ``clk_a`` running, and ``clk_b`` too if plan B
-   will be used, then release it. ``tx_clk`` starts within five core
-   cycles.
+   will be used, then release it. A ``clk_b`` that does not run must rest
+   low (section 2). ``tx_clk`` starts within five core cycles.
 #. Read ID (0x00), which returns 0x7A3D. The first transaction after
    ``rst_n`` needs no SCK edges before it.
 #. Load the six SRAM words of every channel in the four lanes through

@@ -55,10 +55,11 @@ falling. A transfer carries ``rx_data[23:0]`` (I in bits 23:12, Q in bits
 11:0), ``rx_frame`` and ``rx_ramp``. ``rx_clk`` runs at a quarter of the
 active plan's core clock (35 MHz in plan A, 28 MHz in plan B) in any
 phase to it. The capture logic writes transfers into a 16-entry FIFO in
-pairs, a rising-edge transfer together with the falling-edge transfer
-after it, at the next rising edge. A frame's last transfer therefore
-enters the FIFO only at the rising edge that follows it, and ``rx_clk``
-must keep running while RX is open.
+pairs, a falling-edge transfer together with the rising-edge transfer
+after it, on that rising edge. Channel 511 on a falling edge goes to a
+tail word on its own edge, so a frame's last transfer never waits for a
+later edge. ``rx_clk`` must keep running while RX is open, because the
+writer confirms a close only on ``rx_clk`` edges (section 8.2).
 
 A frame is 512 transfers carrying chip channels 0 to 511 in order, with
 ``rx_frame`` high on channel 0. Channel 0 can fall on either edge of
@@ -167,7 +168,8 @@ Bits        Field
 31:16       sync pattern 16'hA5C3
 15:1        ramp count, the ramp frames dealt since the last ``rst_n`` or
             CTRL.core_reset, mod 2^15 (1 for the first)
-0           overrun, the last record sent before this one was ended early
+0           overrun, a ramp frame ended the last record sent before this
+            one early
 ==========  ==============================================================
 
 Word k is ``{p[15:0], w[7:0]}`` of chip channel k, taken from track word
@@ -188,7 +190,11 @@ record sends that. Host writes to flux words are ordered in section 10.2.
 With ramp frames 13 or more frames apart each record is sent whole. A
 ramp frame that is dealt while a record is in progress ends that record
 after the header or word being sent, and the header of the next record
-sent has its overrun bit set. FLUX_COUNT[15] is set at the same time.
+sent has its overrun bit set. FLUX_COUNT[15] is set when the record ends.
+A ramp frame dealt while a record's last word is sent leaves the record
+whole, with no overrun bit and no FLUX_COUNT[15]. The first record after
+``rst_n`` or CTRL.core_reset has overrun 0, and a record stopped by
+CTRL.core_reset sets neither the overrun bit nor FLUX_COUNT[15].
 CTRL.flux_enable is looked at only when a record is due. A record that
 comes due while it is 0 is not sent, although its ramp frame is still
 counted, and clearing it during a record does not stop that record.
@@ -224,7 +230,8 @@ While ``spi_cs_n`` is high the bit counter, the shift register and the
 MISO register are held in reset, so a transaction can start at any time
 after ``rst_n`` rises, with no SCK edges before it. Rising edges after the
 32nd are ignored, so each transaction needs a separate low period of
-``spi_cs_n``. Raising ``spi_cs_n`` before the 32nd rising edge aborts the
+``spi_cs_n``, and ``spi_cs_n`` must stay high for at least 15 ns between
+transactions. Raising ``spi_cs_n`` before the 32nd rising edge aborts the
 transaction, and an aborted write has no effect. An aborted read that has
 passed its eighth rising edge still samples the register, which is
 harmless because no register changes when it is read.
@@ -281,7 +288,9 @@ Bit    Field          Function
 =====  =============  ========================================================
 0      active plan    plan of the core clock now (0 = A, 1 = B)
 1      armed          copy of CTRL.arm
-2      in frame       the RX writer is inside a frame
+2      in frame       the RX writer is in a frame, from the first rising
+                      ``rx_clk`` edge at or after channel 0 to the first
+                      rising edge at or after channel 511
 3      FIFO overflow  sticky, set when the RX FIFO overflows, cleared by
                       ``rst_n`` and by a write of 1 (section 11)
 15:8   markers        markers dealt while CTRL.arm was 0, saturating at 255,
@@ -301,10 +310,13 @@ read       0      busy, 1 from the go until the access ends
 =========  =====  ============================================================
 
 FLUX_COUNT holds a 15-bit count of records started (bits 14:0, wrapping)
-and in bit 15 a sticky flag set when a record is ended early. Both are
-cleared by ``rst_n``, and a write of 1 to bit 15 clears the flag alone
-(section 11). HOST_RDATA0 to HOST_RDATA2 are loaded at the
-end of each host read and keep their value through CTRL.core_reset.
+and in bit 15 a sticky flag set when a ramp frame ends a record early
+(section 4). A record is counted when the framer starts it, before its
+first bits reach ``tx_flux``, so one that CTRL.core_reset stops there can
+be counted with no bit sent. Both fields are cleared by ``rst_n``, and a
+write of 1 to bit 15 clears the flag alone (section 11). HOST_RDATA0 to
+HOST_RDATA2 are loaded at the end of each host read and keep their value
+through CTRL.core_reset.
 
 6.1 Lane words
 --------------
@@ -369,7 +381,10 @@ CTRL.plan or CTRL.arm is 1, and once open it stays open until
 CTRL.rx_enable is cleared. Both pad clocks must run whenever a switch can
 take place. If the newly selected clock is not running the core clock
 stops, SPI writes are not taken, reads return zero, and only ``rst_n``
-brings the core back to ``clk_a``.
+brings the core back to ``clk_a``. ``clk_b`` must rest low if it stops
+while it is the core clock, and while it does not run at power-up.
+Resting high, its clock gate can hold the core clock high, and ``rst_n``
+then returns the core to ``clk_a`` only once ``clk_b`` falls or runs.
 
 8.1 Switch with RX open
 -----------------------
@@ -428,6 +443,9 @@ the frame in progress. The outcome of each CTRL write is given below.
      - a new plan, rx_enable 1
      - The mux moves as above, and RX then opens on the new plan.
    * - closed
+     - a new plan, rx_enable 0, arm 1
+     - The mux moves as in the first row. Arm stays 1 until a marker.
+   * - closed
      - the active plan, rx_enable 1
      - RX opens.
    * - closed
@@ -469,9 +487,11 @@ it leaves alone and when its port accepts again are listed below.
    * - ``rst_n``
      - every register, CTRL (plan A, RX closed, flux records off), the
        mux (to ``clk_a``), the TX pins and ``tx_clk`` (low)
-     - SRAM contents
+     - SRAM contents, except the words of channels in flight (section
+       10.4)
      - SPI at once. RX once the host opens it. ``tx_clk`` within five
-       core cycles of release.
+       core cycles of release. Each needs ``clk_b`` low or running
+       (section 8).
    * - CTRL.rx_reset
      - RX capture and writer, both halves of the RX FIFO, the frame
        being dealt (cut after the samples already dealt)
@@ -617,7 +637,9 @@ first cycle after a reset ends is covered by section 9.
      - Outcome
    * - ``rst_n`` during traffic or a transaction
      - Everything in progress is lost. The first transaction that starts
-       after ``rst_n`` rises is received whole.
+       after ``rst_n`` rises is received whole. ``rst_n`` is asynchronous
+       to the SRAM strobes, so it can leave the words of the channels in
+       flight (at most two per lane) with any value.
    * - CTRL.rx_reset in mid-frame
      - The frame is cut. The tones of its samples already dealt still
        leave, so TX shows a short frame. Lane state, flux records and the
@@ -626,7 +648,9 @@ first cycle after a reset ends is covered by section 9.
      - The TX pins go to zero when the write takes effect, which is not
        aligned to a TX slot, so the card can take one slot wrongly.
        Visits in flight stop, and their write-back (at most two channels
-       per lane) can be partly done. The record in progress stops.
+       per lane) can be partly done. Each word of a cut write-back keeps
+       its old value or takes the visit's result. The record in progress
+       stops.
    * - CTRL.core_reset during a host access
      - The access is abandoned and busy falls. A write may or may not
        have been done, and the read data registers keep their old value.

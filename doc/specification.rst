@@ -91,9 +91,9 @@ Each lane keeps a 16-bit ramp phase ``rho``, reset to zero. At every
 sample of local channel 0 (the first sample of the lane's frame), before
 that sample is processed, ``rho`` becomes 0 if the frame carries a ramp
 reset, and ``rho + RAMP_STEP`` (mod 2^16) otherwise. All channels of a
-frame use the same ``rho``. RAMP_STEP is read when the sample of local
-channel 0 reaches the lane, so a write takes effect from the next frame
-that starts after it.
+frame use the same ``rho``. RAMP_STEP is read in the cycle after the
+``smp_valid`` of local channel 0, so a frame uses a write whose
+``host_ack`` comes in that cycle or earlier.
 
 The ramp cosine and sine are read from a 64-step table. With
 ``k = rho[15:10]``, ``q = k[5:4]`` and ``j = k[3:0]``::
@@ -192,10 +192,11 @@ The angle is ``alpha = z mod 65536``.
 3.5 Lane timing and SRAM slots
 ------------------------------
 
-Samples reach a lane only on even core cycles, at least 8 cycles apart
-within a frame and any even number of cycles (at least 8) apart after a
-frame gap. The lane's schedule restarts with every sample. On every SRAM
-port the data path reads on even cycles and writes on odd cycles. All
+Each sample reaches a lane an even number of core cycles after the
+previous one, and at least 8 cycles after it. The first sample after the
+lane's ``rst_n`` can come in any cycle. The lane's schedule restarts with
+every sample. On every SRAM port the data path reads an even number of
+cycles after a sample arrives and writes an odd number after it. All
 reads of one sample fall within the 8 cycles from its arrival, and all
 its writes within a later 8-cycle window, so two samples never meet on a
 port. On the two-port macros port A only reads and port B only writes,
@@ -254,25 +255,27 @@ no effect.
 
 The RX writer takes exactly 512 transfers from each ``rx_frame`` and
 ignores ``rx_frame`` inside a frame. It writes only frame transfers into
-the 16-entry FIFO, in pairs of a rising-edge transfer and the
-falling-edge transfer after it, and tags each half of an entry as empty,
-data, first channel after a gap, or first channel with no gap before it.
-The writer looks at the RX open state (section 4.5) only when it sees
-``rx_frame``, so a frame that has started is received whole. When the
-FIFO is full the writer drops the rest of the frame, sets the overflow
-bit in STATUS and waits for the next ``rx_frame``.
+the 16-entry FIFO, in pairs of a falling-edge transfer and the
+rising-edge transfer after it, on that rising edge, and tags each half of
+an entry as empty, data or first channel. Channel 511 on a falling edge
+goes to a tail word on its own edge, so a frame's last transfer never
+waits for a later edge. The writer looks at the RX open state (section
+4.5) only when it sees ``rx_frame``, so a frame that has started is
+received whole. When the FIFO is full the writer drops the rest of the
+frame, sets the overflow bit in STATUS and waits for the next
+``rx_frame``.
 
 The dealer carries a frame that follows the last one with no gap straight
 on. Any other frame starts once its first FIFO entry has been visible in
 the core for 2 cycles, or for 4 when channel 0 is the entry's second
-half. The wait covers one cycle of synchronizer wander and the last entry
-of a marker frame, which is written on an rx_clk edge at the new rate. It
-is sized so that a frame that has started finds each later channel in the
-FIFO in time, and an assertion in the dealer checks that no frame has a
-hole. After a FIFO overflow the dealer deals what the FIFO holds of the
-cut frame, abandons it when the next frame's first entry arrives, and
-leaves two idle slots, so that no lane gets two samples less than 8
-cycles apart.
+half. The wait covers one cycle of synchronizer wander, and a frame whose
+channel 0 is an entry's second half waits longer because its next entry
+comes a whole rx_clk period later. It is sized so that a frame that has
+started finds each later channel in the FIFO in time, and an assertion in
+the dealer checks that no frame has a hole. After a FIFO overflow the
+dealer deals what the FIFO holds of the cut frame, abandons it when the
+next frame's first entry arrives, and leaves two idle slots, so that no
+lane gets two samples less than 8 cycles apart.
 
 4.2 TX
 ------
@@ -310,8 +313,9 @@ Bits        Field
 Each word is ``{p[15:0], w[7:0]}`` of the channel's flux word as computed
 in the ramp frame. A record is 12,320 bits (12.03 frames). With a ramp
 period of 13 frames or more every record is sent whole. A ramp reset that
-comes sooner ends the record in progress after its current word, and the
-next record's header has the overrun bit set.
+comes sooner, before the record's last word, ends the record in progress
+after its current word, and the next record's header has the overrun bit
+set.
 
 A record starts in the first TX slot that begins at least 128 core cycles
 after channel 0 of the ramp frame is dealt to the lanes, which leaves the
@@ -486,8 +490,9 @@ after the lane latency (a constant of the lane, at most 20 cycles), in the
 same order. ``flux_req`` is high for one cycle, with at most one request
 outstanding; ``flux_valid`` follows within 16 cycles. ``host_req`` with
 its address, data and ``host_we`` is held until ``host_ack``, which comes
-within 64 cycles while samples flow at full rate. A host read of a 32-bit
-word returns it in ``host_rdata[31:0]`` with zeros above.
+within 64 cycles while samples flow at full rate. A lane register write
+(``host_sel`` 3) takes effect in its ``host_ack`` cycle. A host read of a
+32-bit word returns it in ``host_rdata[31:0]`` with zeros above.
 
 The lane uses ``host_we``, ``host_sel``, ``host_addr`` and ``host_wdata``
 straight from the ports, so they must be stable from the rise of
