@@ -111,6 +111,8 @@ module tamarin_frd (
     logic [23:0]       slot_data;
     logic              merge_empty;
     logic [1:0]        flux_bits;
+    logic              tx_hold_enable;
+    logic              tx_hold_clk;
     logic              tx_valid_q;
     logic              tx_first_q;
     logic [23:0]       tx_data_q;
@@ -469,15 +471,24 @@ module tamarin_frd (
     // TX data hold
     // slot_valid, slot_first, slot_data and flux_bits change on the core
     // edges where launch_q rises, which are tx_clk_launch's own edges. These
-    // core-clock registers take them on the core edges where launch_q falls,
-    // so that u_tx_out's inputs are stable at each of its clock edges.
-    always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+    // registers are clocked on the core edges where launch_q falls, so that
+    // u_tx_out's inputs are stable at each of its clock edges.
+    assign tx_hold_enable = tx_clk_launch | ~datapath_rst_n;
+
+    frd_clkgate u_gate_tx_hold (
+        .clk         (core_clk),
+        .enable      (tx_hold_enable),
+        .test_enable (test_mode_in),
+        .gclk        (tx_hold_clk)
+    );
+
+    always_ff @(posedge tx_hold_clk or negedge datapath_rst_n) begin
         if (!datapath_rst_n) begin
             tx_valid_q <= 1'b0;
             tx_first_q <= 1'b0;
             tx_data_q  <= '0;
             tx_flux_q  <= '0;
-        end else if (tx_clk_launch) begin
+        end else begin
             tx_valid_q <= slot_valid;
             tx_first_q <= slot_first;
             tx_data_q  <= slot_data;
