@@ -290,9 +290,15 @@ centre of a TX slot, and the card samples TX on both its edges.
 
 A 16-entry FIFO of first-channel flags, written as samples are dealt and
 read as tones return, pairs each tone with its ``tx_frame`` bit for any
-lane latency. Each tone is offered to the TX output registers for two
-core cycles, so exactly one launch edge takes it whatever the parity of
-the lane latency.
+lane latency. Each tone is offered for two core cycles, so exactly one
+launch edge takes it whatever the parity of the lane latency. The TX
+hold registers take the tone, its ``tx_frame`` bit and the flux bits on
+the core edge between two launch edges, through a clock gate that is
+open while ``tx_clk_launch`` is high, and the TX output registers take
+them from there at the next launch edge. The output
+registers' inputs therefore never change on a launch edge, and a tone
+leaves three core cycles after its ``tone_valid`` rises, counted to the
+centred ``tx_clk`` edge.
 
 4.3 Flux record
 ---------------
@@ -1207,6 +1213,12 @@ domain are not counted by the testbench.
      - 19.690 (core reset synchronizer)
      - none
      - synchronizers
+   * - tx_valid_q, tx_first_q, tx_data_q, tx_flux_q
+     - 28
+     - tx_clk_launch high
+     - 9.845
+     - u_gate_tx_hold
+     - TX hold registers, loaded every second cycle
    * - u_tx_out.tone_q, frame_q, flux_q (tx_clk_launch)
      - 27
      - every launch edge
@@ -1314,7 +1326,8 @@ The top's gates are listed below. Their enables are built from flops of
 the core clock: active_q and pending_q of the framer, the lanes'
 flux_valid outputs (registered in frd_slot_sched), ramp_start
 (u_dealer.ramp_start_q), record_started (u_framer.started_q), dealt
-(u_dealer.valid_q) and marker (u_dealer.marker_q). Two enables are
+(u_dealer.valid_q), marker (u_dealer.marker_q) and tx_clk_launch
+(u_tx_div.launch_q). Two enables are
 decodes of flops. read_event is the XOR of the SPI request synchronizer's
 output and its delayed copy, and marker_clear is the STATUS write decode
 of the SPI write event. A decode one cycle ahead would need the
@@ -1346,6 +1359,8 @@ synchronizer's first stage, which frd_sync2 does not bring out.
      - ``deal | ~rst_n``
    * - u_rx_fifo.g_entry[0..15].u_gate (release 1.2, rx_clk)
      - wr_en and the entry's pointer decode
+   * - u_gate_tx_hold
+     - ``tx_clk_launch | ~datapath_rst_n``
 
 The two gates of the core clock mux, u_clkmux.u_gate_a and u_gate_b, are
 described in section 6 and clock no register group of their own.
@@ -1387,7 +1402,7 @@ Segment                                               Core cycles
 RX capture, pair write, pointer synchronizer, read    7
 Dealer to lane input register                         1
 Lane, sample in to tone out                           20
-Merge and TX output register                          2
+Merge, TX hold and TX output registers                2
 Wait for the TX slot                                  1
 Launch to the centred tx_clk edge                     1
 Margin, including synchronizer phase                  4
@@ -1692,7 +1707,7 @@ rather than the four that section 9 first planned.
 
 Power is measured by sign-off at the typical corner in func_a, with the
 activity of the top testbench's workload run averaged over the whole
-run (2,160.25 us). Most of that run is SPI programming and read-back
+run (2,160.27 us). Most of that run is SPI programming and read-back
 (section 9.6), so each lane takes one sample in 78.8 core cycles on
 average, against one in 8 at the rated rate. Release 1.2's sign-off gave
 the figures below on this activity, summed by part from the power table
@@ -1846,8 +1861,8 @@ window's length, so that nothing is counted twice. The 2P master takes
 the mean of its two instances (tone and track), so the lane's sum is
 exact.
 
-Lane 0's counts over the whole workload run (302,471 edges on each port
-clock, 2,160,253.191 ns) are listed below. A_WEN and B_REN of the 2P
+Lane 0's counts over the whole workload run (302,473 edges on each port
+clock, 2,160,267.475 ns) are listed below. A_WEN and B_REN of the 2P
 macros are tied low, and no other state occurs.
 
 =============  =========  ===========  ===========  ===========  ===========
@@ -1856,7 +1871,7 @@ Instance       Master     Reads        Writes       Full (mW)    Timer (mW)
 u_sram_coef    1P 256x48  7,682        7,688        0.30689      0.01829
 u_sram_tone    2P 256x32  7,682        3,848        0.15206      0.00504
 u_sram_track   2P 256x32  4,354        4,104        0.11596      0.00316
-Total                                               0.57492      0.02649
+Total                                               0.57491      0.02649
 =============  =========  ===========  ===========  ===========  ===========
 
 The generated values of the whole run are committed in
@@ -1896,14 +1911,14 @@ Phase        From (ns)           To (ns)             Length (us)  Share of run  
                                                                                 transactions
 ===========  ==================  ==================  ===========  ============  ============
 Programming  504.076             1,583,959.013       1,583.45     73.3%         470
-Traffic      1,585,575.737       1,805,152.191       219.58       10.2%         1
-Read-back    1,805,152.191       2,160,152.191       355.00       16.4%         106
-Run          0                   2,160,253.191       2,160.25     100%          577
+Traffic      1,585,575.737       1,805,166.475       219.59       10.2%         1
+Read-back    1,805,166.475       2,160,166.475       355.00       16.4%         106
+Run          0                   2,160,267.475       2,160.27     100%          577
 ===========  ==================  ==================  ===========  ============  ============
 
 The traffic holds 30 RX frames, 30 TX frames and 15,360 tones, and one
 SPI transaction falls within it. Over the whole run each lane takes
-3,840 samples in 302,471 cycles, one sample in 78.8 core cycles, against
+3,840 samples in 302,473 cycles, one sample in 78.8 core cycles, against
 one in 8 at the rated rate.
 
 Power is also stated over two windows of the run. The windows are fixed
@@ -1916,11 +1931,11 @@ for each window. The windows are listed below.
 ==========  ===========  ===========  ==========  =================  =================
 Window      from_ns      to_ns        Samples     1P macro_mw        2P macro_mw
 ==========  ===========  ===========  ==========  =================  =================
-Traffic     1,585,575    1,805,153    3,840       1.62813 mW         1.07433 mW
-Read-back   1,805,152    2,160,153    0           0.00021 mW         0.00014 mW
+Traffic     1,585,575    1,805,167    3,840       1.62811 mW         1.07428 mW
+Read-back   1,805,166    2,160,167    0           0.00021 mW         0.00014 mW
 ==========  ===========  ===========  ==========  =================  =================
 
-The traffic window holds every sample of the run in 30,745 cycles, one
+The traffic window holds every sample of the run in 30,747 cycles, one
 in 8.01, so it shows the rated rate. There the lane's SRAMs draw
 5.65 mW in full (u_sram_coef 3.017, u_sram_tone 1.495, u_sram_track
 1.139 mW), or 323 pJ per sample at 17.5 MS/s, of which the timer gives

@@ -482,6 +482,20 @@ module frd_top_gate_check (
         );
     end
 
+    // The TX hold registers are newer than release 1.2. Their load term is
+    // the launch phase, on which they must take the merge and framer outputs.
+    frd_gate_row #(
+        .GATE      ("u_gate_tx_hold"),
+        .REGISTERS ("tx_valid_q tx_first_q tx_data_q tx_flux_q"),
+        .TERMS     (1)
+    ) u_tx_hold_gate (
+        .clk   (u_gate_tx_hold.clk),
+        .rst_n (datapath_rst_n),
+        .open  (u_gate_tx_hold.enable || u_gate_tx_hold.test_enable),
+        .reset (!datapath_rst_n),
+        .load  ({u_tx_div.launch_q})
+    );
+
     // The plan switch gates feed the core clock itself and are judged by
     // the plan switch runs, not by register loads.
     frd_gate_exempt #(
