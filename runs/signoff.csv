@@ -1,6 +1,6 @@
 name,figure,value
-frd_lane,bench_cycles,302472
-frd_lane,bench_loop_latency_cycles,26.39
+frd_lane,bench_cycles,302474
+frd_lane,bench_loop_latency_cycles,28.39
 frd_lane,bench_throughput_msps,70.01
 frd_lane,cell_area_um2,292634
 frd_lane,core_area_um2,902631
@@ -9,24 +9,24 @@ frd_lane,excepted_endpoints,0
 frd_lane,exceptions,6
 frd_lane,hold_slack_ns,0.055883
 frd_lane,period_ns,7.142
-frd_lane,power_mw,8.79943
+frd_lane,power_mw,8.79942
 frd_lane,setup_slack_ns,0.030128
 frd_lane,synth_cells,18731
 frd_lane,timed_endpoints,9120
 frd_lane,wire_length_um,1.1098e+06
-tamarin_frd,bench_cycles,302472
-tamarin_frd,bench_loop_latency_cycles,26.39
+tamarin_frd,bench_cycles,302474
+tamarin_frd,bench_loop_latency_cycles,28.39
 tamarin_frd,bench_throughput_msps,70.01
-tamarin_frd,cell_area_um2,194339
+tamarin_frd,cell_area_um2,196115
 tamarin_frd,core_area_um2,4.45142e+06
 tamarin_frd,die_area_um2,8.02215e+06
-tamarin_frd,excepted_endpoints,2404
+tamarin_frd,excepted_endpoints,2466
 tamarin_frd,exceptions,47
-tamarin_frd,hold_slack_ns,0.075712
+tamarin_frd,hold_slack_ns,0.149147
 tamarin_frd,max_delays_ns,7.142
 tamarin_frd,period_ns,7.142
-tamarin_frd,power_mw,54.4075
-tamarin_frd,setup_slack_ns,0.56975
-tamarin_frd,synth_cells,5142
-tamarin_frd,timed_endpoints,12170
-tamarin_frd,wire_length_um,909877
+tamarin_frd,power_mw,54.649
+tamarin_frd,setup_slack_ns,0.627291
+tamarin_frd,synth_cells,5134
+tamarin_frd,timed_endpoints,12427
+tamarin_frd,wire_length_um,915315
