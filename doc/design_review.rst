@@ -16,7 +16,8 @@ timing budgets across boundaries and corners, clock and power plans, and
 the design's own hazards) and reported only faults that a case shows. A
 second reading of the plan and the requirements added R14 to R16, and
 the plans of releases 2.0 and 2.1 were read in the same way, which added
-R22 to R26 and R27 to R31. Each fault was fixed in the specification as
+R22 to R26 and R27 to R31. R32 and R33 are faults of release 2.1's RTL
+found after its sign-off. Each fault was fixed in the specification as
 stated below.
 
 2 Findings
@@ -345,6 +346,42 @@ that names a test still to be written says so.
        the instance table, which the product rule reproduces.
      - The run record's SRAM section (``make sram-power-evidence`` on
        run r5's sign-off folder).
+   * - R32
+     - A lane at SHARE 4 or 5 loads kh into the multiplier at two steps of
+       a visit, so a GAIN write whose host_req rises 7 cycles after the
+       channel's sample updates a1 with the old kh and b1 with the new
+       one, an outcome that interface section 10.1 does not list.
+     - medium
+     - kh is loaded once a visit, at step 1, as the SHARE 6 to 8 path
+       already did. No other lane register is read twice in a visit
+       (kf once at error_load, RAMP_STEP once a frame). The chip's lanes
+       (SHARE 8) are unchanged.
+     - ``make sim-lane-gain`` at SHARE 4, 5 and 8 (host_req from 3 to 11
+       cycles after the sample, the coefficient word against the
+       reference model's word for one kh), and
+       ``sim-lane-gain-negative``, which restores the double load and
+       fails at SHARE 4 and 5. Both in ``make ci``.
+   * - R33
+     - The TX output registers are clocked by tx_clk_launch, which a
+       core-clock register makes, and their inputs change on the same
+       core edges. In zero-delay simulation the order of events decides
+       what they take: Verilator sends each tone one slot earlier than
+       the chip, and Icarus sends no ``tx_frame`` pulse at all (0 of 16
+       frames in ``sim-tx-frames``). The
+       loop latency of releases up to 2.1 (26.39 cycles) was the race's
+       value.
+     - high
+     - TX hold registers take the merge and framer outputs on the core
+       edges between launch edges, through their own clock gate, so the
+       output registers' inputs are stable at every launch edge
+       (specification, section 4.2). The RTL then shows the chip's
+       timing, 28.39 cycles on the workload run.
+     - ``make sim-tx-stable`` (a bound check that u_tx_out's inputs never
+       change on a launch edge, in the top bench in Verilator) and
+       ``sim-tx-frames`` (a four-state Icarus run counting ``tx_frame``
+       pulses), each with a negative on an RTL copy without the hold
+       registers. All four in ``make ci``. Sign-off of both levels in
+       run t3.
 
 3 Closure items
 ===============

@@ -248,8 +248,9 @@ clean clone of f73ea2c with an empty build folder gave SIGNOFF PASS at
 frd_lane, tamarin_frd and the ECO configuration, with the committed rows
 compared. Release 2.0 passed sign-off on sign-off's own SRAM figure (runs
 r4 and r5); with the SRAMs counted in full its lane is 9.18 mW (run p20).
-Release 2.1's rows come from run t2, and run r21 compared them (README,
-Status). The items still open are listed below with their figures.
+Release 2.1's rows come from run t2, and run r21 compared them. Release
+2.2's rows come from run t3 (README, Status). The items still open are
+listed below with their figures.
 
 ===================================  ========================================  ====================
 Item                                 Figure                                    Run
@@ -258,21 +259,22 @@ IO supply pads at the TX edges       one pair for four drivers; bond wire and  s
                                      lead of each IO supply pad at most
                                      1.3 nH; no package chosen and no
                                      transistor-level simulation run
-Surviving mutants                    sign-off's mutant check passes with six   t2, CI
-                                     survivors at the top (14, 16, 24, 97,
+Surviving mutants                    sign-off's mutant check passes with six   t3, CI
+                                     survivors at the top (14, 16, 25, 97,
                                      111, 113) and four at the lane (0, 6,
                                      93, 108), each the same mutant as one
                                      answered before (doc/verification.rst,
-                                     section 2.7)
-rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  t2
+                                     section 2.8)
+rst_n credit at the lane pins        The ECO rounds bound rst_n at the lanes'  t3
                                      reset pins by 7.142 ns less a credit:
                                      the lane view's insertion plus a fixed
                                      0.33 ns. ``make rst-credit`` measures
-                                     the credit needed flat: 0.984 ns per
-                                     lane against 1.411 ns given, so the
-                                     term measures -0.097 ns (r5: -0.144 ns)
-                                     and the bound is 0.427 ns stricter than
-                                     needed. The term is kept.
+                                     the credit needed flat: 0.812 to
+                                     0.860 ns per lane against 1.411 ns
+                                     given, so the term measures -0.269 ns
+                                     (t2: -0.097 ns) and the bound is
+                                     0.551 ns stricter than needed. The
+                                     term is kept.
 SRAM power                           counted in full from RTL counts and the   specification 9.5
                                      typical views alone; estimates
 Tone and track SRAM clock pins       +0.093 ns after the lane's register mean  t2

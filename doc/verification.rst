@@ -38,8 +38,8 @@ host_race     tone-phase writes at every cycle from 24 before to 24 after a
 From release 2.0 the bench also holds the three runs of the status
 clear (clear_status, clear_resets and clear_switch, section 3.1).
 
-The workload run measured 70.01 MS/s and a worst loop latency of 26.39
-core cycles (commit c851f3e, and again with the full-width workload).
+The workload run measures 70.01 MS/s and a loop latency of 28.39 core
+cycles, on the RTL and on the synthesized and final netlists of run t3.
 
 Gate simulation starts every register and memory from random values. In
 the top's rebuild at 1af7311 the final-netlist runs from seeds 1 and 2
@@ -167,8 +167,9 @@ folder, 64 runs) passed with the count live and no collision, and so did
 Every tone's loop latency is also held to the RTL's own figure of 30 core
 cycles, which is 29 cycles with the lane's 18 (specification, section 7)
 and one cycle of synchronizer wander. The 36-cycle limit of the
-specification stays. The worst latency of the eight runs is 26.39 to 26.97
-cycles.
+specification stays. The worst latency of the eleven runs is 28.39 to
+28.97 cycles (gaps, plan A), equal on the RTL and both netlists in run
+t3.
 
 The bench also prints a digest of the TX pins at every ``tx_clk`` edge and
 of ``spi_miso`` at every ``spi_sck`` rising edge, with their times, so that
@@ -567,6 +568,21 @@ survivors-negative`` failed each of its five damaged cases as required in
 inputs are unchanged, and no survivor lies in the rotation CORDIC.
 
 
+2.8 Survivors of release 2.2
+----------------------------
+
+The TX hold registers changed the top's RTL. In run t3 the lane caught
+28 of 30 mutants and 18 of 20 control mutants (2 and 5 more proved
+equivalent), and the top 27 of 30 and 17 of 20 (3 and 4 more proved
+equivalent). The top's new mutant 24 inverts the reset term of
+u_gate_tx_hold's enable, which leaves the gate open in every cycle. Its
+registers then load at launch edges too, but take the value that they
+already hold there, and sign-off proved it equivalent. The survivors are
+those of release 2.1 (section 2.7), with top 24 now numbered 25: lane 0,
+6, 93 and 108, top 14, 16, 25, 97, 111 and 113, each with the same file,
+line and change. ``make survivors
+survivors-negative`` was run at 81d3626 and SURVIVORS_RESULT.
+
 3 Known weaknesses
 ==================
 
@@ -922,3 +938,35 @@ R30    The phase report of ``make sram-power``, whose windows must match
 R31    The run record's SRAM section, from the lane's own sign-off
        outputs (``make sram-power-evidence``)
 =====  ==================================================================
+
+7 Lane GAIN and TX hold checks
+==============================
+
+Two RTL faults of release 2.1 (design review R32 and R33) have checks of
+their own, each seen to fail on the faulty RTL and on a damaged copy of
+the mended one. All six targets run in ``make ci``.
+
+``make sim-lane-gain`` builds the lane at SHARE 4, 5 and 8
+(tb/frd_lane_gain_tb.sv) with RAMP_STEP 0x1400, GAIN 0x101b and channel
+3's coefficient word 0x7f7f00000000. For each of nine runs a GAIN write
+of 0xe0f7 raises host_req from 3 to 11 cycles after channel 3's sample
+(0x7ff7ff, samples 8 cycles apart), and the coefficient word after the
+visit must equal the reference model's word for the old kh
+(0x7f7f0bce064f) or for the new one (0x7f7f6c0239ba). On release 2.1's
+RTL the write at 7 cycles gave 0x7f7f0bce39ba at SHARE 4 and 5, a1 with
+the old kh and b1 with the new. ``sim-lane-gain-negative`` restores the
+second kh load (tests/cases/lane_gain_kh_twice.sed) and must fail at
+SHARE 4 and 5.
+
+``make sim-tx-stable`` runs the top bench's gaps runs in plan A and B in
+Verilator with tb/frd_tx_stable.sv bound into the chip. It fails when
+u_tx_out's inputs change on a core edge at which launch_q rises, and it
+must count both launch edges and input changes. On release 2.1's RTL it
+failed on the first tone, with every one of the 4,025 input changes on a
+launch edge. ``make sim-tx-frames`` runs 16 frames in a four-state
+Icarus run (sim/tx_frames_tb.sv) and counts ``tx_frame`` pulses and
+tones at both ``tx_clk`` edges. Release 2.1's RTL gave 0 of 16 pulses
+with all 8,192 tones. Both negatives connect u_tx_out straight to the
+merge and framer outputs (tests/cases/tx_hold_removed.sed) and must
+fail.
+

@@ -56,6 +56,10 @@ frd_lane 2.0 r4      d82fe66   signoff    +0.102    0         +0.033     0      
 tamarin_frd 2.0 r4   d82fe66   signoff    +0.618    0         +0.067     0         0       8,022,147   tamarin_frd_r2_0.rst
 frd_lane 2.0 r5      cc56021   signoff    +0.102    0         +0.033     0         0       911,660     tamarin_frd_r2_0.rst
 tamarin_frd 2.0 r5   cc56021   signoff    +0.618    0         +0.067     0         0       8,022,147   tamarin_frd_r2_0.rst
+frd_lane 2.2 t3a     5f4e280   signoff    +0.030    0         +0.056     0         0       911,660     tamarin_frd_r2_2.rst
+tamarin_frd 2.2 t3a  5f4e280   global pl  n/a       n/a       n/a        n/a       n/a     8,022,147   tamarin_frd_r2_2.rst
+frd_lane 2.2 t3      adbc390   signoff    +0.030    0         +0.056     0         0       911,660     tamarin_frd_r2_2.rst
+tamarin_frd 2.2 t3   adbc390   signoff    +0.627    0         +0.149     0         0       8,022,147   tamarin_frd_r2_2.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -120,3 +124,9 @@ SIGNOFF PASS at both levels, lane 8.80 mW and chip 54.41 mW with the
 SRAMs counted in full, every own check passing. w21 is ``make
 power-windows`` on t2's databases, and r21 ``make signoff`` from an
 empty build folder at 7979b0d comparing t2's rows.
+
+The release 2.2 runs are recorded in runs/tamarin_frd_r2_2.rst. t3a is
+``make signoff RECORD=--record`` from an empty build folder at 5f4e280,
+whose top placement aborted inside OpenROAD's timing-driven pass, and
+t3 the same at adbc390 on t3a's build folder: SIGNOFF PASS at both
+levels, every own check passing.
