@@ -282,14 +282,16 @@ Tone and track SRAM clock pins       +0.093 ns after the lane's register mean  t
                                      band); no path is short of slack, left
                                      as it is (runs/tamarin_frd_r2_1.rst,
                                      section 7)
-Lane views against sign-off          make handoff-check: 34 of 37 sessions;    t2
-                                     the lane's hand-off view in the chip
-                                     reads a lane output path 0.2004 ns
-                                     slower than sign-off (tolerance
-                                     0.2 ns), because the flow's lane views
-                                     come from the platform's extraction
-                                     and not the kit's; flat timing passes
-                                     (runs/tamarin_frd_r2_1.rst, section 11)
+Lane views against sign-off          The flow's lane views come from the       t2, t3
+                                     platform's extraction and not the
+                                     kit's. The lane's hand-off view in the
+                                     chip reads paths through the lane pins
+                                     up to 0.1879 ns off sign-off at slow
+                                     (tolerance 0.2 ns), so make
+                                     handoff-check passes 37 of 37 sessions
+                                     in t3; in t2 one path read 0.2004 ns
+                                     and it passed 34 of 37. Flat timing
+                                     passes in both.
 Held-reset start on the RTL          gate_check.sh's held start sees a         damaged-RTL probe
                                      spurious time-zero reset in Verilator:
                                      its reset negative fails from held1

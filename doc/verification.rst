@@ -581,7 +581,9 @@ already hold there, and sign-off proved it equivalent. The survivors are
 those of release 2.1 (section 2.7), with top 24 now numbered 25: lane 0,
 6, 93 and 108, top 14, 16, 25, 97, 111 and 113, each with the same file,
 line and change. ``make survivors
-survivors-negative`` was run at 81d3626 and SURVIVORS_RESULT.
+survivors-negative`` was run at 81d3626: every entry passed, and each of
+the five damaged cases of the negative failed as required, the bench's
+latency check among them (above the RTL's 30 cycles).
 
 3 Known weaknesses
 ==================

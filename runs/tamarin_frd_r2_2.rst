@@ -145,6 +145,15 @@ address, register to tone_* +0.218 ns) and the rst_n credit (0.812 to
 0.860 ns needed flat against 1.411 ns given, so the fixed 0.33 ns term
 measures -0.269 ns).
 
+On the same databases ``make handoff`` wrote 38 files and ``make
+handoff-check`` passed 37 of 37 sessions. The lane's hand-off view read
+paths through the lane pins up to 0.1879 ns off sign-off at slow, inside
+the 0.2 ns tolerance that t2 missed by 0.0004 ns, with the lane unchanged
+and the top laid out again. ``make reports`` read every report
+(runs/tamarin_frd_r2_2_reports.rst), ``make pinlist`` found no
+disagreement and left doc/pinlist.rst as it was, and ``make
+switch-record`` wrote runs/tamarin_frd_switch.rst.
+
 6 Not done
 ==========
 
