@@ -1999,6 +1999,12 @@ At the rated rate (the traffic window) the chip draws 164.36 mW, of
 which the pads take 76.08 mW and the lanes' SRAMs 23.6 mW. These window
 figures are not goals.
 
+Release 2.2 adds the 28 TX hold registers and their gate to the top
+(section 4.2) and leaves the lane as it is. In its sign-off run t3 the
+top's own logic and pads draw 19.45 mW on the whole run and the chip
+54.65 mW. Over the windows (run w22) the chip draws 164.57 mW in the
+traffic window and 43.39 mW in the read-back window.
+
 The gain of each new gate is taken from the instance tables of p20 and
 t2 (``flow/reports/gate_gain.py``): the power of the gated registers in
 release 2.0 against that of the same registers, their gate and its

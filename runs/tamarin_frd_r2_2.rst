@@ -154,6 +154,11 @@ and the top laid out again. ``make reports`` read every report
 disagreement and left doc/pinlist.rst as it was, and ``make
 switch-record`` wrote runs/tamarin_frd_switch.rst.
 
+Run w22, ``make power-windows`` on t3's databases, gave the lane 19.84 mW
+and the chip 164.57 mW in the traffic window (w21: 164.36 mW), and the
+lane 7.80 mW and the chip 43.39 mW in the read-back window (w21:
+43.14 mW). The lane's figures equal w21's.
+
 6 Not done
 ==========
 
