@@ -249,7 +249,7 @@ frd_lane, tamarin_frd and the ECO configuration, with the committed rows
 compared. Release 2.0 passed sign-off on sign-off's own SRAM figure (runs
 r4 and r5); with the SRAMs counted in full its lane is 9.18 mW (run p20).
 Release 2.1's rows come from run t2, and run r21 compared them. Release
-2.2's rows come from run t3 (README, Status). The items still open are
+2.2's rows come from run t3, and run r22 compared them (README, Status). The items still open are
 listed below with their figures.
 
 ===================================  ========================================  ====================

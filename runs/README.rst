@@ -60,6 +60,8 @@ frd_lane 2.2 t3a     5f4e280   signoff    +0.030    0         +0.056     0      
 tamarin_frd 2.2 t3a  5f4e280   global pl  n/a       n/a       n/a        n/a       n/a     8,022,147   tamarin_frd_r2_2.rst
 frd_lane 2.2 t3      adbc390   signoff    +0.030    0         +0.056     0         0       911,660     tamarin_frd_r2_2.rst
 tamarin_frd 2.2 t3   adbc390   signoff    +0.627    0         +0.149     0         0       8,022,147   tamarin_frd_r2_2.rst
+frd_lane 2.2 r22     2b75f66   signoff    +0.030    0         +0.056     0         0       911,660     tamarin_frd_r2_2.rst
+tamarin_frd 2.2 r22  2b75f66   signoff    +0.627    0         +0.149     0         0       8,022,147   tamarin_frd_r2_2.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -129,4 +131,6 @@ The release 2.2 runs are recorded in runs/tamarin_frd_r2_2.rst. t3a is
 ``make signoff RECORD=--record`` from an empty build folder at 5f4e280,
 whose top placement aborted inside OpenROAD's timing-driven pass, and
 t3 the same at adbc390 on t3a's build folder: SIGNOFF PASS at both
-levels, every own check passing.
+levels, every own check passing. r22 is ``make signoff`` from an empty
+build folder at 2b75f66 comparing t3's rows, with final DEFs equal to
+t3's.

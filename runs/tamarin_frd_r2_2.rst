@@ -29,6 +29,10 @@ t3     adbc390  ``make signoff RECORD=--record`` on t3a's build folder, the
                 again: SIGNOFF PASS frd_lane (29) and tamarin_frd (31),
                 every goal and own check passed; rows committed at 2b75f66
 w22    adbc390  ``make power-windows`` on t3's final databases
+r22    2b75f66  ``make signoff`` from an empty build folder, comparing t3's
+                rows: SIGNOFF PASS frd_lane (30, record 17 of 17) and
+                tamarin_frd (32 passed, record 18 of 18), lock applied, final DEFs
+                of both levels equal to t3's
 =====  =======  ==============================================================
 
 CI (.ci/run with an empty HOME) failed at a4d6f24 on the committed SRAM
@@ -159,11 +163,12 @@ and the chip 164.57 mW in the traffic window (w21: 164.36 mW), and the
 lane 7.80 mW and the chip 43.39 mW in the read-back window (w21:
 43.14 mW). The lane's figures equal w21's.
 
-6 Not done
-==========
+6 Comparison and reading
+========================
 
-No run from an empty build folder has yet compared t3's rows, as run r21
-did for release 2.1. The two faults were checked by reading the RTL for
-other places with the same cause: no other lane register is read twice
+Run r22 compared t3's rows from an empty build folder and rewrote none.
+Its own checks were still running when this record was written, and
+their results are not stated. The two faults were checked by reading
+the RTL for other places with the same cause: no other lane register is read twice
 in a visit, and u_tx_out is the only register group on a clock made by a
 register.
