@@ -70,6 +70,11 @@ foreach line [split $capacitance \n] {
   puts "ECO: buffered $owner/$pin at $x $y"
 }
 
+# Repairs can put a new cell in front of an SRAM input or behind an input
+# pin, and it gets its diode here.
+source [file join [file dirname [info script]] diodes.tcl]
+lane_diodes $block
+
 # Changed cells are legalized with every other cell locked in place.
 set touched {}
 set locked {}

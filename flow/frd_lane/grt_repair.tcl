@@ -140,6 +140,13 @@ global_route -end_incremental
 
 reroute_detours $block "electrical and hold repair"
 
+# Diodes at the lane and SRAM inputs, after the last repair that adds cells
+source [file join [file dirname [info script]] diodes.tcl]
+global_route -start_incremental
+lane_diodes $block
+detailed_placement
+global_route -end_incremental
+
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 global_connect
 estimate_parasitics -global_routing
