@@ -25,3 +25,11 @@ fails = "bench"
 name  = "markers_kept"
 build = 'sed -i "s/markers_q <= {7.d0, marker & ~ctrl_arm};/markers_q <= markers_q;/" rtl/top/frd_plan_ctrl.sv'
 fails = "bench"
+
+# The read request toggled at every SCK rising edge but the read command's
+# eighth, so the core samples the register again up to the 15th
+[[fault]]
+name    = "spi_read_every_edge"
+build   = 'sed -i -f tests/cases/mutant_spi_read_toggle.sed rtl/top/frd_spi_slave.sv'
+command = "make sim-spi-read"
+says    = "SPI READ FAIL"
