@@ -2,13 +2,16 @@
 # diodes.tcl : antenna diodes at lane and SRAM inputs
 # =============================================================================
 
-# The chip's metal reaches the gates behind a lane input pin, and an SRAM
-# input's gates carry wire inside the macro, and neither shows in the lane's
-# own antenna check. Each lane input pin, each gate that an input pin drives
-# and each SRAM input therefore gets a diode beside it, so that the metal that
-# joins the gate also joins a diode on every layer. A net driven by a tie cell
-# has the tie's diffusion beside its pin and is left out. The procedure adds
-# only the diodes that are missing, so it can run again after a repair.
+# The chip's Metal2 wire on a lane pin joins the lane's own gates or the
+# chip's gates behind the pin, while the lane's driver, or a diode that the
+# chip places some microns away, may join the net only on a higher metal. An
+# SRAM input's gates also carry wire inside the macro. None of this shows in
+# the lane's own antenna check. Each lane pin, each gate that an input pin
+# drives and each SRAM input therefore gets a diode beside it, so that the
+# metal that joins the gate also joins a diode on every layer. A net driven
+# by a tie cell has the tie's diffusion beside its pin and is left out. The
+# procedure adds only the diodes that are missing, so it can run again after
+# a repair.
 
 proc diode_near { net x y reach } {
   foreach iterm [$net getITerms] {
@@ -53,10 +56,10 @@ proc lane_diodes { block } {
   set core   [$block getCoreArea]
   set added  [dict create pin 0 gate 0 sram 0]
 
-  # Input pins and the gates they drive
+  # Pins, and the gates that input pins drive
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if { $net == "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND} } {
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
       continue
     }
     set box [$bterm getBBox]
@@ -65,6 +68,9 @@ proc lane_diodes { block } {
     if { ![diode_near $net $x $y $reach] } {
       add_lane_diode $net $x $y
       dict incr added pin
+    }
+    if { [$bterm getIoType] ne "INPUT" } {
+      continue
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -104,7 +110,7 @@ proc lane_diodes { block } {
     }
   }
 
-  utl::report [format "antenna diodes added: %d at input pins, %d at their gates, %d at SRAM inputs" \
+  utl::report [format "antenna diodes added: %d at pins, %d at gates behind input pins, %d at SRAM inputs" \
     [dict get $added pin] [dict get $added gate] [dict get $added sram]]
   return [expr { [dict get $added pin] + [dict get $added gate] + [dict get $added sram] }]
 }

@@ -224,7 +224,9 @@ proc slow_stage_buffers { margin threshold } {
     set net [$iterm getNet]
     set loads [loads_of $net]
     set inst [$iterm getInst]
-    set buffer_name eco_stage_buffer_[string map {. _ / _} $name]
+    # Plain names only: sign-off's power run did not match a buffer named
+    # after a driver pin with brackets and a dollar sign to its parasitics.
+    set buffer_name eco_stage_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]
     if { [llength $loads] == 0 || [$block findInst $buffer_name] != "NULL" } {
       continue
     }

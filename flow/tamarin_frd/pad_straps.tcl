@@ -222,7 +222,8 @@ proc free_spans { net layer strap along } {
 }
 
 # A TopMetal plate wider than 30 um needs slits (Slt.c), so a strap that
-# wide is laid as equal stripes of at most 28 um, 3 um apart. The span and
+# wide is laid as equal stripes of at most 28 um, 5 um apart, which is the
+# space that TM2.bR needs beside TopMetal2 lines wider than 5 um. The span and
 # the stripe width are rounded inwards to the 5 nm manufacturing grid. An
 # exact share of the span in database units put the stripes of two VSS pads,
 # and the via arrays centred on them, off that grid.
@@ -231,7 +232,7 @@ proc stripes { low high } {
   set low    [expr { ($low + $grid - 1) / $grid * $grid }]
   set high   [expr { $high / $grid * $grid }]
   set widest [expr { 28 * $::strap_dbu }]
-  set gap    [expr { 3 * $::strap_dbu }]
+  set gap    [expr { 5 * $::strap_dbu }]
   set count  [expr { int(ceil(double($high - $low + $gap) / ($widest + $gap))) }]
   set width  [expr { ($high - $low - ($count - 1) * $gap) / $count / $grid * $grid }]
   set result {}
