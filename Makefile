@@ -294,6 +294,8 @@ own-checks:
 	$(MAKE) -o lane -o top top-eco-negative || status=1; \
 	$(MAKE) -o lane -o top hold-classes hold-classes-negative || status=1; \
 	$(MAKE) -o lane -o top rst-credit rst-credit-negative || status=1; \
+	$(MAKE) -o lane -o top -k antenna-strict antenna-strict-negative || status=1; \
+	$(MAKE) -o lane -o top -k drc-recommended drc-recommended-negative || status=1; \
 	exit $$status
 
 # Flat timing in sta: both levels' sign-off netlists and parasitics, every
