@@ -94,7 +94,10 @@ foreach inst $locked {
 global_route -end_incremental
 puts "ECO: [llength $touched] cells resized, swapped or added"
 
-if { [llength $touched] == 0 } {
+source [file join [file dirname [info script]] cut_pairs.tcl]
+set pairs [cut_pairs $block]
+puts "Cut pairs at the minimum space: [llength $pairs] $pairs"
+if { [llength $touched] == 0 && [llength $pairs] == 0 } {
   exit
 }
 
@@ -120,9 +123,13 @@ foreach net $nets {
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(LANE_ECO_STEM)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+reroute_cut_pairs $block $route_args
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
+}
+if { [llength [cut_pairs $block]] > 0 } {
+  error "antenna repair left cut pairs at the minimum space: [cut_pairs $block]"
 }
 
 filler_placement $::env(FILL_CELLS)
