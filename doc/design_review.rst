@@ -17,7 +17,8 @@ the design's own hazards) and reported only faults that a case shows. A
 second reading of the plan and the requirements added R14 to R16, and
 the plans of releases 2.0 and 2.1 were read in the same way, which added
 R22 to R26 and R27 to R31. R32 and R33 are faults of release 2.1's RTL
-found after its sign-off. Each fault was fixed in the specification as
+found after its sign-off, and R34 to R36 faults of release 2.2's layout
+and tests. Each fault was fixed in the specification as
 stated below.
 
 2 Findings
@@ -382,6 +383,44 @@ that names a test still to be written says so.
        pulses), each with a negative on an RTL copy without the hold
        registers. All four in ``make ci``. Sign-off of both levels in
        run t3.
+   * - R34
+     - The chip's Metal2 wire on a lane pin joins the gates behind the
+       pin on Metal2 alone, while the lane's driver, or the chip's diode
+       some microns from the pin, joins the net only on a higher metal.
+       Release 2.2's GDS breaks the antenna ratio at smp_data[10] of all
+       four lanes (216 to 219 against 200), which neither level's
+       antenna check sees, since the lane abstract has no antenna
+       figures.
+     - high
+     - Diodes inside the lane beside every pin, every gate behind an
+       input pin and every SRAM input, added again after each repair
+       (specification, section 8.2), beside the chip's own diodes at the
+       lane pins.
+     - ``make antenna-strict`` on the chip's GDS (the kit's antenna deck
+       with a diode or driver counted only from the metal that joins it)
+       in make signoff's own checks, with a negative on a generated
+       inverter and wire.
+   * - R35
+     - The TopMetal2 ring and strap pairs (10 um, 2 and 4 um apart) and
+       the supply pad stripes (3 um apart) break TM2.bR, which the kit's
+       deck does not report between two wide lines, so sign-off's DRC
+       passes them.
+     - medium
+     - Ring, straps and pad stripes 5 um apart (specification, section
+       9).
+     - ``make drc-recommended`` (the kit's TopMetal2 table with TM2.bR
+       also measured between two wide lines) in make signoff's own
+       checks, with a negative on two generated lines 4 um apart.
+   * - R36
+     - A read that samples its register again at every SCK edge up to the
+       15th returns the right value for a register that holds still, so
+       the inverted read request condition of frd_spi_slave passed every
+       test.
+     - medium
+     - A check of the sample time at the pins: STATUS read while an RX
+       frame starts and ends after the eighth edge.
+     - ``make sim-spi-read`` and its negative in ``make ci``, and the
+       sign-off fault spi_read_every_edge.
 
 3 Closure items
 ===============

@@ -249,8 +249,9 @@ frd_lane, tamarin_frd and the ECO configuration, with the committed rows
 compared. Release 2.0 passed sign-off on sign-off's own SRAM figure (runs
 r4 and r5); with the SRAMs counted in full its lane is 9.18 mW (run p20).
 Release 2.1's rows come from run t2, and run r21 compared them. Release
-2.2's rows come from run t3, and run r22 compared them (README, Status). The items still open are
-listed below with their figures.
+2.2's rows come from run t3, and run r22 compared them (README, Status).
+Release 2.3's rows come from run a3. The items still open are listed
+below with their figures.
 
 ===================================  ========================================  ====================
 Item                                 Figure                                    Run
@@ -292,6 +293,28 @@ Lane views against sign-off          The flow's lane views come from the       t
                                      in t3; in t2 one path read 0.2004 ns
                                      and it passed 34 of 37. Flat timing
                                      passes in both.
+TM2.bR in sign-off's DRC             The kit writes TM2.bR as a separation     base, a1, a2
+                                     from the wide TopMetal2 lines, which
+                                     KLayout does not report between two
+                                     wide lines, so sign-off's DRC passed
+                                     34 faults of release 2.2. ``make
+                                     drc-recommended`` measures them too and
+                                     stands in.
+Antennas behind macro pins           Sign-off's antenna check reads the lane   base, a1, a2
+                                     abstract and the SRAM LEFs, whose wires
+                                     and gates it does not see. ``make
+                                     antenna-strict`` reads the flat GDS and
+                                     stands in. Its faults follow the route:
+                                     a lane net whose driver joins only on a
+                                     higher metal has no diode of its own.
+Via cuts at the minimum space        The kit's Magic input, which sign-off's   a2
+                                     LVS reads the layout with, merges two
+                                     nets' via cuts that stand 0.22 um apart
+                                     into one contact and reports a short.
+                                     The lane's ECO rounds route such a net
+                                     again (flow/frd_lane/cut_pairs.tcl).
+                                     The top has no such step, and its LVS
+                                     found no such pair in a1 and a2.
 Held-reset start on the RTL          gate_check.sh's held start sees a         damaged-RTL probe
                                      spurious time-zero reset in Verilator:
                                      its reset negative fails from held1

@@ -1549,13 +1549,42 @@ not stitched into a chain stays a non-scan register, and the change must
 state the loss of scan coverage. The change's script must clear
 dont_touch on the spare cells and tie nets before it rewires a pin.
 
+8.2 Antenna diodes
+------------------
+
+The lane abstract carries no antenna figures, and an SRAM's own wire from
+its pin to its gates is not in the lane's view of the net, so the flows'
+antenna checks cannot see every gate that a wire reaches. In the chip's
+GDS a gate counts as protected on a metal layer only where a diode or a
+driver joins it through that layer or lower ones, and the chip's Metal2
+wire on a lane pin joins the gates behind the pin on Metal2 alone.
+Diodes (sg13g2_antennanp) are therefore placed as listed below. The
+lane's lie within 15 um of their pin or gate, and the lane adds any that
+are missing after the last repair of global routing and after each ECO
+round's repair, so that a new repair cell gets one too.
+
+==================================  =========================================
+Place                               Diode
+==================================  =========================================
+each lane pin, inside the lane      beside the pin, in the first rows
+each gate behind a lane input pin   beside the gate (flow/frd_lane/diodes.tcl)
+each SRAM input not tied            beside the pin, outside the macro's halo
+each lane input pin, at the top     beside the pin, outside the lane's halo
+each top gate on a lane output      beside the gate
+                                    (flow/tamarin_frd/route_setup.tcl)
+==================================  =========================================
+
 9 Power
 =======
 
 Lanes use Metal1 rails, Metal5 straps over the SRAMs' Metal4 supply pins,
 and TopMetal1 straps that are the lane's supply pins. The top adds
 TopMetal2 straps across the core, TopMetal1 in the spine and channels,
-and a core ring fed by VDD and VSS pads on the north and west edges. Signal routing
+and a core ring fed by VDD and VSS pads on the north and west edges. The
+TopMetal2 ring and strap pairs are 10 um wide and 5 um apart, and the
+TopMetal2 straps from the supply pads are stripes 5 um apart, because
+TopMetal2 lines wider than 5 um need 5 um of space beside a parallel run
+longer than 50 um (TM2.bR). Signal routing
 stops at Metal5 on both levels. The 3% static IR drop per rail is split
 as 1.0% inside the lane and 2.0% from the pads to the lane pins. The pad
 ring has eight pads each of VDD, VSS, IOVDD and IOVSS, one IO supply pair

@@ -972,3 +972,82 @@ with all 8,192 tones. Both negatives connect u_tx_out straight to the
 merge and framer outputs (tests/cases/tx_hold_removed.sed) and must
 fail.
 
+
+8 SPI read sampling check
+=========================
+
+A read must sample its register about three core cycles after the
+command's eighth rising edge (interface, section 5). A slave that takes
+the register again at every later edge up to the 15th still returns the
+right value for a register that does not change, so every other test
+passed with the read request condition of frd_spi_slave inverted.
+
+``make sim-spi-read`` runs the chip RTL in a four-state Icarus run
+(sim/spi_read_tb.sv) with SCK at 10 MHz and makes the six reads below.
+In two of them an RX frame starts or ends midway between the 10th and
+11th rising edges, so STATUS[2] changes after the sample. Each read must
+return the value that it had before the change.
+
+=============  ========  ========  ===================================================
+Read           Register  Expected  Stimulus
+=============  ========  ========  ===================================================
+ID             0x00      0x7A3D    none
+idle           STATUS    0x0000    RX open, no transfer sent
+frame start    STATUS    0x0000    channel 0 sent 1,007 ns after ``spi_cs_n`` falls
+in frame       STATUS    0x0004    none, the frame has started
+frame end      STATUS    0x0004    channel 511 sent 1,006 ns after ``spi_cs_n`` falls
+after frame    STATUS    0x0100    none, the marker is counted
+=============  ========  ========  ===================================================
+
+The check also holds ``spi_miso`` at 0 on rising edges 1 to 16 and with
+``spi_cs_n`` high. ``make sim-spi-read-negative`` inverts the read
+request condition (tests/cases/mutant_spi_read_toggle.sed) and must fail
+with both changing reads wrong. On that copy the frame start read gave
+0x0004 and the frame end read 0x0100. Both targets run in ``make ci``,
+and sign-off's fault ``spi_read_every_edge`` plants the same change and
+must see ``make sim-spi-read`` fail. Seeds 1 to 8 passed on the RTL and
+failed on the damaged copy. The check runs on the RTL alone, in plan A.
+
+9 Layout checks of the GDS
+==========================
+
+Two faults of the chip's GDS are not shown by sign-off, and two own
+checks of the final GDS (lanes and SRAMs included) stand in for them.
+Both run in ``make signoff``'s own checks and print every marker.
+
+``make antenna-strict`` runs the kit's antenna deck with two edits made at
+run time: a diode or a driver counts for a gate only on the layers up to
+the one that joins it, and the deck's test for a diode anywhere on the net
+is dropped. Every Ant rule marker fails the check (flow/common/
+antenna_strict.sh, about 8 minutes on four threads). ``make
+drc-recommended`` runs the kit's TopMetal2 table with its recommended
+rules. The kit writes TM2.bR as a separation between TopMetal2 and its
+lines of 5 um and over, which KLayout does not report between two such
+wide lines, so the copy made at run time also measures the space between
+wide lines (flow/common/drc_recommended.sh). The negatives run each check
+on a GDS that tests/cases/layout_faults.py writes from the kit's cells at
+run time: an inverter whose input carries 400 um of Metal2 joined to its
+driver on Metal3 (ratio 503 against 200), and two 10 um TopMetal2 lines
+4 um apart over 100 um. Both must fail.
+
+The checks gave the markers below on the runs of release 2.3
+(runs/tamarin_frd_r2_3.rst).
+
+==========  ===================================  ======================
+Run         Antenna markers (ratio, limit 200)   TM2.bR markers
+==========  ===================================  ======================
+base        smp_data[10] into a hold cell in     34: 29 strap pairs
+(cf656e1)   all four lanes (216 to 219), one     4 um apart, 2 ring
+            lane net (201.6), 16 gate shapes     pairs 2 um, 3 pad
+                                                 stripe pairs 3 um
+a1          place2629 on host_rdata[103] from    3 pad stripe pairs
+            u_lane2 (308)
+a2          none                                 none
+a3          none                                 none
+==========  ===================================  ======================
+
+The strict deck finds what a route makes, so a new route can move a
+fault to another net. The diodes of specification section 8.2 protect
+every lane pin, every gate behind an input pin and every SRAM input, but
+not a lane net whose driver joins only on a higher metal, which base
+showed once (201.6) and a1 to a3 did not.

@@ -62,6 +62,12 @@ frd_lane 2.2 t3      adbc390   signoff    +0.030    0         +0.056     0      
 tamarin_frd 2.2 t3   adbc390   signoff    +0.627    0         +0.149     0         0       8,022,147   tamarin_frd_r2_2.rst
 frd_lane 2.2 r22     2b75f66   signoff    +0.030    0         +0.056     0         0       911,660     tamarin_frd_r2_2.rst
 tamarin_frd 2.2 r22  2b75f66   signoff    +0.627    0         +0.149     0         0       8,022,147   tamarin_frd_r2_2.rst
+frd_lane 2.3 a1      6e1a32d   signoff    +0.023    0         +0.053     0         0       911,660     tamarin_frd_r2_3.rst
+tamarin_frd 2.3 a1   6e1a32d   signoff    +0.611    0         +0.109     0         0       8,022,147   tamarin_frd_r2_3.rst
+frd_lane 2.3 a2      b0966c6   signoff    +0.051    0         +0.076     0         0       911,660     tamarin_frd_r2_3.rst
+tamarin_frd 2.3 a2   b0966c6   signoff    +0.577    0         +0.117     0         n/a     8,022,147   tamarin_frd_r2_3.rst
+frd_lane 2.3 a3      2c74cf8   signoff    +0.051    0         +0.076     0         0       911,660     tamarin_frd_r2_3.rst
+tamarin_frd 2.3 a3   2c74cf8   signoff    +0.577    0         +0.117     0         0       8,022,147   tamarin_frd_r2_3.rst
 ===================  ========  =========  ========  ========  =========  ========  ======  ==========  =====================
 
 Overflow is from global routing of the placed database in a session
@@ -134,3 +140,13 @@ t3 the same at adbc390 on t3a's build folder: SIGNOFF PASS at both
 levels, every own check passing. r22 is ``make signoff`` from an empty
 build folder at 2b75f66 comparing t3's rows, with final DEFs equal to
 t3's.
+
+The release 2.3 runs are recorded in runs/tamarin_frd_r2_3.rst. a1 is
+``make signoff RECORD=--record`` at 6e1a32d on the lane stages of a
+build of release 2.2 up to the tree: the lane passed, and the top failed
+parasitics, power and ir on one ECO buffer's name. a2 is the same at
+b0966c6 on a1's lane stages: the lane failed LVS on a short that Magic's
+input makes of two via cuts at the minimum space, and its top sign-off
+was stopped before drc. a3 is the same at 2c74cf8 on a2's build folder,
+with the lane's ECO stage and everything after it run again.
+
